@@ -1,0 +1,419 @@
+Twite-CCE interface
+===================
+
+Twite-CCE is driven from four streaming links and one AXI4-Lite slave. This
+note gives every format, register and ordering rule that is visible at the
+ports. It is the reference for the testbench and the reference model. Bit
+positions not listed are reserved. Inputs drive them as 0 and outputs drive
+them as 0.
+
+Conventions
+-----------
+
+Every link is a valid/ready link on the rising edge of its clock. A transfer
+happens in a cycle in which valid and ready are both high. A source must hold
+valid and the data stable until the transfer. The block never makes valid
+depend on ready in the same cycle, and may drop ready at any time.
+
+An exchange is named by its 9-bit exchange index (``xid``, 0 to 511). Each
+open of an exchange has a 4-bit generation (``gen``). The generation of an
+exchange increments by one at every successful open, modulo 16, and starts at
+0 after ``rst_core_n``.
+
+Exchange life
+-------------
+
+An exchange is CLOSED, OPEN or ENDED.
+
+1. Firmware writes the exchange's CCWs into the descriptor memory and writes
+   the OPEN register. The engine fetches the first two CCWs and the exchange
+   becomes OPEN with the pacing count given in the register.
+2. While OPEN, the FC-2 block sends request headers (data IU requests and
+   command-response requests), acknowledgment headers and an ending status
+   header. The device returns pacing credits on the credit link. The engine
+   sends an IU by issuing DMA commands, and the DMA engine returns one
+   completion for each DMA command.
+3. When the status header has arrived, no request waits and no DMA command is
+   in flight, the engine posts one ending-status entry and the exchange becomes
+   ENDED.
+4. Firmware pops the entry and writes the CLOSE register. The exchange becomes
+   CLOSED. CLOSE is accepted in any state.
+
+Header link
+-----------
+
+``hdr_valid``, ``hdr_ready``, ``hdr_data[63:0]``, on ``clk_core``.
+
+===========  ========  =====================================================
+bits         field     meaning
+===========  ========  =====================================================
+[3:0]        type      0 DATA, 1 CMDRESP, 2 ACKREQ, 3 ACK, 4 STATUS; others
+                       are counted as protocol errors and dropped
+[12:4]       xid       exchange
+[27:16]      length    DATA: IU length in bytes, 1 to 2048; 0 or more than
+                       2048 is a protocol error
+[35:28]      status    STATUS: device status byte
+===========  ========  =====================================================
+
+=========  ============================================================
+type       action at the exchange (OPEN only, see drops below)
+=========  ============================================================
+DATA       the FC-2 block has room for a data IU of ``length`` bytes and
+           asks the engine to send it; the request waits in the context
+           until it is sent
+CMDRESP    the FC-2 block asks the engine to send a command-response IU
+ACKREQ     a device-level acknowledgment is now outstanding
+ACK        the device-level acknowledgment has arrived; it is no longer
+           outstanding
+STATUS     ending status from the device; ends the exchange once its data
+           has moved
+=========  ============================================================
+
+At most one DATA request and one CMDRESP request wait in an exchange at a
+time. This is a rule on the FC-2 block: it sends the next DATA request for an
+exchange only after it has seen the DMA command of the previous one. A DATA
+request that finds one waiting, and a CMDRESP request that finds one waiting,
+are counted as protocol errors, set bit 2 of the accumulated status and are
+otherwise dropped. Because requests wait in the context, a waiting request
+never holds ``hdr_ready`` low.
+
+A header for an exchange that is CLOSED or ENDED is dropped and counted in
+DROP_COUNT. So is a STATUS header that finds a status already parked.
+
+Credit link
+-----------
+
+``crd_valid``, ``crd_ready``, ``crd_data[23:0]``, on ``clk_core``.
+
+=======  =======  ================================================
+bits     field    meaning
+=======  =======  ================================================
+[8:0]    xid      exchange
+[12:9]   count    credits returned, 0 to 15
+=======  =======  ================================================
+
+Credits arrive in any order across exchanges. The pacing count of the exchange
+increases by ``count`` and saturates at 255. A credit for an exchange that is
+CLOSED or ENDED is dropped and counted in DROP_COUNT.
+
+Send rule
+---------
+
+Every event on an OPEN exchange evaluates the send decision after the event's
+own update. A waiting request is sent when all of these hold:
+
+- the pacing count is above zero,
+- the DMA command queue has at least two free entries at the start of the
+  cycle, and the prefetch request queue has one,
+- the DMA-in-flight count stays at 15 or less after the send,
+- for DATA, the placement rules below allow it,
+- the credit rule below allows it.
+
+CMDRESP is served before DATA when both wait. Only one IU is sent per event.
+Sending an IU takes one credit from the pacing count.
+
+Base credit rule: an IU may be sent while the pacing count is above zero.
+
+Revised credit rule (the ECO revision): while a device-level acknowledgment is
+outstanding and the pacing count is exactly 1, a DATA request is held and the
+last credit is kept for a command-response IU. The first time a request is
+held, the exchange's held flag is set and HELD_COUNT increments, saturating at
+255. The held flag clears when the request is sent. An ACK header re-evaluates
+the decision, so a held request is sent by the ACK's own event when the other
+conditions hold.
+
+When a request could be sent but a queue lacks space, the exchange is marked
+pending. The chain sequencer later offers an issue event for it, which
+evaluates the decision again. A pending exchange is therefore never lost while
+``dma_cmd_ready`` is low, and completions and credits are still taken.
+
+When a request waits for a credit it is simply left in the context. The credit
+event that raises the pacing count sends it.
+
+Data placement
+--------------
+
+The context holds the current CCW (data address, residual count, flags) and
+the next CCW of the chain. At every event on an OPEN exchange, before the send
+decision, the next CCW becomes current when the current residual is 0, the
+current CCW has chain-data set and the next CCW has been fetched. Each such
+move requests a prefetch of the CCW after it, so it needs a free entry in the
+prefetch request queue, and without one the exchange is marked pending.
+
+A DATA request of length L against a current residual R is placed as follows.
+
+1. If L is at most R, one DMA command of L bytes is issued at the current
+   address. The address advances by L and R decreases by L.
+2. If L is more than R, the current CCW has chain-data set and the next CCW
+   has been fetched, the IU is split. The first command carries R bytes at the
+   current address (it is left out when R is 0), the second carries the rest
+   at the next CCW's address, at most the next CCW's count. The next CCW
+   becomes current, less what the second command took, and a prefetch of the
+   CCW after it is requested. An IU never spans more than two CCWs. Where the
+   two CCWs hold less than L, the IU is shortened to what they hold.
+3. If L is more than R, chain-data is set and the next CCW is not fetched
+   yet, the request waits for the chain-advance event that brings it.
+4. If L is more than R and chain-data is clear, the IU is shortened to R bytes
+   and bit 1 (incorrect length) of the accumulated status is set, unless the
+   current CCW has SLI set. If R is 0 as well, nothing is sent and the request
+   is dropped.
+
+The length of an IU as sent is the sum of its commands' lengths, and the
+``offset`` of its second command is the first command's length.
+
+A CMDRESP request is sent as one DMA command of kind CMDRESP with length 0 and
+address 0.
+
+CCW format
+----------
+
+A descriptor is a 64-bit format-1 CCW, written by firmware through DESC_LO and
+DESC_HI.
+
+=========  ==========  ===========================================
+bits       field       meaning
+=========  ==========  ===========================================
+[31:0]     address     host data address
+[47:32]    count       byte count; 0 is allowed
+[55:48]    flags       bit 48 chain-data (CD), bit 49 chain-command
+                       (CC), bit 50 suppress length (SLI)
+[63:56]    command     command code, carried into the DMA command
+=========  ==========  ===========================================
+
+The CCW index is 11 bits (2,048 descriptors). Descriptor bank is index[1:0]
+and the row in the bank is index[10:2]. The CCW after index i is i + 1 modulo
+2,048. With SLI set in the current CCW, case 3 of the placement does not set
+the incorrect-length bit. Chain-command ends the data chain like a CCW without
+chain-data. The engine does not act on it further.
+
+DMA command link
+----------------
+
+``dma_cmd_valid``, ``dma_cmd_ready``, ``dma_cmd_data[127:0]``, on ``clk_core``.
+
+===========  =========  ==================================================
+bits         field      meaning
+===========  =========  ==================================================
+[31:0]       address    host address
+[47:32]      length     bytes (0 for CMDRESP)
+[59:48]      offset     byte offset of this command inside its IU
+[68:60]      xid        exchange
+[72:69]      gen        generation of the open
+[74:73]      port       FC port of the exchange
+[76:75]      kind       0 DATA, 1 CMDRESP
+[77]         last       this command ends its IU
+[85:78]      command    CCW command code
+===========  =========  ==================================================
+
+Commands leave in the order in which the context pipeline produced them. The
+two commands of a split IU leave back to back, first part first. The DMA
+engine returns exactly one completion for each command, in any order.
+
+DMA completion link
+-------------------
+
+``dma_cpl_valid``, ``dma_cpl_ready``, ``dma_cpl_data[47:0]``, on ``clk_core``.
+
+=========  ========  ====================================
+bits       field     meaning
+=========  ========  ====================================
+[15:0]     length    bytes moved
+[24:16]    xid       exchange
+[28:25]    gen       generation from the command
+[29]       error     the transfer failed
+=========  ========  ====================================
+
+A completion decrements the exchange's DMA-in-flight count. With ``error`` set
+it also sets bit 0 of the accumulated status. A completion whose generation
+differs from the exchange's, or for a CLOSED exchange, is dropped and counted
+in DROP_COUNT. A completion for an ENDED exchange cannot occur, because status
+is posted only with no command in flight. ``dma_cpl_ready`` is high whenever
+the block is out of reset and its context clear has ended, whatever the state
+of ``dma_cmd_ready``. At most 15 commands of one exchange are in flight, since
+the count is 4 bits. A send that would exceed this waits for a completion.
+
+Ending status
+-------------
+
+A STATUS header parks the status byte in the context. The entry is posted
+when the exchange has a parked status, no request waits, it is not pending and
+its DMA-in-flight count is 0. Whichever event brings the exchange to that
+state posts it, most often the last completion. After posting, the exchange is
+ENDED.
+
+Status entry, as read from STATUS_POP:
+
+=========  ==========  ==============================================
+bits       field       meaning
+=========  ==========  ==============================================
+[7:0]      status      device status byte
+[15:8]     accum       accumulated status (bit 0 DMA error, bit 1
+                       incorrect length, bit 2 protocol error)
+[24:16]    xid         exchange
+[28:25]    gen         generation of the open
+[31]       valid       1 for an entry, 0 when the queue was empty
+=========  ==========  ==============================================
+
+Each successful open reserves one entry in the 512-entry queue. The
+reservation is used when the status is posted and freed when the entry is
+popped, or when the exchange is closed before it posted status. An open that
+finds all 512 entries reserved is refused. So the queue never overflows,
+however late firmware pops it.
+
+Register map
+------------
+
+AXI4-Lite, 16-bit address, 32-bit data, on ``clk_axi``. Byte strobes are
+ignored: every write writes the whole register. Addresses not listed read 0
+and ignore writes, with an OKAY response. A register marked "core" needs the
+core domain. While the core is in reset or clearing its contexts, an access to
+it ends with SLVERR and has no effect, and an access already waiting when the
+core enters reset ends with SLVERR too.
+
+==========  =========  ======  ====  ============================================
+address     name       access  core  contents
+==========  =========  ======  ====  ============================================
+0x0000      ID         R       no    0x7C_CE_01_00
+0x0004      CTRL       RW      no    bit 0 IRQ enable
+0x0008      STATE      R       no    bit 0 core ready (out of reset and cleared)
+0x0010      OPEN       W       yes   [8:0] xid, [19:9] first CCW index,
+                                     [27:20] initial pacing count,
+                                     [29:28] FC port
+0x0014      CLOSE      W       yes   [8:0] xid
+0x0018      DESC_IDX   RW      yes   [10:0] index of the next descriptor write
+0x001C      DESC_LO    RW      yes   [31:0] low half of the descriptor
+0x0020      DESC_HI    W       yes   high half; writes the 64-bit descriptor at
+                                     DESC_IDX, then DESC_IDX increments
+0x0024      STAT_POP   R       yes   status entry; a read pops it
+0x0028      STAT_CNT   R       yes   [9:0] entries waiting, [25:16] entries
+                                     reserved
+0x002C      DROPS      R       yes   [15:0] dropped completions, [31:16]
+                                     dropped headers and credits; each
+                                     saturates
+0x0030      PROTO      R       yes   [15:0] protocol errors, saturating
+0x0034      HELD       R       yes   base: reads 0; revision: [7:0] HELD_COUNT
+==========  =========  ======  ====  ============================================
+
+A write to OPEN gets SLVERR and changes nothing when the exchange is not
+CLOSED, or when no status entry is free. Otherwise its response comes after
+the context of the new open has been written, so a header sent after the
+response is always taken by the new open. A write to CLOSE responds once the
+context is CLOSED. A write to DESC_HI responds once the descriptor is written.
+
+``irq`` is high while CTRL bit 0 is set and at least one status entry waits.
+It is registered on ``clk_axi``.
+
+AXI4-Lite handling
+------------------
+
+The slave handles one access at a time. A write needs its address and data
+phases, in either order or together, and answers on B. A read answers on R.
+When a read and a write are both presented, the write goes first. The next
+access starts after the response has been taken.
+
+Ordering where requests meet
+----------------------------
+
+=====================================  =======================================
+case                                   outcome
+=====================================  =======================================
+two events on one exchange in          the second sees the first's result;
+consecutive cycles                     events take effect in arbitration order
+events from different sources in one   round-robin order among header, credit,
+cycle                                  completion, chain and close sources;
+                                       the order is free, and each is applied
+                                       in full
+CLOSE while events of the exchange     events granted after the close find it
+are in flight                          CLOSED and are dropped and counted;
+                                       completions of the old open are dropped
+                                       by generation
+completion after close and reopen      dropped, since its generation belongs to
+                                       the old open (up to 15 reopens)
+register write to a descriptor bank    the chain sequencer's read goes first;
+that the chain sequencer reads         the write waits at most 2 cycles, after
+                                       which it takes the bank; a fetch of a
+                                       descriptor while firmware rewrites it
+                                       returns the old or the new word
+status post and pop in one cycle       the post goes first and the pop follows
+                                       one cycle later; a pop of an empty
+                                       queue returns valid = 0
+prefetched CCW of an old open          the chain-advance event carries the
+                                       generation and is dropped at the
+                                       pipeline
+OPEN of an exchange that is not        SLVERR, nothing changes
+CLOSED
+=====================================  =======================================
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are active low and asynchronous. They may be
+asserted at any time, alone or together. Both clocks must run while a reset is
+asserted.
+
+=============  ======================  =========================================
+reset          minimum length          what it does
+=============  ======================  =========================================
+``rst_core_n`` 8 ``clk_core`` cycles   clears the core; all four streaming links
+                                       drop ready and ``dma_cmd_valid``; after
+                                       release the block writes all 512
+                                       contexts CLOSED with generation 0, which
+                                       takes 520 cycles, and only then raises
+                                       any ready; waiting AXI accesses to core
+                                       registers end with SLVERR; descriptors
+                                       and queued status are lost
+``rst_axi_n``  4 ``clk_axi`` cycles    clears the register slave, CTRL and
+                                       ``irq``; the core finishes the access it
+                                       was doing and drops its answer; the
+                                       contexts, descriptors and status queue
+                                       are kept, and the streaming links go on
+=============  ======================  =========================================
+
+While either reset is asserted, the request and acknowledge state on both
+sides of the crossing is cleared, so neither side acts on a stale request
+after the other leaves reset. After ``rst_axi_n`` alone, the first AXI access
+may start in the first cycle after the release. It is answered once the core
+has seen the release.
+
+Because the generations restart at 0 after ``rst_core_n``, the DMA engine must
+be reset or drained with the core. A completion that still arrives for a
+CLOSED exchange is dropped and counted.
+
+Context
+-------
+
+The context of each exchange is 192 bits in six 32-bit slices, slice n in
+context macro n.
+
+==========  ========  =====  ================================================
+bits        field     width  meaning
+==========  ========  =====  ================================================
+[1:0]       state     2      0 CLOSED, 1 OPEN, 2 ENDED
+[5:2]       gen       4      generation
+[7:6]       port      2      FC port
+[18:8]      ccw_ptr   11     index of the next descriptor to fetch
+[50:19]     cur_addr  32     current CCW data address
+[66:51]     cur_res   16     current CCW residual count
+[69:67]     cur_flag  3      current CCW flags CD, CC, SLI
+[77:70]     cur_cmd   8      current CCW command code
+[109:78]    nxt_addr  32     next CCW data address
+[125:110]   nxt_cnt   16     next CCW count
+[128:126]   nxt_flag  3      next CCW flags CD, CC, SLI
+[136:129]   nxt_cmd   8      next CCW command code
+[137]       nxt_vld   1      next CCW has been fetched
+[145:138]   pacing    8      pacing count
+[146]       ack_out   1      device-level acknowledgment outstanding
+[158:147]   req_len   12     length minus 1 of the waiting DATA request
+[159]       req_vld   1      a DATA request waits
+[160]       rsp_wait  1      a CMDRESP request waits
+[168:161]   st_byte   8      parked device status
+[169]       st_park   1      a status is parked
+[172:170]   accum     3      accumulated status bits 0 to 2
+[176:173]   inflight  4      DMA commands in flight
+[177]       pend      1      pending on queue space
+[178]       pf_busy   1      a prefetch of the next CCW is outstanding
+[191:179]   spare     13     read and written back unchanged in the base
+==========  ========  =====  ================================================
+
+The revision's held flag takes spare bit 179. The other 12 spare bits stay
+free. The clear after ``rst_core_n`` writes every bit of every context to 0.
