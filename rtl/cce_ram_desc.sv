@@ -1,0 +1,41 @@
+// One 512x64 descriptor bank on a single-port macro.
+module cce_ram_desc (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        en,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic access;
+  logic write_access;
+  logic read_access;
+
+  // No access during scan shift
+  assign access = en & ~scan_en;
+  assign write_access = access & we;
+  assign read_access  = access & ~we;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (access),
+    .A_WEN       (write_access),
+    .A_REN       (read_access),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
