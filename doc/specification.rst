@@ -1,0 +1,672 @@
+Twite-CCE specification
+=======================
+
+Twite-CCE (block ``twite_cce``) executes FICON channel command word (CCW)
+chains for up to 512 open exchanges on the adapter's four 4GFC ports. It lies
+between the FC-2 block to the north and the host DMA engine to the south. The
+FC-2 block sends parsed IU headers and pacing credits. The engine answers each
+request by issuing DMA commands that move the IU's data, and it collects
+ending status for firmware. Firmware opens and closes exchanges, writes CCWs
+and pops ending status over AXI4-Lite.
+
+The block is built in the IHP SG13G2 PDK for 120 MHz at the slow corner
+(1.08 V, 125 C). It is one flat hard block of about 30,000 placed cells and
+eleven SRAM macros. At this size a split into hardened partitions gains
+nothing, so there is one sign-off level and the flat timing is the block's
+timing.
+
+Port formats, registers, the context layout, the send and placement rules,
+ordering and resets are given in Twite-CCE interface. This note describes how
+the block is built to meet them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 10 58
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - ingress
+     - ``cce_ingress``
+     - ``clk_core``
+     - takes headers on the ``hdr_`` link and turns each into a header event
+   * - pacing
+     - ``cce_pacing``
+     - ``clk_core``
+     - takes credit returns on the ``crd_`` link, in any order across
+       exchanges, and turns each into a credit event
+   * - context pipeline
+     - ``cce_ctx_pipe``
+     - ``clk_core``
+     - grants one event a cycle, reads the exchange's 192-bit context,
+       updates it and writes it back, and makes the send, placement,
+       pending and status decisions
+   * - chain sequencer
+     - ``cce_chain_seq``
+     - ``clk_core``
+     - fetches CCWs from the descriptor memory into its prefetch store,
+       keeps the pending map, forms DMA commands on ``dma_cmd_`` and takes
+       completions on ``dma_cpl_``
+   * - status unit
+     - ``cce_status``
+     - ``clk_core``
+     - keeps the ending-status ring and its reservations, and pops entries
+       for the register slave
+   * - register slave
+     - ``cce_axi_regs``
+     - ``clk_axi``
+     - AXI4-Lite slave with CTRL, STATE and ``irq``, and the requests to the
+       core for every register marked "core"
+
+The macros, clock gates and synchronizers are used only through wrappers:
+``cce_ram_ctx``, ``cce_ram_desc``, ``cce_ram_status``, ``cce_clock_gate``,
+``cce_reset_sync`` and ``cce_sync2``. The SRAM wrappers tie the BIST inputs
+inactive and A_DLY and B_DLY to 1, as the macro datasheet requires, and gate
+the macro enables with ``scan_en``.
+
+Context pipeline
+----------------
+
+Events
+~~~~~~
+
+Five sources offer events to one arbiter:
+
+- header events from the ingress unit,
+- credit events from the pacing unit,
+- completion events from the chain sequencer's completion port,
+- chain events from the chain sequencer (open with the first two CCWs,
+  chain advance with a refilled next CCW, and issue for a pending exchange),
+- close requests from the register slave.
+
+Each source holds its event in its own skid buffer until it is granted, so
+no event is lost. The arbiter grants one event in each cycle in which any
+source offers one, in round-robin order. It does not look at queue space
+downstream, and the pipeline has no stall. The pipeline therefore takes one
+event a cycle in total, and a source sees back-pressure only while the sum of
+the offered events exceeds that rate.
+
+Stages
+~~~~~~
+
+Cycles are counted from the header handshake on ``hdr_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - stage
+     - cycle
+     - work
+   * - P0
+     - 1
+     - arbitration, read address to port A of the six context macros,
+       exchange compares against the events ahead
+   * - P1
+     - 2
+     - macro read, DOUT captured in flops beside each macro
+   * - P2
+     - 3
+     - context moved to the update cluster and merged with the writes not
+       yet in the macro (k = 2 to 5)
+   * - P3
+     - 4
+     - update loop with the k = 1 select, pacing and residual arithmetic,
+       send, split and status decisions, write-data select into the result
+       register, DMA and prefetch requests written to their queues
+   * - W0
+     - 5
+     - result moved to staging flops beside each macro
+   * - W1
+     - 6
+     - macro write through port B
+   * - S0
+     - 5
+     - the chain sequencer forms the DMA command in its output register
+       beside the south channel
+   * -
+     - 6
+     - ``dma_cmd_valid`` at the port
+
+A header accepted in cycle 0 therefore shows its DMA command at the port in
+cycle 6 when nothing contends, one cycle inside the bound of 7. The testbench
+reports this as ``header_to_dma_cycles``.
+
+Bypass
+~~~~~~
+
+An event reads the macro at P0 and its result lands in the macro at W1, five
+cycles later. A second event on the same exchange k cycles behind reads
+before the first event's write for k = 1 to 4. At k = 5 the read and the
+write fall on the same clock edge, where the macro leaves the read data
+undefined. So the bypass is five deep, and from k = 6 on the macro holds the
+right data.
+
+The five results are held in the result register (k = 1 and k = 2), the
+staging copy (k = 3) and two write-history registers (k = 4 and k = 5), all at
+the update cluster. For k = 2 to 5, P2 merges the newest matching value with a
+priority mux whose one-hot selects come from the compares made at P0 and P1.
+Only k = 1 is selected inside the update loop, by a 2:1 mux whose select was
+compared at P2.
+
+Update loop
+~~~~~~~~~~~
+
+The loop runs from the result register through the k = 1 select, the pacing
+and residual arithmetic and the send decision to the write-data select and
+back into the result register. It must close in one cycle, because the next
+event on the same exchange needs its result in the following cycle, and no
+pipelining can remove it. Its logic is kept in one compact cluster under the
+north channel (see Floorplan).
+
+The loop is closed by cycle-exact restructuring of the RTL (one-hot selects,
+compares made a cycle early, parallel prefix arithmetic) and by placement.
+The first plain RTL of the context pipeline is kept as the reference. Each
+restructured revision must reproduce the reference's port trace cycle for
+cycle on the sustained workload, and a script compares the two traces. A
+revision that differs in any cycle is not used.
+
+Requests and sends
+------------------
+
+Waiting requests
+~~~~~~~~~~~~~~~~
+
+A DATA request waits in the context with its length (``req_len`` and
+``req_vld``), and a CMDRESP request waits as the flag ``rsp_wait``. The FC-2
+block keeps at most one of each waiting in an exchange, a rule agreed with the
+FC-2 block, and a second one is counted as a protocol error. Because waiting
+requests take no space in the ingress unit, ``hdr_ready`` does not depend on
+them, and ACK headers, which may be what a waiting request needs, always get
+in.
+
+Every event on an OPEN exchange evaluates the send decision after its own
+update. This includes the ACK that clears an outstanding acknowledgment,
+which the base rule does not need but the revised credit rule does (see Late
+change). The rule itself is given in Twite-CCE interface, section Send rule.
+
+- A request that waits for credit stays in the context, and the credit event
+  that raises the pacing count sends it.
+- A request that could be sent but finds a queue without space marks the
+  exchange pending, in the ``pend`` context bit and in a 512-bit pending map
+  in the chain sequencer. The chain sequencer offers an issue event for the
+  exchange once entries free, and that event evaluates the decision again.
+- A DATA request whose next CCW is still being fetched waits for the chain
+  advance event that brings it.
+
+No event waits on a queue that only its own progress can empty. Completions
+are taken whatever the state of ``dma_cmd_ready``, and the north links keep
+taking one event a cycle while the DMA engine holds ``dma_cmd_ready`` low.
+
+Placement over CCWs
+~~~~~~~~~~~~~~~~~~~
+
+The context holds the current CCW and the next CCW of the chain, so a DMA
+command is built from the context alone. The descriptor memory is read only
+to refill the next CCW.
+
+An IU spans at most two CCWs. An IU that crosses the end of its CCW
+with chain-data set is split at P3 into two DMA commands, the next CCW moves
+up to current, and a prefetch request refills the next. Where the two CCWs
+hold less than the IU asks for, the IU is shortened to what they hold. The
+chain sequencer therefore issues no command of its own, and the design has no
+chain-busy mode. Chains of short CCWs cost descriptor rate, not context
+rate.
+
+In flight and ending status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+P3 counts every DMA command in flight in the context (``inflight``, at most
+15), and each completion decrements the count. The ending status is posted
+only when a status is parked, the in-flight count is 0, no request waits and
+the exchange is not pending. Whichever event reaches that state posts it,
+most often the last completion. The status is then posted only after the DMA
+engine has reported all of the exchange's data, and a DMA error is still
+reported in it.
+
+Status reservations
+~~~~~~~~~~~~~~~~~~~
+
+Each successful open reserves one entry of the 512-entry status ring. The
+reservation is used when the status is posted and freed when the entry is
+popped, or when the exchange is closed before it posted status. An open is
+refused with SLVERR when all 512 entries are reserved. The ring can then not
+overflow, however often exchanges are closed and reopened before firmware
+pops.
+
+Generations
+~~~~~~~~~~~
+
+The 4-bit generation of each open is carried in the DMA command tag and
+returned in the completion. A completion whose generation differs from the
+context's, or for a CLOSED exchange, is dropped and counted. Chain events
+carry the generation of the open they belong to (for an open event, the one
+after the context's), and P3 drops a chain event whose generation does not
+match. A CCW prefetched for an old open is therefore not used by a new one.
+
+Generations restart at 0 after ``rst_core_n``, so the DMA engine must be
+reset or drained together with the core (see Twite-CCE integration notes).
+
+Queues
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - queue
+     - written and read
+   * - DMA request queue (8 entries)
+     - written at P3, two entries for a split IU, and read at S0
+   * - prefetch request queue
+     - written at P3 for each CCW move, read by the chain sequencer
+   * - prefetch store (``PREFETCH_DEPTH`` CCWs per FC port)
+     - filled from the descriptor banks ahead of need, read for each refill
+   * - pending map (512 bits)
+     - set at P3, cleared when the exchange's issue event is granted
+
+The depth of the prefetch request queue is not fixed yet and will be stated
+here with the first RTL.
+
+P3 writes a queue only while it has a free entry, which it knows from a count
+at the start of the cycle. With the reservation at P3 and 8 entries, the
+queue does not limit the event rate. The sustained workload run reports the
+rate as ``event_rate_pct``, which must be 100.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 24 26
+
+   * - memory
+     - macros
+     - organization
+     - access
+   * - context
+     - 6 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 512 x 192 bits, slice n in macro n
+     - port A read at P0, port B write at W1
+   * - descriptors
+     - 4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2,048 CCWs, bank from index bits [1:0]
+     - chain sequencer reads, register writes
+   * - status ring
+     - 1 x ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 512 ending-status words
+     - status unit writes and pops
+
+A register write to a descriptor bank that the chain sequencer is reading
+waits for it, and for at most 2 cycles.
+
+Macro timing
+~~~~~~~~~~~~
+
+The macros are slow against the 8.333 ns period, and their timing sets the
+placement of the flops around them. From the slow-corner models:
+
+- Clock-to-DOUT is 6.56 ns for the two-port macro and 6.42 ns for the
+  single-port macros at a sharp clock and a light load. It rises to about
+  6.69 ns at a 0.2 ns clock slew and 34 fF.
+- With the 5% late derate, 6.69 ns becomes 7.02 ns. With 250 ps of
+  uncertainty, about 1.0 ns is left for the DOUT wire, the capture flop's
+  setup and clock skew (1.2 ns at the lightest load).
+- Every DOUT therefore goes straight to a capture flop beside its macro, and
+  no logic sits between them.
+- The inputs trade a small or negative setup for a large hold: 1.02 ns on
+  B_DIN and 0.89 ns on B_ADDR. A staging flop beside the macro gives about
+  0.36 ns, which misses.
+
+So the clock tree clocks each macro about 0.8 ns ahead of its own capture and
+staging flops at the slow corner. With 50 ps of hold uncertainty, B_DIN then
+needs 1.02 - 0.8 + 0.05 = 0.27 ns and the staging flop gives 0.36 ns. The same
+0.8 ns is added to the DOUT capture margin. The P0 address path, which starts
+at the arbiter, loses 0.8 ns and is planned with over 2 ns of setup slack.
+Where the fast corner still misses hold, delay cells on the macro inputs are
+counted in the repair budget, up to about 580 cells (the macro data and
+address inputs). Figures from the macro models are estimates until they are
+checked on the extracted layout.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 46
+
+   * - clock
+     - func period
+     - scan_shift period
+     - domain
+   * - ``clk_core``
+     - 8.333 ns
+     - 40 ns
+     - all logic but the register slave
+   * - ``clk_axi``
+     - 16.666 ns
+     - 40 ns
+     - register slave and ``irq``
+
+The chip divides ``clk_axi`` from the core source, and its rising edges
+coincide with every other ``clk_core`` rising edge at our pins. We time the
+two clocks together, so paths between them are ordinary register-to-register
+paths. Both trees are built to the same insertion delay at the crossing
+registers.
+
+A level still crosses badly in both directions. An AXI-domain level is seen by
+two core edges, and a one-cycle core pulse can fall between two ``clk_axi``
+edges. So each request and acknowledge between the domains is a toggle, and
+the receiver acts once when the toggle differs from its own registered copy.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_axi_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain
+(``cce_reset_sync``). An asynchronous assertion would clear the flops that
+launch into the other domain inside that domain's setup window, so those
+flops take a copy of the reset that is asserted and released on the clock.
+Each domain's in-reset state reaches the other through a two-stage
+synchronizer (``cce_sync2``). These are the block's only asynchronous
+crossings.
+
+While either domain is in reset, the request and acknowledge toggles and their
+copies on both sides are cleared, and an AXI access waiting on the core ends
+with SLVERR. A reset of one domain alone therefore leaves no toggle that differs
+from its copy, and creates no false request or acknowledge. No port
+accepts a transfer while the logic behind it is in reset. After
+``rst_core_n`` the context pipeline writes all 512 contexts CLOSED before any
+ready rises. What each reset does at the ports is given in Twite-CCE
+interface, section Resets.
+
+The minimum lengths cover the slowest work that a reset must finish while it
+is held, which is the other domain's view of it:
+
+- ``rst_core_n`` must be seen by the AXI side, which takes two ``clk_axi``
+  edges through the synchronizer and a third to clear its side and end a
+  waiting access. An assertion just before an edge can go metastable and cost
+  a fourth edge. Four ``clk_axi`` cycles are 8 ``clk_core`` cycles, which is
+  the minimum.
+- ``rst_axi_n`` must be seen by the core in the same way, which takes four
+  ``clk_core`` edges, or two ``clk_axi`` cycles. We require 4 ``clk_axi``
+  cycles, so both resets have the same minimum of 66.7 ns and two cycles of
+  margin are left.
+
+Both clocks must run while a reset is asserted.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - 120 MHz and 60 MHz
+   * - scan_shift
+     - 1
+     - 1
+     - both at 25 MHz
+
+In test mode the reset synchronizers are bypassed, held in reset and kept out
+of the chains, so leaving test mode always releases through both stages. The
+SRAM wrappers gate the macro enables with ``scan_en``, so a shift never
+accesses a macro.
+
+Scan is full scan in eight chains, stitched by location after the first global
+placement. Chain 0 holds the ``clk_axi`` flops and chains 1 to 7 the
+``clk_core`` flops, so no chain crosses clock domains. At about 7,300 flops a
+core chain holds about 1,000 flops, and its length is to be measured after
+stitching. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
+``scan_en``, on every register bank that has a common enable.
+
+Size
+----
+
+The sizing parameter is ``PREFETCH_DEPTH``, the CCWs that the chain sequencer
+holds ahead for each FC port. It is planned at 16 and accepted from 8 to 32
+after trial synthesis. At 8, chains of short CCWs run out of prefetched CCWs
+and lose descriptor rate, while the context pipeline still takes one event a
+cycle.
+
+The planned cell budget is about 30,000 placed cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - cells
+   * - context pipeline
+     - 7,000
+   * - chain sequencer with prefetch store
+     - 9,000
+   * - ingress and pacing
+     - 2,000
+   * - status unit and register slave
+     - 3,000
+   * - clock tree, scan and repair
+     - 9,000
+
+The area is derived as follows.
+
+- The prefetch store is four queues of ``PREFETCH_DEPTH`` entries of about
+  76 bits, 4,864 flops at depth 16. With about 2,400 flops elsewhere the block
+  has about 7,300 flops.
+- Every flop is a scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2), which gives
+  0.464 mm2.
+- The other 22,700 cells average about 11 um2, which gives 0.250 mm2.
+- The standard cells thus take about 0.71 mm2 at depth 16.
+- The macros take 1.584 mm2 (6 x 685.49 x 219.77 um, 4 x 784.48 x 191.34 um
+  and 1 x 416.64 x 191.34 um).
+- At 52% utilization the core is (0.71 + 1.584) / 0.52 = 4.41 mm2. The north
+  strip sets the width at about 4.30 mm (see Floorplan), so the height is
+  about 1.03 mm and the aspect ratio 4.2:1.
+
+Each step of 8 entries adds 2,432 flops (0.154 mm2) and their read muxes,
+about 0.185 mm2 of cells in all, or 0.36 mm2 of core at 52%. At 4.30 mm width
+that is 0.083 mm of height per step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``PREFETCH_DEPTH``
+     - store flops
+     - cell area
+     - core height
+     - aspect ratio
+   * - 8
+     - 2,432
+     - 0.53 mm2
+     - 0.95 mm
+     - 4.6:1
+   * - 16
+     - 4,864
+     - 0.71 mm2
+     - 1.03 mm
+     - 4.2:1
+   * - 24
+     - 7,296
+     - 0.90 mm2
+     - 1.11 mm
+     - 3.9:1
+   * - 32
+     - 9,728
+     - 1.08 mm2
+     - 1.19 mm
+     - 3.6:1
+
+These figures are estimates. The outline is fixed at RTL freeze from the
+measured area of the first synthesis, and the measured cell count and area are
+to be measured.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 4:1, 4.30 mm wide, between the FC-2 block
+to the north and the DMA engine to the south.
+
+North strip
+~~~~~~~~~~~
+
+The six context macros stand in a row along the north edge in R0, pins facing
+south. Between the third and fourth macro a 100 um channel carries the header
+and credit links. The strip is 6 x 685.49 + 100 = 4,213 um, which sets the
+core width at about 4.30 mm.
+
+The channel's 92 pins sit at its mouth and alternate between Metal2 and
+Metal4. On one layer, 92 pins two Metal2 tracks apart (0.96 um) would need
+88 um. Alternating, each layer holds 46 pins in 44 um, well inside the
+channel. The channel has 208 vertical tracks on each of Metal2 and Metal4 for
+the 92 signals.
+
+South strip
+~~~~~~~~~~~
+
+From the west, the status macro, descriptor banks 0 and 1, a 200 um channel
+for the DMA links, then banks 2 and 3, all in MX with pins facing north. The
+strip is 416.64 + 4 x 784.48 + 200 = 3,755 um. The channel lies below the
+north channel and carries 180 signals on 833 vertical tracks of Metal2 and
+Metal4.
+
+Middle band
+~~~~~~~~~~~
+
+Between the strips the band is about 1.03 - 0.22 - 0.19 = 0.62 mm high, about
+550 um of it placeable once the macro halos are taken off.
+
+- A row of capture and staging flops lies under each context macro.
+- The update loop (the P2 output, the result register, the k = 1 select and
+  the arithmetic) sits at the centre under the north channel, in a guide of
+  about 400 x 300 um kept near 45% full.
+- The staging copy and the two write-history registers feed only the P2
+  merge, so they are placed just outside the guide. With them inside, the
+  guide would hold 960 flops and be about 76% full.
+- The ingress and pacing units sit at the north channel's mouth.
+- The chain sequencer and its prefetch store lie between the cluster and the
+  south channel.
+- The status unit and the register slave lie at the west end, near their
+  pins.
+
+The longest transports run from the end macros to the cluster, about 2.0 mm
+(about 1.1 ns buffered), and each has a full cycle (P2 and W0). The header and
+DMA buses cross the macro strips only in their channels, because the macros
+block Metal1 to Metal4 and Metal5 runs east to west.
+
+Signals route on Metal1 to Metal5 only. TopMetal1 carries the grid, and
+TopMetal2 belongs to the chip.
+
+Power
+-----
+
+- Metal1 follow-pin rails in every row.
+- Metal5 straps east to west over each macro strip, which pick up the macros'
+  Metal4 VDD!, VDDARRAY! and VSS! pins, and across the middle band.
+- TopMetal1 straps north to south over the whole block, which are the block's
+  supply pins.
+- Nothing is drawn on TopMetal2, which the chip owns.
+
+The static IR drop must stay within 3% on each rail. The block is fed where
+the chip's TopMetal2 straps cross our TopMetal1 pins. The drops of the chip's
+grid and of ours add, so the block is held to its share of the 3%, measured
+from its pins (see Twite-CCE integration notes). The block's drop and the feed
+pitch are to be measured in the IR-drop run.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - target
+   * - setup
+     - 120 MHz at the slow corner (1.08 V, 125 C), 5% OCV
+   * - hold
+     - slow and fast corners
+   * - uncertainty
+     - 250 ps setup, 50 ps hold
+   * - north links (``hdr_``, ``crd_``)
+     - 3.3 ns input and output delay
+   * - south links (``dma_cmd_``, ``dma_cpl_``)
+     - 3.75 ns input and output delay
+   * - AXI4-Lite and ``irq``
+     - 7.5 ns input and output delay
+   * - scan ports in scan_shift
+     - 16 ns input and output delay
+   * - port drivers and loads
+     - ``sg13g2_buf_4``, 10 fF on the north and south links, 20 fF on the
+       west ports
+   * - utilization at start
+     - 52%
+   * - static IR drop
+     - 3% per rail
+   * - event rate
+     - one context event per cycle (``event_rate_pct`` = 100)
+   * - latency
+     - header accepted to ``dma_cmd_valid`` at most 7 cycles uncontended
+       (planned 6)
+
+Port budgets are counted from the mean clock arrival at the port registers,
+so the insertion delay does not take from them. The port registers must
+therefore be clocked near the mean arrival. The measured figures stand in the
+table of runs and are to be measured.
+
+Late change
+-----------
+
+After netlist freeze one ECO changes the credit rule. Under the base rule an
+exchange may send an IU while its pacing count is above zero. Under the
+revised rule, while a device-level acknowledgment is outstanding, the last
+credit is held for the command-response IU, and a saturating 8-bit
+HELD_COUNT is readable at the HELD register, which the base reserves and
+reads as 0. The change waits on the host vendor's interoperability
+qualification, so both revisions are delivered.
+
+The base is prepared for it:
+
+- The held flag takes spare context bit 179, which the base reads and writes
+  back unchanged. No 512 new flops are needed.
+- The ACK event already evaluates the send decision in the base, so a held IU
+  is sent by the ACK that clears the acknowledgment.
+- The revised rule adds an AND-OR level and a net to the send decision, about
+  0.5 ns with derate. So the base must close every path through the send
+  decision with 0.8 ns of setup slack at the slow corner, which leaves 0.3 ns
+  after the change.
+- Free sites stay inside the loop's guide next to the pacing compare and
+  around the register read mux.
+- Clock leaves in the guide keep two of their eight fanout slots free, so the
+  new flops join existing leaves. They also join existing scan chains.
+
+The ECO is a script on the routed database, with the clock tree and macros
+frozen and at most 300 instances added or moved. We estimate about 100. The
+result must be proved equivalent to the base RTL with the ECO patch applied.
+The base database stays unchanged, and each revision has its own sign-off with
+the same targets.
+
+Known limits
+------------
+
+- A completion of a previous life of the block that arrives after
+  ``rst_core_n`` and a reopen with the same generation cannot be told apart
+  from a completion of the new open. The integration rule that the DMA engine
+  is reset or drained with the core is what excludes it.
+- The generation is 4 bits, so a completion that is still outstanding after
+  16 reopens of its exchange matches the newest open. Firmware must not reopen
+  an exchange 16 times while a completion of it may be outstanding.
