@@ -1,0 +1,200 @@
+Twite-CCE integration notes
+===========================
+
+Twite-CCE is delivered as one hard block, ``twite_cce``, placed between the
+FC-2 block to the north and the host DMA engine to the south. Both neighbors
+keep their floorplans. The block's links face them directly, and AXI4-Lite,
+clocks, resets and test come in from the west. The port formats and
+behaviour are given in Twite-CCE interface, and the design in Twite-CCE
+specification.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 10 26
+
+   * - interface
+     - ports
+     - edge
+     - place and layer
+   * - header
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_data[63:0]``
+     - north
+     - mouth of the north channel, alternating Metal2 and Metal4
+   * - credit
+     - ``crd_valid``, ``crd_ready``, ``crd_data[23:0]``
+     - north
+     - mouth of the north channel, alternating Metal2 and Metal4
+   * - DMA command
+     - ``dma_cmd_valid``, ``dma_cmd_ready``, ``dma_cmd_data[127:0]``
+     - south
+     - mouth of the south channel, alternating Metal2 and Metal4
+   * - DMA completion
+     - ``dma_cpl_valid``, ``dma_cpl_ready``, ``dma_cpl_data[47:0]``
+     - south
+     - mouth of the south channel, alternating Metal2 and Metal4
+   * - register
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - west
+     - Metal3
+   * - interrupt
+     - ``irq``
+     - west
+     - Metal3
+   * - clocks and resets
+     - ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``
+     - west
+     - Metal3
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west
+     - Metal3
+
+The north channel is 100 um wide and lies between the third and fourth
+context macros, at the middle of the north edge. Its 92 pins alternate
+between Metal2 and Metal4, so each layer holds 46 pins. The south channel is
+200 um wide and lies below the north channel, between descriptor banks 1
+and 2, with 180 pins. The FC-2 block and the DMA engine should place their
+own pins opposite these mouths, because the links cannot cross the macro
+strips elsewhere below Metal5.
+
+Outputs are driven by ``sg13g2_buf_4`` and are timed into 10 fF on the north
+and south links and 20 fF on the west ports. Inputs are timed from an
+``sg13g2_buf_4`` driver. A larger load must be agreed before the block is
+signed off.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ports
+     - clock
+     - input and output delay
+   * - ``hdr_``, ``crd_``
+     - ``clk_core``
+     - 3.3 ns
+   * - ``dma_cmd_``, ``dma_cpl_``
+     - ``clk_core``
+     - 3.75 ns
+   * - ``axi_``, ``irq``
+     - ``clk_axi``
+     - 7.5 ns
+   * - ``scan_in``, ``scan_out`` in scan_shift
+     - chain clock
+     - 16 ns
+
+The budgets are counted from the mean clock arrival at the block's port
+registers. The neighbor's side of each link must fit in the rest of the
+period, measured from the same clock edge at its own registers.
+
+Clocks
+------
+
+``clk_core`` runs at 120 MHz (8.333 ns). ``clk_axi`` runs at 60 MHz
+(16.666 ns) and must be divided from the same source as ``clk_core``. Its
+rising edges must coincide with every other rising edge of ``clk_core`` at
+our pins. We time the two clocks as one synchronous pair, so any offset
+between them at our pins takes from the 250 ps setup and 50 ps hold
+uncertainty of the paths between the domains. In scan shift both clocks run
+at 25 MHz.
+
+The insertion delay of each clock, from its pin to the registers, is to be
+measured after clock tree synthesis. Both trees are built to the same
+insertion delay at the registers that cross between the domains, and the
+figures will be stated here for each corner.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - minimum length
+     - note
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - the block writes all 512 contexts CLOSED after release and raises no
+       ready until STATE bit 0 is set
+   * - ``rst_axi_n``
+     - 4 ``clk_axi`` cycles
+     - clears the register slave, CTRL and ``irq``, and the streaming links
+       go on
+
+Both resets are active low and asynchronous. They may be asserted at any
+time, alone or together, and both clocks must run while either is asserted.
+The block synchronizes their release itself, so no synchronizer is needed
+outside.
+
+The DMA engine must be reset or drained together with ``rst_core_n``.
+Generations restart at 0 after the core reset, so a completion of the
+previous life that arrives after an exchange has been reopened cannot be told
+from a completion of the new open. Completions for CLOSED exchanges are
+dropped and counted.
+
+Power
+-----
+
+The block's supply pins are TopMetal1 straps that run north to south over the
+whole block, for VDD and VSS. The chip feeds them where its TopMetal2 straps
+cross them. The pitch of those crossings is to be stated from the block's
+IR-drop run. Nothing of the block is drawn on TopMetal2.
+
+The 3% static IR-drop limit on each rail is shared between the chip and the
+block, because the drop of the chip's grid to our pins and the drop of our
+grid from the pins to the cells add. The block is checked with ideal sources
+at its TopMetal1 pins, and its measured drop is its share of the 3%. The chip
+must hold its own drop at our pins within the rest. The block's figure is to
+be measured.
+
+Routing
+-------
+
+The block's signals route on Metal1 to Metal5, and its grid uses Metal5 and
+TopMetal1. TopMetal2 over the block is free for the chip's power and signals.
+The chip may route over the block only on TopMetal2.
+
+Scan
+----
+
+The block has full scan in eight chains, each with its own ``scan_in`` and
+``scan_out`` pin. Chain 0 holds the ``clk_axi`` flops, and chains 1 to 7 the
+``clk_core`` flops. Shifting needs ``test_mode`` and ``scan_en`` high and both
+clocks at 25 MHz. The reset synchronizers are bypassed in test mode, and no
+macro is accessed while ``scan_en`` is high. The chain lengths are to be
+measured after stitching and will be stated here. Tie ``test_mode`` and
+``scan_en`` low in functional mode.
+
+Hand-off views
+--------------
+
+Both revisions, the base and the ECO revision, are handed over with these
+views, built by make from the block's checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - contents
+   * - GDS
+     - the full layout with the macros merged
+   * - LEF abstract
+     - outline, pins and obstructions for the chip's place and route
+   * - Liberty
+     - timing model of the block at each corner (slow and fast)
+   * - netlist
+     - the final netlist with scan stitched
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - constraints for each mode (func and scan_shift)
+
+The run records and the sign-off results come with the views. The tools that build each view, with their versions, are listed in the
+README of the tools folder.
