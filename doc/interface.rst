@@ -17,8 +17,8 @@ depend on ready in the same cycle, and may drop ready at any time.
 
 An exchange is named by its 9-bit exchange index (``xid``, 0 to 511). Each
 open of an exchange has a 4-bit generation (``gen``). The generation of an
-exchange increments by one at every successful open, modulo 16, and starts at
-0 after ``rst_core_n``.
+exchange increments by one at every successful open, modulo 16, and is 0
+after ``rst_core_n``, so the first open of an exchange has generation 1.
 
 Exchange life
 -------------
@@ -77,8 +77,16 @@ are counted as protocol errors, set bit 2 of the accumulated status and are
 otherwise dropped. Because requests wait in the context, a waiting request
 never holds ``hdr_ready`` low.
 
-A header for an exchange that is CLOSED or ENDED is dropped and counted in
-DROP_COUNT. So is a STATUS header that finds a status already parked.
+A header with an unknown type, or a DATA header with a length of 0 or more
+than 2048, is counted in PROTO and dropped, whatever the state of the
+exchange, and leaves the accumulated status alone. Otherwise a header for an
+exchange that is CLOSED or ENDED is dropped and counted in DROPS[31:16]. A
+STATUS header that finds a status already parked is counted in PROTO, sets
+bit 2 and is dropped.
+
+A STATUS header cancels any DATA or CMDRESP request of the exchange that has
+not been sent, because the device sends no further credits for an operation
+that it has ended. A cancelled request sets bit 3 of the accumulated status.
 
 Credit link
 -----------
@@ -94,7 +102,7 @@ bits     field    meaning
 
 Credits arrive in any order across exchanges. The pacing count of the exchange
 increases by ``count`` and saturates at 255. A credit for an exchange that is
-CLOSED or ENDED is dropped and counted in DROP_COUNT.
+CLOSED or ENDED is dropped and counted in DROPS[31:16].
 
 Send rule
 ---------
@@ -150,13 +158,17 @@ A DATA request of length L against a current residual R is placed as follows.
    at the next CCW's address, at most the next CCW's count. The next CCW
    becomes current, less what the second command took, and a prefetch of the
    CCW after it is requested. An IU never spans more than two CCWs. Where the
-   two CCWs hold less than L, the IU is shortened to what they hold.
+   two CCWs hold less than L, the IU is shortened to what they hold, and
+   where the second CCW has chain-data clear, bit 1 (incorrect length) is set
+   unless the second CCW has SLI set. A second command of 0 bytes (a next CCW
+   of count 0) is left out, and the first command then carries ``last``.
 3. If L is more than R, chain-data is set and the next CCW is not fetched
    yet, the request waits for the chain-advance event that brings it.
 4. If L is more than R and chain-data is clear, the IU is shortened to R bytes
    and bit 1 (incorrect length) of the accumulated status is set, unless the
-   current CCW has SLI set. If R is 0 as well, nothing is sent and the request
-   is dropped.
+   current CCW has SLI set. If R is 0 as well, nothing is sent, the request is
+   dropped, and bit 1 is set on the same terms. A dropped request takes no
+   credit.
 
 The length of an IU as sent is the sum of its commands' lengths, and the
 ``offset`` of its second command is the first command's length.
@@ -182,8 +194,7 @@ bits       field       meaning
 
 The CCW index is 11 bits (2,048 descriptors). Descriptor bank is index[1:0]
 and the row in the bank is index[10:2]. The CCW after index i is i + 1 modulo
-2,048. With SLI set in the current CCW, case 3 of the placement does not set
-the incorrect-length bit. Chain-command ends the data chain like a CCW without
+2,048. SLI acts only in case 4 of the placement and at the end of a split. Chain-command ends the data chain like a CCW without
 chain-data. The engine does not act on it further.
 
 DMA command link
@@ -205,8 +216,11 @@ bits         field      meaning
 [85:78]      command    CCW command code
 ===========  =========  ==================================================
 
-Commands leave in the order in which the context pipeline produced them. The
-two commands of a split IU leave back to back, first part first. The DMA
+Commands leave in the order in which the context pipeline produced them. No
+other command leaves between the two commands of a split IU, and the first
+part goes first. The second command takes ``command`` from the next CCW. A
+CMDRESP command has address 0, length 0, offset 0, ``last`` set and
+``command`` from the current CCW. The DMA
 engine returns exactly one completion for each command, in any order.
 
 DMA completion link
@@ -226,10 +240,12 @@ bits       field     meaning
 A completion decrements the exchange's DMA-in-flight count. With ``error`` set
 it also sets bit 0 of the accumulated status. A completion whose generation
 differs from the exchange's, or for a CLOSED exchange, is dropped and counted
-in DROP_COUNT. A completion for an ENDED exchange cannot occur, because status
-is posted only with no command in flight. ``dma_cpl_ready`` is high whenever
-the block is out of reset and its context clear has ended, whatever the state
-of ``dma_cmd_ready``. At most 15 commands of one exchange are in flight, since
+in DROPS[15:0]. A completion with the generation of an ENDED exchange cannot
+occur, because status is posted only with no command in flight. One of an
+older open is dropped by generation. ``dma_cpl_ready`` is low only while the
+block is in reset or clearing its contexts, or while the completion source's
+skid buffer is full because the arbiter has granted other sources. It never
+depends on ``dma_cmd_ready``. At most 15 commands of one exchange are in flight, since
 the count is 4 bits. A send that would exceed this waits for a completion.
 
 Ending status
@@ -248,7 +264,8 @@ bits       field       meaning
 =========  ==========  ==============================================
 [7:0]      status      device status byte
 [15:8]     accum       accumulated status (bit 0 DMA error, bit 1
-                       incorrect length, bit 2 protocol error)
+                       incorrect length, bit 2 protocol error, bit 3
+                       request cancelled by status)
 [24:16]    xid         exchange
 [28:25]    gen         generation of the open
 [31]       valid       1 for an entry, 0 when the queue was empty
@@ -256,7 +273,8 @@ bits       field       meaning
 
 Each successful open reserves one entry in the 512-entry queue. The
 reservation is used when the status is posted and freed when the entry is
-popped, or when the exchange is closed before it posted status. An open that
+popped, or by a CLOSE that finds the exchange OPEN. A CLOSE of an ENDED or
+CLOSED exchange frees nothing. An open that
 finds all 512 entries reserved is refused. So the queue never overflows,
 however late firmware pops it.
 
@@ -284,7 +302,7 @@ address     name       access  core  contents
 0x001C      DESC_LO    RW      yes   [31:0] low half of the descriptor
 0x0020      DESC_HI    W       yes   high half; writes the 64-bit descriptor at
                                      DESC_IDX, then DESC_IDX increments
-0x0024      STAT_POP   R       yes   status entry; a read pops it
+0x0024      STAT_POP   R       yes   head status entry; see below
 0x0028      STAT_CNT   R       yes   [9:0] entries waiting, [25:16] entries
                                      reserved
 0x002C      DROPS      R       yes   [15:0] dropped completions, [31:16]
@@ -299,6 +317,13 @@ CLOSED, or when no status entry is free. Otherwise its response comes after
 the context of the new open has been written, so a header sent after the
 response is always taken by the new open. A write to CLOSE responds once the
 context is CLOSED. A write to DESC_HI responds once the descriptor is written.
+
+A read of STAT_POP returns the entry at the head of the queue. The entry is
+removed only after the R handshake of that read, by a second request that the
+slave sends to the core on its own. An entry is therefore never lost to
+``rst_axi_n``. When the reset falls between the R handshake and the removal,
+the same entry is read again, and firmware tells the copies apart by xid and
+generation. A write-only register (OPEN, CLOSE, DESC_HI) reads 0.
 
 ``irq`` is high while CTRL bit 0 is set and at least one status entry waits.
 It is registered on ``clk_axi``.
@@ -324,9 +349,9 @@ cycle                                  completion, chain and close sources;
                                        the order is free, and each is applied
                                        in full
 CLOSE while events of the exchange     events granted after the close find it
-are in flight                          CLOSED and are dropped and counted;
-                                       completions of the old open are dropped
-                                       by generation
+are in flight                          CLOSED; headers, credits and completions
+                                       are dropped and counted; chain and issue
+                                       events are dropped uncounted
 completion after close and reopen      dropped, since its generation belongs to
                                        the old open (up to 15 reopens)
 register write to a descriptor bank    the chain sequencer's read goes first;
@@ -339,7 +364,9 @@ status post and pop in one cycle       the post goes first and the pop follows
                                        queue returns valid = 0
 prefetched CCW of an old open          the chain-advance event carries the
                                        generation and is dropped at the
-                                       pipeline
+                                       pipeline without being counted; so is
+                                       any chain or issue event that finds the
+                                       exchange CLOSED or ENDED
 OPEN of an exchange that is not        SLVERR, nothing changes
 CLOSED
 =====================================  =======================================
@@ -369,11 +396,17 @@ reset          minimum length          what it does
                                        are kept, and the streaming links go on
 =============  ======================  =========================================
 
-While either reset is asserted, the request and acknowledge state on both
-sides of the crossing is cleared, so neither side acts on a stale request
-after the other leaves reset. After ``rst_axi_n`` alone, the first AXI access
-may start in the first cycle after the release. It is answered once the core
-has seen the release.
+Each domain sends the other a copy of its reset that is asserted and released
+on its own clock, on the same edge that clears its request or acknowledge
+toggle and held data. Because the clocks are synchronous, this copy crosses as
+an ordinary timed signal. While a receiver sees the copy asserted, it acts on
+no toggle and loads its copy of the toggle from the incoming one. So a reset
+of one domain alone never makes a false request or a false acknowledge. When
+the core sees the register slave in reset while it is carrying out an access,
+it finishes that access, sends no acknowledge for it, and takes no new request
+until it has finished. After ``rst_axi_n`` alone, the first AXI access may start
+in the first cycle after the release. It is answered once the core has seen
+the release and finished any abandoned access.
 
 Because the generations restart at 0 after ``rst_core_n``, the DMA engine must
 be reset or drained with the core. A completion that still arrives for a
@@ -408,12 +441,15 @@ bits        field     width  meaning
 [160]       rsp_wait  1      a CMDRESP request waits
 [168:161]   st_byte   8      parked device status
 [169]       st_park   1      a status is parked
-[172:170]   accum     3      accumulated status bits 0 to 2
-[176:173]   inflight  4      DMA commands in flight
-[177]       pend      1      pending on queue space
-[178]       pf_busy   1      a prefetch of the next CCW is outstanding
-[191:179]   spare     13     read and written back unchanged in the base
+[173:170]   accum     4      accumulated status bits 0 to 3
+[177:174]   inflight  4      DMA commands in flight
+[178]       pend      1      pending on queue space
+[179]       pf_busy   1      a prefetch of the next CCW is outstanding
+[191:180]   spare     12     read and written back unchanged in the base
 ==========  ========  =====  ================================================
 
-The revision's held flag takes spare bit 179. The other 12 spare bits stay
-free. The clear after ``rst_core_n`` writes every bit of every context to 0.
+An open writes the whole context, spare bits as 0, and so does the clear. The
+revision's held flag takes spare bit 180, and the other 11 spare bits stay
+free. In the revision the held flag clears when the request is sent, dropped
+or cancelled, and by OPEN and CLOSE. Placement drops are applied before the
+credit rule, so a request that would be dropped is never held. The clear after ``rst_core_n`` writes every bit of every context to 0.
