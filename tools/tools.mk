@@ -1,0 +1,19 @@
+SYNTH_THREADS ?= 8
+FLOW_THREADS ?= 4
+EQUIV_THREADS ?= 4
+
+# SYNTHESIS
+# Run as: SYNTH_OUT=DIR SYNTH_SDC=FILE SYNTH_FILES="..." SYNTH_PARAMETERS="NAME=VALUE .." $(SYNTH)
+SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+SYNTH_SCRIPTS = tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR = laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+# SIMULATION
+SIM = poppy
+
+# EQUIVALENCE
+# Run as: $(EQUIV) NETLIST STAGES WORK
+EQUIV = EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck/run
+EQUIV_SCRIPTS = tools/eqcheck/run tools/eqcheck/job.yaml tools/eqcheck/drop_port.py
