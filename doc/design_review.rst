@@ -97,10 +97,10 @@ Failing cases
        presents an open. Its flops clear inside the core's setup window, and
        the core takes a wrong exchange or pointer or goes metastable.
      - medium
-     - Flops that launch into the other domain take a copy of the reset that
-       is asserted on the clock. Each in-reset state crosses through a
-       two-stage synchronizer, and the other domain accepts no transfer that
-       needs the domain in reset.
+     - Flops that launch into the other domain are cleared by a copy of
+       the reset that is asserted and released on their own clock. The copy
+       is sent to the other domain as a timed signal, and that domain
+       accepts no transfer that needs the domain in reset.
      - bench run with each reset alone in mid-traffic and an access in the
        first cycle after it (named when the bench lands); sign-off crossings
        check
@@ -109,7 +109,7 @@ Failing cases
        the acknowledgment clears, but the base ACK event has no send term.
        A held flag of 512 new flops would exceed the 300-instance ECO.
      - medium
-     - The held flag takes spare context bit 179, which the base carries
+     - The held flag takes spare context bit 180, which the base carries
        through and writes back. The ACK event evaluates the send decision in
        the base.
      - bench runs in both revisions at pacing 0, 1 and 2 with and without an
@@ -228,8 +228,8 @@ again in the same way. These cases failed.
      - A reset of one domain cleared its toggles while the other side kept
        its copies. The difference was taken as a new request or acknowledge.
      - Fixed. While either domain is in reset, the toggles and their copies
-       on both sides are cleared, and an AXI access waiting on the core ends
-       with SLVERR.
+       on both sides are cleared, and neither side acts on a toggle. An AXI
+       access waiting on the core ends with SLVERR.
      - bench run with each reset alone at its minimum length in each cycle
        of a transfer between the clocks (named when the bench lands);
        sign-off crossings check

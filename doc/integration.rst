@@ -56,7 +56,8 @@ The north channel is 100 um wide and lies between the third and fourth
 context macros, at the middle of the north edge. Its 92 pins alternate
 between Metal2 and Metal4, so each layer holds 46 pins. The south channel is
 200 um wide and lies below the north channel, between descriptor banks 1
-and 2, with 180 pins. The FC-2 block and the DMA engine should place their
+and 2, with 180 pins. The north and south pins stand 0.96 um apart, and the
+west pins 1.68 um apart on Metal3, centred on the middle band. The FC-2 block and the DMA engine should place their
 own pins opposite these mouths, because the links cannot cross the macro
 strips elsewhere below Metal5.
 
@@ -141,8 +142,8 @@ dropped and counted.
 Power
 -----
 
-The block's supply pins are TopMetal1 straps that run north to south over the
-whole block, for VDD and VSS. The chip feeds them where its TopMetal2 straps
+The block's supply pins are TopMetal1 straps for VDD and VSS that run north
+to south over the whole block, 10 um wide at a 100 um pitch. The chip feeds them where its TopMetal2 straps
 cross them. The pitch of those crossings is to be stated from the block's
 IR-drop run. Nothing of the block is drawn on TopMetal2.
 

@@ -226,7 +226,10 @@ only when a status is parked, the in-flight count is 0, no request waits and
 the exchange is not pending. Whichever event reaches that state posts it,
 most often the last completion. The status is then posted only after the DMA
 engine has reported all of the exchange's data, and a DMA error is still
-reported in it.
+reported in it. A STATUS header cancels the requests of the
+exchange that have not been sent, because the device sends no more credits
+for an operation that it has ended, so a waiting request does not hold the
+status back.
 
 Status reservations
 ~~~~~~~~~~~~~~~~~~~
@@ -371,34 +374,39 @@ Resets
 
 ``rst_core_n`` and ``rst_axi_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer in their own domain
-(``cce_reset_sync``). An asynchronous assertion would clear the flops that
-launch into the other domain inside that domain's setup window, so those
-flops take a copy of the reset that is asserted and released on the clock.
-Each domain's in-reset state reaches the other through a two-stage
-synchronizer (``cce_sync2``). These are the block's only asynchronous
-crossings.
+(``cce_reset_sync``). The reset pins are the block's only asynchronous
+inputs.
 
-While either domain is in reset, the request and acknowledge toggles and their
-copies on both sides are cleared, and an AXI access waiting on the core ends
-with SLVERR. A reset of one domain alone therefore leaves no toggle that differs
-from its copy, and creates no false request or acknowledge. No port
-accepts a transfer while the logic behind it is in reset. After
-``rst_core_n`` the context pipeline writes all 512 contexts CLOSED before any
-ready rises. What each reset does at the ports is given in Twite-CCE
-interface, section Resets.
+The flops that launch into the other domain must not be cleared
+asynchronously, because that would change them inside the other domain's
+setup window. So each domain makes a copy of its reset that is asserted and
+released on its own clock, and clears its request or acknowledge toggle and
+its held data on the same edge. The copy is sent to the other domain, and
+because the clocks are synchronous it crosses as an ordinary timed signal.
 
-The minimum lengths cover the slowest work that a reset must finish while it
-is held, which is the other domain's view of it:
+While a domain sees the other's reset copy asserted, it acts on no toggle from
+that side, loads its copy of the incoming toggle from it, and clears its own
+outgoing toggle. An AXI access waiting on the core ends with SLVERR, and the
+core finishes an access it was carrying out without acknowledging it. When the
+reset ends, each toggle equals its copy, so a reset of one domain alone
+creates no false request or acknowledge. No port accepts a transfer while the
+logic behind it is in reset. After ``rst_core_n`` the context pipeline writes
+all 512 contexts CLOSED before any ready rises. What each reset does at the
+ports is given in Twite-CCE interface, section Resets.
 
-- ``rst_core_n`` must be seen by the AXI side, which takes two ``clk_axi``
-  edges through the synchronizer and a third to clear its side and end a
-  waiting access. An assertion just before an edge can go metastable and cost
-  a fourth edge. Four ``clk_axi`` cycles are 8 ``clk_core`` cycles, which is
-  the minimum.
-- ``rst_axi_n`` must be seen by the core in the same way, which takes four
-  ``clk_core`` edges, or two ``clk_axi`` cycles. We require 4 ``clk_axi``
-  cycles, so both resets have the same minimum of 66.7 ns and two cycles of
-  margin are left.
+The copy is asserted at most three edges of its own clock after the pin falls
+(two, and one more where the first synchronizer flop goes metastable), and it
+is released two edges after the pin rises. So it is asserted for at least the
+reset length less one cycle of its own clock. The minimum lengths follow from
+what the other domain must see:
+
+- The copy of ``rst_core_n`` must cover a ``clk_axi`` edge, which comes at
+  every second ``clk_core`` edge, so a reset of 3 ``clk_core`` cycles is
+  enough. The minimum is 8 ``clk_core`` cycles (4 ``clk_axi`` cycles), which
+  leaves 5 cycles of margin.
+- The copy of ``rst_axi_n`` must cover a ``clk_core`` edge, which comes twice
+  in every ``clk_axi`` cycle, so 2 ``clk_axi`` cycles are enough. The minimum
+  is 4 ``clk_axi`` cycles, the same 66.7 ns as the core's.
 
 Both clocks must run while a reset is asserted.
 
@@ -526,8 +534,10 @@ North strip
 
 The six context macros stand in a row along the north edge in R0, pins facing
 south. Between the third and fourth macro a 100 um channel carries the header
-and credit links. The strip is 6 x 685.49 + 100 = 4,213 um, which sets the
-core width at about 4.30 mm.
+and credit links. Within each group of
+three the macros stand 10 um apart. The strip is 6 x 685.49 + 4 x 10 + 100 =
+4,253 um, which sets the core width at 4.30 mm. The die adds a 10 um margin
+on every side.
 
 The channel's 92 pins sit at its mouth and alternate between Metal2 and
 Metal4. On one layer, 92 pins two Metal2 tracks apart (0.96 um) would need
@@ -540,15 +550,18 @@ South strip
 
 From the west, the status macro, descriptor banks 0 and 1, a 200 um channel
 for the DMA links, then banks 2 and 3, all in MX with pins facing north. The
-strip is 416.64 + 4 x 784.48 + 200 = 3,755 um. The channel lies below the
+macros stand 20 um apart, and the strip is 416.64 + 4 x 784.48 + 3 x 20 + 200
+= 3,815 um. The channel lies below the
 north channel and carries 180 signals on 833 vertical tracks of Metal2 and
 Metal4.
 
 Middle band
 ~~~~~~~~~~~
 
-Between the strips the band is about 1.03 - 0.22 - 0.19 = 0.62 mm high, about
-550 um of it placeable once the macro halos are taken off.
+Between the strips the band is about 1,027 - 220 - 191 = 616 um high at
+depth 16. With a 20 um halo along each strip, 576 um of rows are left. Both
+channels are kept free of cells, so that their mouths stay open for the
+buses.
 
 - A row of capture and staging flops lies under each context macro.
 - The update loop (the P2 output, the result register, the k = 1 select and
@@ -575,10 +588,15 @@ Power
 -----
 
 - Metal1 follow-pin rails in every row.
-- Metal5 straps east to west over each macro strip, which pick up the macros'
-  Metal4 VDD!, VDDARRAY! and VSS! pins, and across the middle band.
-- TopMetal1 straps north to south over the whole block, which are the block's
-  supply pins.
+- TopMetal1 straps north to south over the whole block, 10 um wide at a
+  100 um pitch, which are the block's supply pins (VDD and VSS).
+- Metal5 straps east to west over each macro strip, 2 um wide at a 30 um
+  pitch, which pick up the macros' Metal4 VDD!, VDDARRAY! and VSS! pins and
+  take them to TopMetal1. VDDARRAY! joins VDD.
+- In the middle band the rails connect to TopMetal1 directly. A Metal5 strap
+  across the band kept the rail vias to TopMetal1 out of about 8 um on either
+  side of it, and those rails could not be repaired, so Metal5 in the band is
+  left to signals.
 - Nothing is drawn on TopMetal2, which the chip owns.
 
 The static IR drop must stay within 3% on each rail. The block is fed where
@@ -641,7 +659,7 @@ qualification, so both revisions are delivered.
 
 The base is prepared for it:
 
-- The held flag takes spare context bit 179, which the base reads and writes
+- The held flag takes spare context bit 180, which the base reads and writes
   back unchanged. No 512 new flops are needed.
 - The ACK event already evaluates the send decision in the base, so a held IU
   is sent by the ACK that clears the acknowledgment.
