@@ -16,8 +16,7 @@ nothing, so there is one sign-off level and the flat timing is the block's
 timing.
 
 Port formats, registers, the context layout, the send and placement rules,
-ordering and resets are given in Twite-CCE interface. This note describes how
-the block is built to meet them.
+ordering and resets are given in Twite-CCE interface.
 
 Units
 -----
@@ -177,9 +176,9 @@ Waiting requests
 ~~~~~~~~~~~~~~~~
 
 A DATA request waits in the context with its length (``req_len`` and
-``req_vld``), and a CMDRESP request waits as the flag ``rsp_wait``. The FC-2
-block keeps at most one of each waiting in an exchange, a rule agreed with the
-FC-2 block, and a second one is counted as a protocol error. Because waiting
+``req_vld``), and a CMDRESP request waits as the flag ``rsp_wait``. The FC-2 block keeps at most one of each waiting in an exchange, because it
+sends the next DATA request only after it has seen the DMA command of the
+previous one. A second one is counted as a protocol error. Because waiting
 requests take no space in the ingress unit, ``hdr_ready`` does not depend on
 them, and ACK headers, which may be what a waiting request needs, always get
 in.
@@ -224,7 +223,7 @@ P3 counts every DMA command in flight in the context (``inflight``, at most
 15), and each completion decrements the count. The ending status is posted
 only when a status is parked, the in-flight count is 0, no request waits and
 the exchange is not pending. Whichever event reaches that state posts it,
-most often the last completion. The status is then posted only after the DMA
+most often the last completion. So the status is posted only after the DMA
 engine has reported all of the exchange's data, and a DMA error is still
 reported in it. A STATUS header cancels the requests of the
 exchange that have not been sent, because the device sends no more credits
@@ -237,8 +236,7 @@ Status reservations
 Each successful open reserves one entry of the 512-entry status ring. The
 reservation is used when the status is posted and freed when the entry is
 popped, or when the exchange is closed before it posted status. An open is
-refused with SLVERR when all 512 entries are reserved. The ring can then not
-overflow, however often exchanges are closed and reopened before firmware
+refused with SLVERR when all 512 entries are reserved. So the ring cannot overflow, however often exchanges are closed and reopened before firmware
 pops.
 
 Generations
@@ -321,8 +319,8 @@ placement of the flops around them. From the slow-corner models:
   setup and clock skew (1.2 ns at the lightest load).
 - Every DOUT therefore goes straight to a capture flop beside its macro, and
   no logic sits between them.
-- The inputs trade a small or negative setup for a large hold: 1.02 ns on
-  B_DIN and 0.89 ns on B_ADDR. A staging flop beside the macro gives about
+- The inputs have a small or negative setup and a large hold (1.02 ns on
+  B_DIN and 0.89 ns on B_ADDR). A staging flop beside the macro gives about
   0.36 ns, which misses.
 
 So the clock tree clocks each macro about 0.8 ns ahead of its own capture and
@@ -331,8 +329,8 @@ needs 1.02 - 0.8 + 0.05 = 0.27 ns and the staging flop gives 0.36 ns. The same
 0.8 ns is added to the DOUT capture margin. The P0 address path, which starts
 at the arbiter, loses 0.8 ns and is planned with over 2 ns of setup slack.
 Where the fast corner still misses hold, delay cells on the macro inputs are
-counted in the repair budget, up to about 580 cells (the macro data and
-address inputs). Figures from the macro models are estimates until they are
+counted in the repair budget, up to about 580 cells. That is one for each
+data and address input that a macro writes from (6 x 41 + 4 x 73 + 41 = 579). Figures from the macro models are estimates until they are
 checked on the extracted layout.
 
 Clocks, resets and modes
@@ -519,9 +517,8 @@ that is 0.083 mm of height per step.
      - 1.19 mm
      - 3.6:1
 
-These figures are estimates. The outline is fixed at RTL freeze from the
-measured area of the first synthesis, and the measured cell count and area are
-to be measured.
+These figures are estimates, and the cell count and area are still to be
+measured. The outline is fixed at RTL freeze from the measured area.
 
 Floorplan
 ---------
@@ -569,7 +566,8 @@ buses.
   about 400 x 300 um kept near 45% full.
 - The staging copy and the two write-history registers feed only the P2
   merge, so they are placed just outside the guide. With them inside, the
-  guide would hold 960 flops and be about 76% full.
+  guide would hold 960 flops and be about 76% full. Their 576 flops take
+  0.037 mm2, 30% of the guide's 0.12 mm2, which brings it to about 45%.
 - The ingress and pacing units sit at the north channel's mouth.
 - The chain sequencer and its prefetch store lie between the cluster and the
   south channel.
@@ -602,8 +600,8 @@ Power
 The static IR drop must stay within 3% on each rail. The block is fed where
 the chip's TopMetal2 straps cross our TopMetal1 pins. The drops of the chip's
 grid and of ours add, so the block is held to its share of the 3%, measured
-from its pins (see Twite-CCE integration notes). The block's drop and the feed
-pitch are to be measured in the IR-drop run.
+from its pins (see Twite-CCE integration notes). The block's drop is to be measured in the IR-drop run, and the feed pitch
+will be stated from it.
 
 Timing targets
 --------------
@@ -643,8 +641,8 @@ Timing targets
 
 Port budgets are counted from the mean clock arrival at the port registers,
 so the insertion delay does not take from them. The port registers must
-therefore be clocked near the mean arrival. The measured figures stand in the
-table of runs and are to be measured.
+therefore be clocked near the mean arrival. No figure has been measured yet, and the results will stand in the table of
+runs.
 
 Late change
 -----------
@@ -660,7 +658,7 @@ qualification, so both revisions are delivered.
 The base is prepared for it:
 
 - The held flag takes spare context bit 180, which the base reads and writes
-  back unchanged. No 512 new flops are needed.
+  back unchanged. A flag of 512 new flops is therefore not needed.
 - The ACK event already evaluates the send decision in the base, so a held IU
   is sent by the ACK that clears the acknowledgment.
 - The revised rule adds an AND-OR level and a net to the send decision, about
