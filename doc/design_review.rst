@@ -69,7 +69,7 @@ Failing cases
        40%.
      - medium
      - Entries are taken at P3 from a count at the start of the cycle, and
-       the DMA request queue has 8 entries.
+       the DMA command queue has 8 entries.
      - sustained workload run (``event_rate_pct``, must be 100); sign-off
        goals check
    * - L1
@@ -136,8 +136,8 @@ Failing cases
        ECO revision sign-off slack check
    * - B2
      - About 7,300 flops at 63.5 um2 take 0.465 mm2 of a cell area first put
-       at 0.65 mm2, which leaves 8.2 um2 for each other cell. One step of 8
-       prefetch entries is 0.185 mm2, far more than first estimated.
+       at 0.65 mm2, which leaves 8.2 um2 for each other cell. One step of 8 prefetch entries is about 0.18 mm2, far more than first
+       estimated.
      - medium
      - The area is estimated with scan flops at 63.5 um2 and other cells at
        11 um2 (0.71 mm2), with the core height for each depth. The outline is

@@ -5,7 +5,7 @@ Twite-CCE is delivered as one hard block, ``twite_cce``, placed between the
 FC-2 block to the north and the host DMA engine to the south. Both neighbors
 keep their floorplans. The block's links face them directly, and AXI4-Lite,
 clocks, resets and test come in from the west. The port formats and
-behaviour are given in Twite-CCE interface, and the design in Twite-CCE
+behavior are given in Twite-CCE interface, and the design in Twite-CCE
 specification.
 
 Pins
@@ -56,8 +56,9 @@ The north channel is 100 um wide and lies between the third and fourth
 context macros, at the middle of the north edge. Its 92 pins alternate
 between Metal2 and Metal4, so each layer holds 46 pins. The south channel is
 200 um wide and lies below the north channel, between descriptor banks 1
-and 2, with 180 pins. The north and south pins stand 0.96 um apart, and the
-west pins 1.68 um apart on Metal3, centred on the middle band. The FC-2 block and the DMA engine should place their
+and 2, with 180 pins. The north and south pins stand 0.96 um apart, centred on their channels,
+so they span 88 um and 173 um. The 143 west pins stand 1.68 um apart on
+Metal3, centred on the middle band, and span 240 um. The FC-2 block and the DMA engine should place their
 own pins opposite these mouths, because the links cannot cross the macro
 strips elsewhere below Metal5.
 

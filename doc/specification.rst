@@ -261,17 +261,14 @@ Queues
 
    * - queue
      - written and read
-   * - DMA request queue (8 entries)
+   * - DMA command queue (8 entries)
      - written at P3, two entries for a split IU, and read at S0
-   * - prefetch request queue
+   * - prefetch request queue (4 entries)
      - written at P3 for each CCW move, read by the chain sequencer
    * - prefetch store (``PREFETCH_DEPTH`` CCWs per FC port)
      - filled from the descriptor banks ahead of need, read for each refill
    * - pending map (512 bits)
      - set at P3, cleared when the exchange's issue event is granted
-
-The depth of the prefetch request queue is not fixed yet and will be stated
-here with the first RTL.
 
 P3 writes a queue only while it has a free entry, which it knows from a count
 at the start of the cycle. With the reservation at P3 and 8 entries, the
@@ -394,7 +391,7 @@ ports is given in Twite-CCE interface, section Resets.
 
 The copy is asserted at most three edges of its own clock after the pin falls
 (two, and one more where the first synchronizer flop goes metastable), and it
-is released two edges after the pin rises. So it is asserted for at least the
+is released two or three edges after the pin rises. So it is asserted for at least the
 reset length less one cycle of its own clock. The minimum lengths follow from
 what the other domain must see:
 
@@ -470,9 +467,9 @@ The planned cell budget is about 30,000 placed cells:
 
 The area is derived as follows.
 
-- The prefetch store is four queues of ``PREFETCH_DEPTH`` entries of about
-  76 bits, 4,864 flops at depth 16. With about 2,400 flops elsewhere the block
-  has about 7,300 flops.
+- The prefetch store is four queues of ``PREFETCH_DEPTH`` entries of 72 bits
+  (the CCW with its exchange and generation), 4,608 flops at depth 16. With
+  about 2,700 flops elsewhere the block has about 7,300 flops.
 - Every flop is a scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2), which gives
   0.464 mm2.
 - The other 22,700 cells average about 11 um2, which gives 0.250 mm2.
@@ -483,9 +480,9 @@ The area is derived as follows.
   strip sets the width at about 4.30 mm (see Floorplan), so the height is
   about 1.03 mm and the aspect ratio 4.2:1.
 
-Each step of 8 entries adds 2,432 flops (0.154 mm2) and their read muxes,
-about 0.185 mm2 of cells in all, or 0.36 mm2 of core at 52%. At 4.30 mm width
-that is 0.083 mm of height per step.
+Each step of 8 entries adds 2,304 flops (0.146 mm2) and their read muxes
+(about 0.03 mm2), about 0.18 mm2 of cells in all, or 0.34 mm2 of core at 52%.
+At 4.30 mm width that is 0.079 mm of height per step.
 
 .. list-table::
    :header-rows: 1
@@ -497,24 +494,24 @@ that is 0.083 mm of height per step.
      - core height
      - aspect ratio
    * - 8
-     - 2,432
-     - 0.53 mm2
+     - 2,304
+     - 0.54 mm2
      - 0.95 mm
-     - 4.6:1
+     - 4.5:1
    * - 16
-     - 4,864
+     - 4,608
      - 0.71 mm2
      - 1.03 mm
      - 4.2:1
    * - 24
-     - 7,296
-     - 0.90 mm2
+     - 6,912
+     - 0.89 mm2
      - 1.11 mm
      - 3.9:1
    * - 32
-     - 9,728
-     - 1.08 mm2
-     - 1.19 mm
+     - 9,216
+     - 1.06 mm2
+     - 1.18 mm
      - 3.6:1
 
 These figures are estimates, and the cell count and area are still to be
