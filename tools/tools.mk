@@ -14,6 +14,7 @@ PNR = laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
 SIM = poppy
 
 # EQUIVALENCE
-# Run as: $(EQUIV) NETLIST STAGES WORK
+# Run as: $(EQUIV) NETLIST STAGES WORK, after EQUIV_DEF=LAYOUT EQUIV_NETLIST=FILE $(EQUIV_NETLIST_OF)
 EQUIV = EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck/run
-EQUIV_SCRIPTS = tools/eqcheck/run tools/eqcheck/job.yaml tools/eqcheck/drop_port.py
+EQUIV_NETLIST_OF = $(PNR) tools/eqcheck/netlist.tcl
+EQUIV_SCRIPTS = tools/eqcheck/run tools/eqcheck/job.yaml tools/eqcheck/drop_port.py tools/eqcheck/netlist.tcl
