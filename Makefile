@@ -1,0 +1,159 @@
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DEFAULT_GOAL = synth
+
+TOP = twite_cce
+BUILD = build/$(TOP)
+CONFIG = signoff/$(TOP).toml
+
+RTL = $(sort $(wildcard rtl/*.sv))
+SDC = constraints/func.sdc constraints/common.sdc
+
+# DESIGN SETTINGS
+PREFETCH_DEPTH ?= 16
+SYNTH_PARAMETERS = PREFETCH_DEPTH=$(PREFETCH_DEPTH)
+SYNTH_UNITS = cce_ingress cce_pacing cce_ctx_pipe cce_chain_seq cce_status cce_axi_regs cce_reg_core
+
+# CONTENT STAMPS
+# A stage runs again only when the sha256 of its inputs, scripts and settings differs from the
+# list saved beside its results, so that a fresh clone or a touched file rebuilds nothing new.
+# $(call unchanged,STAGE,INPUTS,SETTINGS,RESULTS) succeeds when the saved list still holds.
+define unchanged
+mkdir -p $(BUILD)/$1 && \
+{ sha256sum $2 && echo "settings $3"; } > $(BUILD)/$1/inputs.new && \
+ls $4 > /dev/null 2>&1 && \
+cmp -s $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs.sha256 && \
+rm $(BUILD)/$1/inputs.new && echo "$1: inputs unchanged"
+endef
+
+define stamp
+mv $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs.sha256
+endef
+
+.PHONY: all synth floorplan place cts route finish gds signoff bench model ci clean
+.PHONY: ci-bench ci-layout ci-layout-faults ci-equivalence ci-early ci-floorplan
+
+all: gds
+
+# SYNTHESIS
+NETLIST = $(BUILD)/synth/$(TOP).v
+
+synth:
+	@$(call unchanged,synth,$(RTL) $(SDC) $(SYNTH_SCRIPTS) tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_UNITS),$(NETLIST)) || { \
+	    rm -f $(BUILD)/synth/inputs.sha256 && \
+	    SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=constraints/func.sdc SYNTH_FILES="$(RTL)" \
+	    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_UNITS="$(SYNTH_UNITS)" \
+	    $(SYNTH) > $(BUILD)/synth/synth.log 2>&1 && \
+	    $(call stamp,synth) && grep FLOW-040 $(BUILD)/synth/synth.log; } || \
+	{ tail -20 $(BUILD)/synth/synth.log; exit 1; }
+
+# LAYOUT
+# Each stage reads the database of the one before and writes its own as STAGE.odb and STAGE.def.
+LAYOUT = $(BUILD)/layout
+FLOW_SHARED = flow/settings.tcl
+
+# $(call layout_stage,STAGE,PREVIOUS)
+define layout_stage
+.PHONY: stage-$1
+stage-$1: $(if $2,stage-$2,synth)
+	@$$(call unchanged,$1,$(NETLIST) $(SDC) flow/$1.tcl $(FLOW_SHARED) $(if $2,$(LAYOUT)/$2.def),$(FLOW_THREADS),$(LAYOUT)/$1.odb $(LAYOUT)/$1.def) || { \
+	    rm -f $(BUILD)/$1/inputs.sha256 && mkdir -p $(LAYOUT) $(BUILD)/reports/$1 && \
+	    FLOW_NETLIST=$(NETLIST) FLOW_SDC=constraints/func.sdc FLOW_IN=$(if $2,$(LAYOUT)/$2.odb) \
+	    FLOW_OUT=$(LAYOUT)/$1 FLOW_REPORTS=$(BUILD)/reports/$1 FLOW_THREADS=$(FLOW_THREADS) \
+	    $(PNR) flow/$1.tcl > $(BUILD)/$1/$1.log 2>&1 && \
+	    test -s $(LAYOUT)/$1.odb && test -s $(LAYOUT)/$1.def && \
+	    $$(call stamp,$1) && echo "$1: done"; } || \
+	{ tail -20 $(BUILD)/$1/$1.log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,))
+$(eval $(call layout_stage,pdn,floorplan))
+$(eval $(call layout_stage,scan_swap,pdn))
+$(eval $(call layout_stage,place_global,scan_swap))
+$(eval $(call layout_stage,scan_stitch,place_global))
+$(eval $(call layout_stage,place_detail,scan_stitch))
+$(eval $(call layout_stage,cts,place_detail))
+$(eval $(call layout_stage,route,cts))
+$(eval $(call layout_stage,finish,route))
+
+floorplan: stage-scan_swap
+place: stage-place_detail
+cts: stage-cts
+route: stage-route
+finish gds: stage-finish
+
+# SIGN-OFF
+signoff: gds
+	signoff run $(CONFIG)
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+model:
+	$(MAKE) -C model/murphi
+
+clean:
+	rm -rf $(BUILD) build/signoff
+
+# CI
+# The flow is checked where placement has stitched the chains, before detailed placement.
+CI_STAGE = scan_stitch
+CI_CHECKS = bench layout layout-faults equivalence early floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    echo "ci: $$check"; \
+	    if $(MAKE) --no-print-directory ci-$$check; then \
+	        passed=$$((passed + 1)); echo "ci: $$check passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$check FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench: bench
+
+# $(call layout_check,NAME,SDC,FAULT)
+define layout_check
+CHECK_DEF=$(LAYOUT)/$(CI_STAGE).def CHECK_SDC=$2 CHECK_FAULT=$3 CHECK_REPORTS=$(BUILD)/checks/$1 \
+$(PNR) tests/check_layout.tcl 2>&1 | tee $(BUILD)/checks/$1.log
+endef
+
+ci-layout: stage-$(CI_STAGE)
+	@mkdir -p $(BUILD)/checks
+	@$(call layout_check,placed,constraints/func.sdc,)
+
+# Each planted fault must fail its own check, and a crash catches nothing.
+LAYOUT_FAULTS = sdc:tests/cases/unmatched_port.sdc: \
+    constrained:tests/cases/no_port_budgets.sdc: \
+    macros:constraints/func.sdc:tests/cases/overlapping_macro.tcl \
+    supplies:constraints/func.sdc:tests/cases/open_supply.tcl
+
+ci-layout-faults: stage-$(CI_STAGE)
+	@mkdir -p $(BUILD)/checks; missed=0; \
+	for fault in $(LAYOUT_FAULTS); do \
+	    IFS=: read check sdc plant <<< "$$fault"; \
+	    $(call layout_check,fault_$$check,$$sdc,$$plant) > /dev/null; \
+	    if grep -q "^FAIL $$check:" $(BUILD)/checks/fault_$$check.log && grep -q "^layout checks:" $(BUILD)/checks/fault_$$check.log; then \
+	        echo "fault $$check: caught"; \
+	    else \
+	        echo "fault $$check: missed"; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	test $$missed -eq 0
+
+ci-equivalence: stage-$(CI_STAGE)
+	mkdir -p $(BUILD)/equivalence
+	EQUIV_DEF=$(LAYOUT)/$(CI_STAGE).def EQUIV_NETLIST=$(BUILD)/equivalence/$(CI_STAGE).v $(EQUIV_NETLIST_OF) \
+	    > $(BUILD)/equivalence/netlist.log 2>&1
+	$(EQUIV) $(BUILD)/equivalence/$(CI_STAGE).v $(BUILD)/synth/stages $(BUILD)/equivalence/work
+
+ci-early: stage-$(CI_STAGE)
+	signoff run $(CONFIG) --early $(LAYOUT)/$(CI_STAGE).def --out build/signoff/early
+
+ci-floorplan: stage-$(CI_STAGE)
+	python3 tests/check_floorplan.py $(LAYOUT)/$(CI_STAGE).def
