@@ -3,11 +3,11 @@ Twite-CCE design review
 
 Before design work began, the first version of the design was checked against
 the requirements by working concrete cases through it: area and pin counts
-against the floorplan, timing budgets across boundaries and corners, the
-clock and power structure, and the design's own hazards. Each row below is a
-case that failed, with the design as it now stands. Bench runs are named when
-the testbench lands. Flow runs are named by their stage and recorded in the
-table of runs.
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power structure, and the design's own hazards. Each row below is a case
+that failed, with the design as it now stands. Bench runs are named when the
+testbench lands. Flow runs are named by their stage and recorded in the table
+of runs.
 
 Failing cases
 -------------
@@ -136,8 +136,8 @@ Failing cases
        ECO revision sign-off slack check
    * - B2
      - About 7,300 flops at 63.5 um2 take 0.465 mm2 of a cell area first put
-       at 0.65 mm2, which leaves 8.2 um2 for each other cell. One step of 8 prefetch entries is about 0.18 mm2, far more than first
-       estimated.
+       at 0.65 mm2, which leaves 8.2 um2 for each other cell. One step of 8
+       prefetch entries is about 0.18 mm2, far more than first estimated.
      - medium
      - The area is estimated with scan flops at 63.5 um2 and other cells at
        11 um2 (0.71 mm2), with the core height for each depth. The outline is
@@ -237,9 +237,9 @@ again in the same way. These cases failed.
 Checks that held
 ----------------
 
-- Bypass depth. A read at P0 sees the write of an event at least six
-  cycles ahead of it, and k = 5 is a same-edge collision that the macro does not resolve, so five
-  entries are needed and enough.
+- Bypass depth. A read at P0 sees the write of an event at least six cycles
+  ahead of it, and k = 5 is a same-edge collision that the macro does not
+  resolve, so five entries are needed and enough.
 - Latency. The DMA command is at the port six cycles after the header
   handshake, inside the bound of 7.
 - Macro figures. The sizes (1.584 mm2 in all), the signal pins on one edge,

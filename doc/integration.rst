@@ -4,9 +4,8 @@ Twite-CCE integration notes
 Twite-CCE is delivered as one hard block, ``twite_cce``, placed between the
 FC-2 block to the north and the host DMA engine to the south. Both neighbors
 keep their floorplans. The block's links face them directly, and AXI4-Lite,
-clocks, resets and test come in from the west. The port formats and
-behavior are given in Twite-CCE interface, and the design in Twite-CCE
-specification.
+clocks, resets and test come in from the west. The port formats and behavior
+are given in Twite-CCE interface, and the design in Twite-CCE specification.
 
 Pins
 ----
@@ -52,15 +51,16 @@ Pins
      - west
      - Metal3
 
-The north channel is 100 um wide and lies between the third and fourth
-context macros, at the middle of the north edge. Its 92 pins alternate
-between Metal2 and Metal4, so each layer holds 46 pins. The south channel is
-200 um wide and lies below the north channel, between descriptor banks 1
-and 2, with 180 pins. The north and south pins stand 0.96 um apart, centred on their channels,
-so they span 88 um and 173 um. The 143 west pins stand 1.68 um apart on
-Metal3, centred on the middle band, and span 240 um. The FC-2 block and the DMA engine should place their
-own pins opposite these mouths, because the links cannot cross the macro
-strips elsewhere below Metal5.
+The north channel is 100 um wide and lies between the third and fourth context
+macros, at the middle of the north edge. Its 92 pins alternate between Metal2
+and Metal4, so each layer holds 46 pins. The south channel is 200 um wide and
+lies below the north channel, between descriptor banks 1 and 2, with 180 pins.
+The north and south pins stand 0.96 um apart, centred on their channels, so
+they span 88 um and 173 um. The west pins stand 1.68 um apart on Metal3,
+centred on the middle band, whose 576 um hold about 340 pins at that pitch.
+The FC-2 block and the DMA engine should place their own pins opposite these
+mouths, because the links cannot cross the macro strips elsewhere below
+Metal5.
 
 Outputs are driven by ``sg13g2_buf_4`` and are timed into 10 fF on the north
 and south links and 20 fF on the west ports. Inputs are timed from an
@@ -129,24 +129,24 @@ Resets
      - clears the register slave, CTRL and ``irq``, and the streaming links
        go on
 
-Both resets are active low and asynchronous. They may be asserted at any
-time, alone or together, and both clocks must run while either is asserted.
-The block synchronizes their release itself, so no synchronizer is needed
-outside.
+Both resets are active low and asynchronous. They may be asserted at any time,
+alone or together, and both clocks must run while either is asserted. The
+block synchronizes their release itself, so no synchronizer is needed outside.
 
 The DMA engine must be reset or drained together with ``rst_core_n``.
-Generations restart at 0 after the core reset, so a completion of the
-previous life that arrives after an exchange has been reopened cannot be told
-from a completion of the new open. Completions for CLOSED exchanges are
-dropped and counted.
+Generations restart at 0 after the core reset, so a completion of the previous
+life that arrives after an exchange has been reopened cannot be told from a
+completion of the new open. Completions for CLOSED exchanges are dropped and
+counted.
 
 Power
 -----
 
-The block's supply pins are TopMetal1 straps for VDD and VSS that run north
-to south over the whole block, 10 um wide at a 100 um pitch. The chip feeds them where its TopMetal2 straps
-cross them. The pitch of those crossings is to be stated from the block's
-IR-drop run. Nothing of the block is drawn on TopMetal2.
+The block's supply pins are TopMetal1 straps for VDD and VSS that run north to
+south over the whole block, 10 um wide at a 100 um pitch. The chip feeds them
+where its TopMetal2 straps cross them. The pitch of those crossings is to be
+stated from the block's IR-drop run. Nothing of the block is drawn on
+TopMetal2.
 
 The 3% static IR-drop limit on each rail is shared between the chip and the
 block, because the drop of the chip's grid to our pins and the drop of our
@@ -159,8 +159,8 @@ Routing
 -------
 
 The block's signals route on Metal1 to Metal5, and its grid uses Metal5 and
-TopMetal1. TopMetal2 over the block is free for the chip's power and signals.
-The chip may route over the block only on TopMetal2.
+TopMetal1. The chip may route over the block on TopMetal2 only, for its power
+and signals.
 
 Scan
 ----
@@ -198,5 +198,6 @@ views, built by make from the block's checkout:
    * - SDC
      - constraints for each mode (func and scan_shift)
 
-The run records and the sign-off results come with the views. The tools that build each view, with their versions, are listed in the
-README of the tools folder.
+The run records and the sign-off results come with the views. The tools
+that build each view, with their versions, are listed in the README of the
+tools folder.

@@ -9,11 +9,10 @@ request by issuing DMA commands that move the IU's data, and it collects
 ending status for firmware. Firmware opens and closes exchanges, writes CCWs
 and pops ending status over AXI4-Lite.
 
-The block is built in the IHP SG13G2 PDK for 120 MHz at the slow corner
-(1.08 V, 125 C). It is one flat hard block of about 30,000 placed cells and
-eleven SRAM macros. At this size a split into hardened partitions gains
-nothing, so there is one sign-off level and the flat timing is the block's
-timing.
+The block is built in the IHP SG13G2 PDK for 120 MHz at the slow corner (1.08
+V, 125 C). It is one flat hard block of about 30,000 placed cells and eleven
+SRAM macros. At this size a split into hardened partitions gains nothing, so
+there is one sign-off level and the flat timing is the block's timing.
 
 Port formats, registers, the context layout, the send and placement rules,
 ordering and resets are given in Twite-CCE interface.
@@ -78,16 +77,16 @@ Five sources offer events to one arbiter:
 - header events from the ingress unit,
 - credit events from the pacing unit,
 - completion events from the chain sequencer's completion port,
-- chain events from the chain sequencer (open with the first two CCWs,
-  chain advance with a refilled next CCW, and issue for a pending exchange),
+- chain events from the chain sequencer (open with the first two CCWs, chain
+  advance with a refilled next CCW, and issue for a pending exchange),
 - close requests from the register slave.
 
-Each source holds its event in its own skid buffer until it is granted, so
-no event is lost. The arbiter grants one event in each cycle in which any
-source offers one, in round-robin order. It does not look at queue space
-downstream, and the pipeline has no stall. The pipeline therefore takes one
-event a cycle in total, and a source sees back-pressure only while the sum of
-the offered events exceeds that rate.
+Each source holds its event in its own skid buffer until it is granted, so no
+event is lost. The arbiter grants one event in each cycle in which any source
+offers one, in round-robin order. It does not look at queue space downstream,
+and the pipeline has no stall. The pipeline therefore takes one event a cycle
+in total, and a source sees back-pressure only while the sum of the offered
+events exceeds that rate.
 
 Stages
 ~~~~~~
@@ -139,11 +138,10 @@ Bypass
 ~~~~~~
 
 An event reads the macro at P0 and its result lands in the macro at W1, five
-cycles later. A second event on the same exchange k cycles behind reads
-before the first event's write for k = 1 to 4. At k = 5 the read and the
-write fall on the same clock edge, where the macro leaves the read data
-undefined. So the bypass is five deep, and from k = 6 on the macro holds the
-right data.
+cycles later. A second event on the same exchange k cycles behind reads before
+the first event's write for k = 1 to 4. At k = 5 the read and the write fall
+on the same clock edge, where the macro leaves the read data undefined. So the
+bypass is five deep, and from k = 6 on the macro holds the right data.
 
 The five results are held in the result register (k = 1 and k = 2), the
 staging copy (k = 3) and two write-history registers (k = 4 and k = 5), all at
@@ -163,8 +161,8 @@ pipelining can remove it. Its logic is kept in one compact cluster under the
 north channel (see Floorplan).
 
 The loop is closed by cycle-exact restructuring of the RTL (one-hot selects,
-compares made a cycle early, parallel prefix arithmetic) and by placement.
-The first plain RTL of the context pipeline is kept as the reference. Each
+compares made a cycle early, parallel prefix arithmetic) and by placement. The
+first plain RTL of the context pipeline is kept as the reference. Each
 restructured revision must reproduce the reference's port trace cycle for
 cycle on the sustained workload, and a script compares the two traces. A
 revision that differs in any cycle is not used.
@@ -176,16 +174,16 @@ Waiting requests
 ~~~~~~~~~~~~~~~~
 
 A DATA request waits in the context with its length (``req_len`` and
-``req_vld``), and a CMDRESP request waits as the flag ``rsp_wait``. The FC-2 block keeps at most one of each waiting in an exchange, because it
-sends the next DATA request only after it has seen the DMA command of the
-previous one. A second one is counted as a protocol error. Because waiting
-requests take no space in the ingress unit, ``hdr_ready`` does not depend on
-them, and ACK headers, which may be what a waiting request needs, always get
-in.
+``req_vld``), and a CMDRESP request waits as the flag ``rsp_wait``. The FC-2
+block keeps at most one of each waiting in an exchange, because it sends the
+next DATA request only after it has seen the DMA command of the previous one.
+A second one is counted as a protocol error. Because waiting requests take no
+space in the ingress unit, ``hdr_ready`` does not depend on them, and ACK
+headers, which may be what a waiting request needs, always get in.
 
 Every event on an OPEN exchange evaluates the send decision after its own
-update. This includes the ACK that clears an outstanding acknowledgment,
-which the base rule does not need but the revised credit rule does (see Late
+update. This includes the ACK that clears an outstanding acknowledgment, which
+the base rule does not need but the revised credit rule does (see Late
 change). The rule itself is given in Twite-CCE interface, section Send rule.
 
 - A request that waits for credit stays in the context, and the credit event
@@ -205,16 +203,15 @@ Placement over CCWs
 ~~~~~~~~~~~~~~~~~~~
 
 The context holds the current CCW and the next CCW of the chain, so a DMA
-command is built from the context alone. The descriptor memory is read only
-to refill the next CCW.
+command is built from the context alone. The descriptor memory is read only to
+refill the next CCW.
 
-An IU spans at most two CCWs. An IU that crosses the end of its CCW
-with chain-data set is split at P3 into two DMA commands, the next CCW moves
-up to current, and a prefetch request refills the next. Where the two CCWs
-hold less than the IU asks for, the IU is shortened to what they hold. The
-chain sequencer therefore issues no command of its own, and the design has no
-chain-busy mode. Chains of short CCWs cost descriptor rate, not context
-rate.
+An IU spans at most two CCWs. An IU that crosses the end of its CCW with
+chain-data set is split at P3 into two DMA commands, the next CCW moves up to
+current, and a prefetch request refills the next. Where the two CCWs hold less
+than the IU asks for, the IU is shortened to what they hold. The chain
+sequencer therefore issues no command of its own, and the design has no
+chain-busy mode. Chains of short CCWs cost descriptor rate, not context rate.
 
 In flight and ending status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,13 +219,12 @@ In flight and ending status
 P3 counts every DMA command in flight in the context (``inflight``, at most
 15), and each completion decrements the count. The ending status is posted
 only when a status is parked, the in-flight count is 0, no request waits and
-the exchange is not pending. Whichever event reaches that state posts it,
-most often the last completion. So the status is posted only after the DMA
-engine has reported all of the exchange's data, and a DMA error is still
-reported in it. A STATUS header cancels the requests of the
-exchange that have not been sent, because the device sends no more credits
-for an operation that it has ended, so a waiting request does not hold the
-status back.
+the exchange is not pending. Whichever event reaches that state posts it, most
+often the last completion. So the status is posted only after the DMA engine
+has reported all of the exchange's data, and a DMA error is still reported in
+it. A STATUS header cancels the requests of the exchange that have not been
+sent, because the device sends no more credits for an operation that it has
+ended, so a waiting request does not hold the status back.
 
 Status reservations
 ~~~~~~~~~~~~~~~~~~~
@@ -236,7 +232,8 @@ Status reservations
 Each successful open reserves one entry of the 512-entry status ring. The
 reservation is used when the status is posted and freed when the entry is
 popped, or when the exchange is closed before it posted status. An open is
-refused with SLVERR when all 512 entries are reserved. So the ring cannot overflow, however often exchanges are closed and reopened before firmware
+refused with SLVERR when all 512 entries are reserved. So the ring cannot
+overflow, however often exchanges are closed and reopened before firmware
 pops.
 
 Generations
@@ -249,8 +246,8 @@ carry the generation of the open they belong to (for an open event, the one
 after the context's), and P3 drops a chain event whose generation does not
 match. A CCW prefetched for an old open is therefore not used by a new one.
 
-Generations restart at 0 after ``rst_core_n``, so the DMA engine must be
-reset or drained together with the core (see Twite-CCE integration notes).
+Generations restart at 0 after ``rst_core_n``, so the DMA engine must be reset
+or drained together with the core (see Twite-CCE integration notes).
 
 Queues
 ~~~~~~
@@ -271,9 +268,9 @@ Queues
      - set at P3, cleared when the exchange's issue event is granted
 
 P3 writes a queue only while it has a free entry, which it knows from a count
-at the start of the cycle. With the reservation at P3 and 8 entries, the
-queue does not limit the event rate. The sustained workload run reports the
-rate as ``event_rate_pct``, which must be 100.
+at the start of the cycle. With the reservation at P3 and 8 entries, the queue
+does not limit the event rate. The sustained workload run reports the rate as
+``event_rate_pct``, which must be 100.
 
 Memories
 --------
@@ -309,16 +306,16 @@ The macros are slow against the 8.333 ns period, and their timing sets the
 placement of the flops around them. From the slow-corner models:
 
 - Clock-to-DOUT is 6.56 ns for the two-port macro and 6.42 ns for the
-  single-port macros at a sharp clock and a light load. It rises to about
-  6.69 ns at a 0.2 ns clock slew and 34 fF.
+  single-port macros at a sharp clock and a light load. It rises to about 6.69
+  ns at a 0.2 ns clock slew and 34 fF.
 - With the 5% late derate, 6.69 ns becomes 7.02 ns. With 250 ps of
   uncertainty, about 1.0 ns is left for the DOUT wire, the capture flop's
   setup and clock skew (1.2 ns at the lightest load).
 - Every DOUT therefore goes straight to a capture flop beside its macro, and
   no logic sits between them.
-- The inputs have a small or negative setup and a large hold (1.02 ns on
-  B_DIN and 0.89 ns on B_ADDR). A staging flop beside the macro gives about
-  0.36 ns, which misses.
+- The inputs have a small or negative setup and a large hold (1.02 ns on B_DIN
+  and 0.89 ns on B_ADDR). A staging flop beside the macro gives about 0.36 ns,
+  which misses.
 
 So the clock tree clocks each macro about 0.8 ns ahead of its own capture and
 staging flops at the slow corner. With 50 ps of hold uncertainty, B_DIN then
@@ -326,9 +323,10 @@ needs 1.02 - 0.8 + 0.05 = 0.27 ns and the staging flop gives 0.36 ns. The same
 0.8 ns is added to the DOUT capture margin. The P0 address path, which starts
 at the arbiter, loses 0.8 ns and is planned with over 2 ns of setup slack.
 Where the fast corner still misses hold, delay cells on the macro inputs are
-counted in the repair budget, up to about 580 cells. That is one for each
-data and address input that a macro writes from (6 x 41 + 4 x 73 + 41 = 579). Figures from the macro models are estimates until they are
-checked on the extracted layout.
+counted in the repair budget, up to about 580 cells. That is one for each data
+and address input that a macro writes from (6 x 41 + 4 x 73 + 41 = 579).
+Figures from the macro models are estimates until they are checked on the
+extracted layout.
 
 Clocks, resets and modes
 ------------------------
@@ -373,11 +371,11 @@ released through a two-stage synchronizer in their own domain
 inputs.
 
 The flops that launch into the other domain must not be cleared
-asynchronously, because that would change them inside the other domain's
-setup window. So each domain makes a copy of its reset that is asserted and
-released on its own clock, and clears its request or acknowledge toggle and
-its held data on the same edge. The copy is sent to the other domain, and
-because the clocks are synchronous it crosses as an ordinary timed signal.
+asynchronously, because that would change them inside the other domain's setup
+window. So each domain makes a copy of its reset that is asserted and released
+on its own clock, and clears its request or acknowledge toggle and its held
+data on the same edge. The copy is sent to the other domain, and because the
+clocks are synchronous it crosses as an ordinary timed signal.
 
 While a domain sees the other's reset copy asserted, it acts on no toggle from
 that side, loads its copy of the incoming toggle from it, and clears its own
@@ -391,9 +389,9 @@ ports is given in Twite-CCE interface, section Resets.
 
 The copy is asserted at most three edges of its own clock after the pin falls
 (two, and one more where the first synchronizer flop goes metastable), and it
-is released two or three edges after the pin rises. So it is asserted for at least the
-reset length less one cycle of its own clock. The minimum lengths follow from
-what the other domain must see:
+is released two or three edges after the pin rises. So it is asserted for at
+least the reset length less one cycle of its own clock. The minimum lengths
+follow from what the other domain must see:
 
 - The copy of ``rst_core_n`` must cover a ``clk_axi`` edge, which comes at
   every second ``clk_core`` edge, so a reset of 3 ``clk_core`` cycles is
@@ -528,16 +526,15 @@ North strip
 
 The six context macros stand in a row along the north edge in R0, pins facing
 south. Between the third and fourth macro a 100 um channel carries the header
-and credit links. Within each group of
-three the macros stand 10 um apart. The strip is 6 x 685.49 + 4 x 10 + 100 =
-4,253 um, which sets the core width at 4.30 mm. The die adds a 10 um margin
-on every side.
+and credit links. Within each group of three the macros stand 10 um apart. The
+strip is 6 x 685.49 + 4 x 10 + 100 = 4,253 um, which sets the core width at
+4.30 mm. The die adds a 10 um margin on every side.
 
 The channel's 92 pins sit at its mouth and alternate between Metal2 and
-Metal4. On one layer, 92 pins two Metal2 tracks apart (0.96 um) would need
-88 um. Alternating, each layer holds 46 pins in 44 um, well inside the
-channel. The channel has 208 vertical tracks on each of Metal2 and Metal4 for
-the 92 signals.
+Metal4. On one layer, 92 pins two Metal2 tracks apart (0.96 um) would need 88
+um. Alternating, each layer holds 46 pins in 44 um, well inside the channel.
+The channel has 208 vertical tracks on each of Metal2 and Metal4 for the 92
+signals.
 
 South strip
 ~~~~~~~~~~~
@@ -545,31 +542,28 @@ South strip
 From the west, the status macro, descriptor banks 0 and 1, a 200 um channel
 for the DMA links, then banks 2 and 3, all in MX with pins facing north. The
 macros stand 20 um apart, and the strip is 416.64 + 4 x 784.48 + 3 x 20 + 200
-= 3,815 um. The channel lies below the
-north channel and carries 180 signals on 833 vertical tracks of Metal2 and
-Metal4.
+= 3,815 um. The channel lies below the north channel and carries 180 signals
+on 833 vertical tracks of Metal2 and Metal4.
 
 Middle band
 ~~~~~~~~~~~
 
-Between the strips the band is about 1,027 - 220 - 191 = 616 um high at
-depth 16. With a 20 um halo along each strip, 576 um of rows are left. Both
-channels are kept free of cells, so that their mouths stay open for the
-buses.
+Between the strips the band is about 1,027 - 220 - 191 = 616 um high at depth
+16. With a 20 um halo along each strip, 576 um of rows are left. Both channels
+are kept free of cells, so that their mouths stay open for the buses.
 
 - A row of capture and staging flops lies under each context macro.
 - The update loop (the P2 output, the result register, the k = 1 select and
   the arithmetic) sits at the centre under the north channel, in a guide of
   about 400 x 300 um kept near 45% full.
-- The staging copy and the two write-history registers feed only the P2
-  merge, so they are placed just outside the guide. With them inside, the
-  guide would hold 960 flops and be about 76% full. Their 576 flops take
-  0.037 mm2, 30% of the guide's 0.12 mm2, which brings it to about 45%.
+- The staging copy and the two write-history registers feed only the P2 merge,
+  so they are placed just outside the guide. With them inside, the guide would
+  hold 960 flops and be about 76% full. Their 576 flops take 0.037 mm2, 30% of
+  the guide's 0.12 mm2, which brings it to about 45%.
 - The ingress and pacing units sit at the north channel's mouth.
 - The chain sequencer and its prefetch store lie between the cluster and the
   south channel.
-- The status unit and the register slave lie at the west end, near their
-  pins.
+- The status unit and the register slave lie at the west end, near their pins.
 
 The longest transports run from the end macros to the cluster, about 2.0 mm
 (about 1.1 ns buffered), and each has a full cycle (P2 and W0). The header and
@@ -583,8 +577,8 @@ Power
 -----
 
 - Metal1 follow-pin rails in every row.
-- TopMetal1 straps north to south over the whole block, 10 um wide at a
-  100 um pitch, which are the block's supply pins (VDD and VSS).
+- TopMetal1 straps north to south over the whole block, 10 um wide at a 100 um
+  pitch, which are the block's supply pins (VDD and VSS).
 - Metal5 straps east to west over each macro strip, 2 um wide at a 30 um
   pitch, which pick up the macros' Metal4 VDD!, VDDARRAY! and VSS! pins and
   take them to TopMetal1. VDDARRAY! joins VDD.
@@ -597,8 +591,8 @@ Power
 The static IR drop must stay within 3% on each rail. The block is fed where
 the chip's TopMetal2 straps cross our TopMetal1 pins. The drops of the chip's
 grid and of ours add, so the block is held to its share of the 3%, measured
-from its pins (see Twite-CCE integration notes). The block's drop is to be measured in the IR-drop run, and the feed pitch
-will be stated from it.
+from its pins (see Twite-CCE integration notes). The block's drop is to be
+measured in the IR-drop run, and the feed pitch will be stated from it.
 
 Timing targets
 --------------
@@ -636,10 +630,10 @@ Timing targets
      - header accepted to ``dma_cmd_valid`` at most 7 cycles uncontended
        (planned 6)
 
-Port budgets are counted from the mean clock arrival at the port registers,
-so the insertion delay does not take from them. The port registers must
-therefore be clocked near the mean arrival. No figure has been measured yet, and the results will stand in the table of
-runs.
+Port budgets are counted from the mean clock arrival at the port registers, so
+the insertion delay does not take from them. The port registers must therefore
+be clocked near the mean arrival. No figure has been measured yet, and the
+results will stand in the table of runs.
 
 Late change
 -----------
@@ -647,10 +641,10 @@ Late change
 After netlist freeze one ECO changes the credit rule. Under the base rule an
 exchange may send an IU while its pacing count is above zero. Under the
 revised rule, while a device-level acknowledgment is outstanding, the last
-credit is held for the command-response IU, and a saturating 8-bit
-HELD_COUNT is readable at the HELD register, which the base reserves and
-reads as 0. The change waits on the host vendor's interoperability
-qualification, so both revisions are delivered.
+credit is held for the command-response IU, and a saturating 8-bit HELD_COUNT
+is readable at the HELD register, which the base reserves and reads as 0. The
+change waits on the host vendor's interoperability qualification, so both
+revisions are delivered.
 
 The base is prepared for it:
 
