@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] settings.tcl]
+read_stage_input
+read_sdc $::env(FLOW_SDC)
+source $rc_file
+set reports $::env(FLOW_REPORTS)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+
+# CONGESTION
+global_route -verbose -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+# PLACED TIMING
+estimate_parasitics -placement
+set timing [open $reports/placed_timing.rpt w]
+puts $timing "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 3] ns"
+puts $timing "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
+puts $timing "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 3] ns (ideal clocks)"
+close $timing
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 3 >> $reports/placed_timing.rpt
+
+# The send decision must keep 0.8 ns for the credit rule's revision, so its paths are reported apart.
+set send_nets [get_nets -quiet u_ctx_pipe*send*]
+set send_cells [get_cells -quiet u_ctx_pipe*send*]
+set send [open $reports/send_decision.rpt w]
+puts $send "send decision: [llength $send_nets] nets, [llength $send_cells] cells"
+close $send
+if {[llength $send_nets]} {
+  report_checks -path_delay max -through $send_nets -group_path_count 5 -digits 3 >> $reports/send_decision.rpt
+} elseif {[llength $send_cells]} {
+  report_checks -path_delay max -to $send_cells -group_path_count 5 -digits 3 >> $reports/send_decision.rpt
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/routed_estimate.rpt
+report_tns -digits 3 >> $reports/routed_estimate.rpt
+report_design_area >> $reports/routed_estimate.rpt
+
+write_stage_output

@@ -1,0 +1,102 @@
+# LIBRARIES
+set pdk_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set slow_libs [list $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  lappend slow_libs $pdk_refs/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set threads [expr {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne "" ? $::env(FLOW_THREADS) : 8}]
+set top twite_cce
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::macro_masters {
+    read_lef $::pdk_refs/sg13g2_sram/lef/$master.lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_stage_input {} {
+  read_libraries
+  read_db $::env(FLOW_IN)
+  set_thread_count $::threads
+}
+
+proc write_stage_output {} {
+  write_db $::env(FLOW_OUT).odb
+  write_def $::env(FLOW_OUT).def
+}
+
+# FLOORPLAN
+set core_width 4300.0
+set core_utilization 0.52
+set core_height ""                      ;# empty: sized from the netlist until the outline is frozen
+set core_margin 10.0                    ;# die edge to core edge, all sides
+set row_height 3.78
+set site_width 0.48
+set context_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set descriptor_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set status_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+set north_channel 100.0
+set south_channel 200.0
+set context_gap 10.0                    ;# between neighbours within a triple of context macros
+set south_gap 20.0
+set macro_halo 20.0
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# PINS
+set north_pin_pitch 0.96
+set south_pin_pitch 0.96
+set west_pin_pitch 1.68
+set pin_width 0.2
+set pin_depth 1.0
+
+# GUIDES
+set loop_guide {400.0 300.0}            ;# width and height, centred under the north channel
+set loop_registers {
+  u_ctx_pipe.p2_ctx*
+  u_ctx_pipe.p2_hit*
+  u_ctx_pipe.p2_arg*
+  u_ctx_pipe.p3_result*
+}
+set macro_row_depth 20.0                ;# capture and staging rows under each context macro
+
+# SCAN
+set scan_chains 8
+set scan_excluded {u_rst_* u_sync_*}    ;# reset synchronizers and crossing synchronizers
+set scan_en_fanout 8
+
+# POWER GRID
+set rail_width 0.44
+set macro_strap_layer Metal5
+set macro_grid_halo 10.0                ;# inside the rows' cut, so the first rail by a macro still meets TopMetal1
+set macro_strap_width 2.0
+set macro_strap_pitch 30.0
+set top_strap_layer TopMetal1
+set top_strap_width 10.0
+set top_strap_pitch 100.0
+
+# ROUTING
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
+set setup_margin 0.0
