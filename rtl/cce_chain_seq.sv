@@ -433,16 +433,16 @@ module cce_chain_seq #(
   assign chain_load = ~chain_evt_valid | chain_evt_grant;
 
   always_comb begin
-    logic [2:0] index;
+    logic [3:0] index;
     logic       found;
     pick               = 6'd0;
     chain_pointer_next = chain_pointer;
     found              = 1'b0;
     for (int i = 0; i < 6; i++) begin
-      index = (chain_pointer + 3'(i) >= 3'd6) ? chain_pointer + 3'(i) - 3'd6 : chain_pointer + 3'(i);
+      index = ({1'b0, chain_pointer} + 4'(i) >= 4'd6) ? {1'b0, chain_pointer} + 4'(i) - 4'd6 : {1'b0, chain_pointer} + 4'(i);
       if (!found && candidate[index]) begin
         pick[index]        = chain_load;
-        chain_pointer_next = (index == 3'd5) ? 3'd0 : index + 3'd1;
+        chain_pointer_next = (index == 4'd5) ? 3'd0 : index[2:0] + 3'd1;
         found              = 1'b1;
       end
     end

@@ -143,16 +143,16 @@ module cce_ctx_pipe #(
                    {close_evt_valid, chain_evt_valid, cpl_evt_valid, crd_evt_valid, hdr_evt_valid};
 
   always_comb begin
-    logic [2:0] index;
+    logic [3:0] index;
     logic       found;
     grant   = 5'd0;
     rr_next = rr_pointer;
     found   = 1'b0;
     for (int i = 0; i < 5; i++) begin
-      index = (rr_pointer + 3'(i) >= 3'd5) ? rr_pointer + 3'(i) - 3'd5 : rr_pointer + 3'(i);
+      index = ({1'b0, rr_pointer} + 4'(i) >= 4'd5) ? {1'b0, rr_pointer} + 4'(i) - 4'd5 : {1'b0, rr_pointer} + 4'(i);
       if (!found && request[index]) begin
         grant[index] = 1'b1;
-        rr_next      = (index == 3'd4) ? 3'd0 : index + 3'd1;
+        rr_next      = (index == 4'd4) ? 3'd0 : index[2:0] + 3'd1;
         found        = 1'b1;
       end
     end
@@ -632,8 +632,8 @@ module cce_ctx_pipe #(
         gen          = gen + 4'd1;
         port         = open_port;
         ccw_ptr      = open_first + 11'd2;
-        {cur_cmd, cur_flag, cur_res, cur_addr} = ccw_low;
-        {nxt_cmd, nxt_flag, nxt_cnt, nxt_addr} = ccw_high;
+        {cur_cmd, cur_flag, cur_res, cur_addr} = ccw_high;
+        {nxt_cmd, nxt_flag, nxt_cnt, nxt_addr} = ccw_low;
         nxt_vld      = 1'b1;
         pacing       = open_pacing;
         ack_out      = 1'b0;
