@@ -5,9 +5,8 @@ Before design work began, the first version of the design was checked against
 the requirements by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power structure, and the design's own hazards. Each row below is a case
-that failed, with the design as it now stands. Bench runs are named when the
-testbench lands. Flow runs are named by their stage and recorded in the table
-of runs.
+that failed, with the design as it now stands. Bench runs are named by their plusargs. Flow runs are named by their stage
+and recorded in the table of runs.
 
 Failing cases
 -------------
@@ -29,8 +28,8 @@ Failing cases
      - P3 counts each DMA command in flight in the context. Status is parked
        and posted only with none in flight, no request waiting and no
        pending flag.
-     - bench run with a data IU and a status IU back to back and the
-       completion held back (named when the bench lands)
+     - ``+test=status`` (status behind a data IU waits for a delayed
+       completion)
    * - O2
      - A 2,048-byte IU meets a chain-data CCW with 100 bytes left. Only 100
        bytes can be commanded until a chain advance brings the next CCW, and
@@ -40,8 +39,9 @@ Failing cases
        boundary into two DMA commands. An IU spans at most two CCWs and is
        shortened to what they hold. A DATA request waits in the context with
        its length until the chain advance.
-     - bench run with chains of short CCWs and back-to-back IUs on one
-       exchange (named when the bench lands)
+     - ``+test=chain`` (splits, shortening, chain-advance waits, short CCWs,
+       events at distances 1 to 6); exchange and pipeline models (make
+       model)
    * - O3
      - An AXI-domain level is sampled by two core edges. A status pop
        advances the read pointer twice and loses an entry, an open or close
@@ -49,8 +49,8 @@ Failing cases
      - high
      - Each request and acknowledge between the domains is a toggle, acted
        on once when it differs from the receiver's registered copy.
-     - bench run with a pop in every AXI cycle and each request at both core
-       phases (named when the bench lands); sign-off crossings check
+     - ``+test=status`` (a pop in every AXI cycle), ``+test=registers``;
+       sign-off crossings check
    * - O4
      - Chain advances wait for prefetch space that only their own progress
        can free, while opens take the freed entries. The queues and skid
@@ -60,9 +60,8 @@ Failing cases
      - The arbiter does not wait for space downstream. P3 writes a queue only
        while it has a free entry, and otherwise marks the exchange pending in
        the context and the 512-bit map, from which an issue event follows.
-     - bench run with ``dma_cmd_ready`` low for 2,000 cycles under full
-       traffic, and with the prefetch store full and opens queued (named
-       when the bench lands)
+     - ``+test=backpressure`` (``dma_cmd_ready`` low for 2,000 cycles under
+       traffic); pipeline model (make model)
    * - O5
      - With queue entries reserved at P0 and returned after S0, a 2-entry
        queue lets the arbiter grant 2 cycles in 5, and the event rate is
@@ -70,8 +69,8 @@ Failing cases
      - medium
      - Entries are taken at P3 from a count at the start of the cycle, and
        the DMA command queue has 8 entries.
-     - sustained workload run (``event_rate_pct``, must be 100); sign-off
-       goals check
+     - ``+test=workload`` (``event_rate_pct``, must be 100); sign-off goals
+       check
    * - L1
      - With ``dma_cmd_ready`` held low every source waits for queue space,
        ``hdr_ready``, ``crd_ready`` and ``dma_cpl_ready`` fall, and an engine
@@ -80,8 +79,8 @@ Failing cases
      - As O4. Completions are taken whatever ``dma_cmd_ready`` does, and
        waiting requests sit in the context, so ``hdr_ready`` does not depend
        on them.
-     - the O4 bench run, checking that the north links still take one event
-       a cycle
+     - ``+test=backpressure``, which checks that headers, credits and
+       completions are still taken at one event a cycle
    * - L2
      - Exchange 37 is closed with a command outstanding and reopened. The old
        completion arrives tagged 37, is applied to the new chain, corrupts
@@ -90,8 +89,8 @@ Failing cases
      - A 4-bit generation is carried in the DMA tag and returned in the
        completion. A completion of another generation, and a header or
        credit for a CLOSED or ENDED exchange, is dropped and counted.
-     - bench run closing and reopening with a completion outstanding (named
-       when the bench lands)
+     - ``+test=exchanges`` (close and reopen with completions outstanding,
+       generation wrap after 16 opens)
    * - L3
      - ``rst_axi_n`` falls 0.1 ns before a core edge while the slave
        presents an open. Its flops clear inside the core's setup window, and
@@ -101,9 +100,8 @@ Failing cases
        the reset that is asserted and released on their own clock. The copy
        is sent to the other domain as a timed signal, and that domain
        accepts no transfer that needs the domain in reset.
-     - bench run with each reset alone in mid-traffic and an access in the
-       first cycle after it (named when the bench lands); sign-off crossings
-       check
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_sweep``;
+       sign-off crossings check
    * - L4
      - Under the revised credit rule an IU held at pacing 1 must be sent when
        the acknowledgment clears, but the base ACK event has no send term.
@@ -112,9 +110,9 @@ Failing cases
      - The held flag takes spare context bit 180, which the base carries
        through and writes back. The ACK event evaluates the send decision in
        the base.
-     - bench runs in both revisions at pacing 0, 1 and 2 with and without an
-       outstanding acknowledgment (named when the bench lands); ECO
-       equivalence check
+     - ``+test=credits`` in the base and with ``+credit_rule=revised`` in
+       the ECO revision (pacing 0, 1 and 2 with and without an outstanding
+       acknowledgment); ECO equivalence check
    * - L5
      - Leaving scan shift with the reset pins high keeps shifted bits in the
        reset synchronizers, so no reset happens and the context clear does
@@ -122,8 +120,7 @@ Failing cases
      - low
      - The synchronizers are held in reset and kept out of the chains while
        ``test_mode`` is high. The macro enables are gated with ``scan_en``.
-     - scan shift simulation through every chain; bench run leaving test
-       mode and checking the clear (named when the bench lands)
+     - scan shift simulation through every chain; ``+test=testmode``
    * - B1
      - The revised rule adds an AND-OR level and about 200 um of wire to the
        send decision, about 0.5 ns with derate, against a reserve of 0.3 ns.
@@ -192,8 +189,8 @@ again in the same way. These cases failed.
        (``req_len``, ``req_vld``) and a CMDRESP request as ``rsp_wait``. The
        FC-2 block keeps at most one of each waiting, and a second one is a
        counted protocol error.
-     - bench run with credit withheld, then an ACK and credits, and a second
-       DATA request while one waits (named when the bench lands)
+     - ``+test=credits``, ``+test=protocol`` (second requests while the
+       first waits)
    * - 2
      - An IU over three CCWs was finished by the chain sequencer, whose
        commands were not counted at P3. The in-flight count reached 0 while
@@ -201,8 +198,7 @@ again in the same way. These cases failed.
      - Fixed. An IU spans at most two CCWs and is split or shortened at P3.
        The chain sequencer issues no command of its own, and every command
        is counted in flight at P3.
-     - bench run with chains of short CCWs, a status right behind the last
-       IU and completions held back (named when the bench lands)
+     - ``+test=chain``, ``+test=status``; exchange model (make model)
    * - 3
      - One status per open does not bound the ring. Firmware that closes
        ENDED exchanges and reopens them without popping can post more than
@@ -210,8 +206,7 @@ again in the same way. These cases failed.
      - Fixed. Each open reserves an entry, used at post and freed at pop or
        at a close before status. An open finding all 512 reserved gets
        SLVERR.
-     - bench run with more than 512 opens and ends without pops (named when
-       the bench lands)
+     - ``+test=exchanges`` (512 reserved and one open refused)
    * - 4
      - A chain advance of an old open, granted after a close and reopen,
        wrote the old chain's CCW into the new context. After ``rst_core_n``
@@ -221,18 +216,17 @@ again in the same way. These cases failed.
        at P3 when it differs. The core-reset case is settled in the
        specification as an integration rule (the DMA engine is reset or
        drained with the core) and stays a known limit.
-     - bench run closing and reopening with a refill outstanding, and a
-       core reset with the DMA model reset with it (named when the bench
-       lands)
+     - ``+test=exchanges`` and ``+test=reset_core`` (stale completions);
+       a refill outstanding across a reopen has no case of its own yet
    * - 5
      - A reset of one domain cleared its toggles while the other side kept
        its copies. The difference was taken as a new request or acknowledge.
      - Fixed. While either domain is in reset, the toggles and their copies
        on both sides are cleared, and neither side acts on a toggle. An AXI
        access waiting on the core ends with SLVERR.
-     - bench run with each reset alone at its minimum length in each cycle
-       of a transfer between the clocks (named when the bench lands);
-       sign-off crossings check
+     - ``+test=reset_sweep`` (each reset at its minimum length, alone and
+       together, in each cycle of a transfer), ``+test=reset_core``,
+       ``+test=reset_axi``; sign-off crossings check
 
 Checks that held
 ----------------
