@@ -5,8 +5,9 @@ Before design work began, the first version of the design was checked against
 the requirements by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power structure, and the design's own hazards. Each row below is a case
-that failed, with the design as it now stands. Bench runs are named by their plusargs. Flow runs are named by their stage
-and recorded in the table of runs.
+that failed, with the design as it now stands. Bench runs are named by their
+plusargs. Flow runs are named by their stage and recorded in the table of
+runs.
 
 Failing cases
 -------------
@@ -40,7 +41,7 @@ Failing cases
        shortened to what they hold. A DATA request waits in the context with
        its length until the chain advance.
      - ``+test=chain`` (splits, shortening, chain-advance waits, short CCWs,
-       events at distances 1 to 6); exchange and pipeline models (make
+       events at distances 1 to 6), exchange and pipeline models (make
        model)
    * - O3
      - An AXI-domain level is sampled by two core edges. A status pop
@@ -49,7 +50,7 @@ Failing cases
      - high
      - Each request and acknowledge between the domains is a toggle, acted
        on once when it differs from the receiver's registered copy.
-     - ``+test=status`` (a pop in every AXI cycle), ``+test=registers``;
+     - ``+test=status`` (a pop in every AXI cycle), ``+test=registers``,
        sign-off crossings check
    * - O4
      - Chain advances wait for prefetch space that only their own progress
@@ -61,7 +62,7 @@ Failing cases
        while it has a free entry, and otherwise marks the exchange pending in
        the context and the 512-bit map, from which an issue event follows.
      - ``+test=backpressure`` (``dma_cmd_ready`` low for 2,000 cycles under
-       traffic); pipeline model (make model)
+       traffic), pipeline model (make model)
    * - O5
      - With queue entries reserved at P0 and returned after S0, a 2-entry
        queue lets the arbiter grant 2 cycles in 5, and the event rate is
@@ -69,7 +70,7 @@ Failing cases
      - medium
      - Entries are taken at P3 from a count at the start of the cycle, and
        the DMA command queue has 8 entries.
-     - ``+test=workload`` (``event_rate_pct``, must be 100); sign-off goals
+     - ``+test=workload`` (``event_rate_pct``, must be 100), sign-off goals
        check
    * - L1
      - With ``dma_cmd_ready`` held low every source waits for queue space,
@@ -100,7 +101,7 @@ Failing cases
        the reset that is asserted and released on their own clock. The copy
        is sent to the other domain as a timed signal, and that domain
        accepts no transfer that needs the domain in reset.
-     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_sweep``;
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_sweep``,
        sign-off crossings check
    * - L4
      - Under the revised credit rule an IU held at pacing 1 must be sent when
@@ -112,7 +113,7 @@ Failing cases
        the base.
      - ``+test=credits`` in the base and with ``+credit_rule=revised`` in
        the ECO revision (pacing 0, 1 and 2 with and without an outstanding
-       acknowledgment); ECO equivalence check
+       acknowledgment), ECO equivalence check
    * - L5
      - Leaving scan shift with the reset pins high keeps shifted bits in the
        reset synchronizers, so no reset happens and the context clear does
@@ -120,7 +121,7 @@ Failing cases
      - low
      - The synchronizers are held in reset and kept out of the chains while
        ``test_mode`` is high. The macro enables are gated with ``scan_en``.
-     - scan shift simulation through every chain; ``+test=testmode``
+     - scan shift simulation through every chain, ``+test=testmode``
    * - B1
      - The revised rule adds an AND-OR level and about 200 um of wire to the
        send decision, about 0.5 ns with derate, against a reserve of 0.3 ns.
@@ -129,7 +130,7 @@ Failing cases
      - The base closes every path through the send decision with 0.8 ns of
        setup slack at the slow corner. Free sites and two free slots on each
        clock leaf stay in the loop's guide.
-     - routed timing through the send decision, base sign-off slack check;
+     - routed timing through the send decision, base sign-off slack check,
        ECO revision sign-off slack check
    * - B2
      - About 7,300 flops at 63.5 um2 take 0.465 mm2 of a cell area first put
@@ -139,7 +140,7 @@ Failing cases
      - The area is estimated with scan flops at 63.5 um2 and other cells at
        11 um2 (0.71 mm2), with the core height for each depth. The outline is
        fixed at RTL freeze from the measured area.
-     - first synthesis cell and area count; floorplan check of utilization;
+     - first synthesis cell and area count, floorplan check of utilization,
        sign-off size check
    * - B3
      - The 400 x 300 um guide holds 960 flops with the muxes and arithmetic,
@@ -157,7 +158,7 @@ Failing cases
      - Each macro is clocked about 0.8 ns ahead of its capture and staging
        flops. Delay cells on macro inputs that still miss at the fast corner
        are counted in the repair budget.
-     - clock tree timing at slow and fast; sign-off slack check (hold)
+     - clock tree timing at slow and fast, sign-off slack check (hold)
    * - B5
      - 92 header and credit pins two Metal2 tracks apart need 88 um, more
        than an 80 um channel.
@@ -198,7 +199,7 @@ again in the same way. These cases failed.
      - Fixed. An IU spans at most two CCWs and is split or shortened at P3.
        The chain sequencer issues no command of its own, and every command
        is counted in flight at P3.
-     - ``+test=chain``, ``+test=status``; exchange model (make model)
+     - ``+test=chain``, ``+test=status``, exchange model (make model)
    * - 3
      - One status per open does not bound the ring. Firmware that closes
        ENDED exchanges and reopens them without popping can post more than
@@ -216,8 +217,8 @@ again in the same way. These cases failed.
        at P3 when it differs. The core-reset case is settled in the
        specification as an integration rule (the DMA engine is reset or
        drained with the core) and stays a known limit.
-     - ``+test=exchanges`` and ``+test=reset_core`` (stale completions);
-       a refill outstanding across a reopen has no case of its own yet
+     - ``+test=exchanges`` and ``+test=reset_core`` (stale completions).
+       A refill outstanding across a reopen has no case of its own yet.
    * - 5
      - A reset of one domain cleared its toggles while the other side kept
        its copies. The difference was taken as a new request or acknowledge.
@@ -226,7 +227,7 @@ again in the same way. These cases failed.
        access waiting on the core ends with SLVERR.
      - ``+test=reset_sweep`` (each reset at its minimum length, alone and
        together, in each cycle of a transfer), ``+test=reset_core``,
-       ``+test=reset_axi``; sign-off crossings check
+       ``+test=reset_axi``, sign-off crossings check
 
 Checks that held
 ----------------
