@@ -162,10 +162,12 @@ north channel (see Floorplan).
 
 The loop is closed by cycle-exact restructuring of the RTL (one-hot selects,
 compares made a cycle early, parallel prefix arithmetic) and by placement. The
-first plain RTL of the context pipeline is kept as the reference. Each
-restructured revision must reproduce the reference's port trace cycle for
-cycle on the sustained workload, and a script compares the two traces. A
-revision that differs in any cycle is not used.
+first plain RTL of the context pipeline is kept as the reference. It selects
+all five bypass values at P3, from the result register, the staging copy and
+three write-history registers, and the restructuring moves k = 2 to 5 into the
+P2 merge. Each restructured revision must reproduce the reference's port trace
+cycle for cycle on the sustained workload, and a script compares the two
+traces. A revision that differs in any cycle is not used.
 
 Requests and sends
 ------------------
@@ -306,8 +308,8 @@ The macros are slow against the 8.333 ns period, and their timing sets the
 placement of the flops around them. From the slow-corner models:
 
 - Clock-to-DOUT is 6.56 ns for the two-port macro and 6.42 ns for the
-  single-port macros at a sharp clock and a light load. It rises to about 6.69
-  ns at a 0.2 ns clock slew and 34 fF.
+  single-port macros at a sharp clock and a light load. For the two-port macro
+  it rises to about 6.69 ns at a 0.2 ns clock slew and 34 fF.
 - With the 5% late derate, 6.69 ns becomes 7.02 ns. With 250 ps of
   uncertainty, about 1.0 ns is left for the DOUT wire, the capture flop's
   setup and clock skew (1.2 ns at the lightest load).
