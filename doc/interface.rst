@@ -84,6 +84,9 @@ exchange that is CLOSED or ENDED is dropped and counted in DROPS[31:16]. A
 STATUS header that finds a status already parked is counted in PROTO, sets
 bit 2 and is dropped.
 
+A DATA or CMDRESP header that arrives while a status is parked is counted in
+PROTO, sets bit 2 and is dropped.
+
 A STATUS header cancels any DATA or CMDRESP request of the exchange that has
 not been sent, because the device sends no further credits for an operation
 that it has ended. A cancelled request sets bit 3 of the accumulated status.
@@ -399,8 +402,9 @@ reset          minimum length          what it does
 Each domain sends the other a copy of its reset that is asserted and released
 on its own clock, on the same edge that clears its request or acknowledge
 toggle and held data. Because the clocks are synchronous, this copy crosses as
-an ordinary timed signal. While a receiver sees the copy asserted, it acts on
-no toggle and loads its copy of the toggle from the incoming one. So a reset
+an ordinary timed signal. While a domain sees the other's copy asserted, it
+acts on no toggle, clears its own outgoing toggle, and loads its copy of the
+incoming toggle from that toggle. So a reset
 of one domain alone never makes a false request or a false acknowledge. When
 the core sees the register slave in reset while it is carrying out an access,
 it finishes that access, sends no acknowledge for it, and takes no new request
