@@ -440,8 +440,8 @@ module cce_chain_seq #(
     found              = 1'b0;
     for (int i = 0; i < 6; i++) begin
       index = ({1'b0, chain_pointer} + 4'(i) >= 4'd6) ? {1'b0, chain_pointer} + 4'(i) - 4'd6 : {1'b0, chain_pointer} + 4'(i);
-      if (!found && candidate[index]) begin
-        pick[index]        = chain_load;
+      if (!found && candidate[index[2:0]]) begin
+        pick[index[2:0]]   = chain_load;
         chain_pointer_next = (index == 4'd5) ? 3'd0 : index[2:0] + 3'd1;
         found              = 1'b1;
       end

@@ -150,8 +150,8 @@ module cce_ctx_pipe #(
     found   = 1'b0;
     for (int i = 0; i < 5; i++) begin
       index = ({1'b0, rr_pointer} + 4'(i) >= 4'd5) ? {1'b0, rr_pointer} + 4'(i) - 4'd5 : {1'b0, rr_pointer} + 4'(i);
-      if (!found && request[index]) begin
-        grant[index] = 1'b1;
+      if (!found && request[index[2:0]]) begin
+        grant[index[2:0]] = 1'b1;
         rr_next      = (index == 4'd4) ? 3'd0 : index[2:0] + 3'd1;
         found        = 1'b1;
       end
@@ -356,53 +356,48 @@ module cce_ctx_pipe #(
     staging_xid <= result_xid;
   end
 
-  // ---------------------------------------------------------------
-  // P2 TRANSPORT
-  // ---------------------------------------------------------------
-  logic [191:0] p2_context;
-  logic         p2_clock;
-
-  cce_clock_gate u_p2_gate (.clk_in (clk), .enable (e2_valid), .scan_en (scan_en), .clk_out (p2_clock));
-
-  always_ff @(posedge p2_clock) begin
-    p2_context <= capture;
-  end
 
   // ---------------------------------------------------------------
-  // WRITE HISTORY
+  // WRITE HISTORY AT THE CLUSTER
   // ---------------------------------------------------------------
+  logic [191:0] staging_copy;
+  logic [8:0]   staging_copy_xid;
+  logic         staging_copy_valid;
   logic [191:0] history1;
   logic [191:0] history2;
-  logic [191:0] history3;
   logic [8:0]   history1_xid;
   logic [8:0]   history2_xid;
-  logic [8:0]   history3_xid;
   logic         history1_valid;
   logic         history2_valid;
-  logic         history3_valid;
+  logic         staging_copy_clock;
   logic         history1_clock;
   logic         history2_clock;
-  logic         history3_clock;
 
+  // The staging copy duplicates the staging flops beside the macros, so the merge never reaches across the strip.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history1_valid <= 1'b0;
-      history2_valid <= 1'b0;
-      history3_valid <= 1'b0;
+      staging_copy_valid <= 1'b0;
+      history1_valid     <= 1'b0;
+      history2_valid     <= 1'b0;
     end else begin
-      history1_valid <= staging_valid;
-      history2_valid <= history1_valid;
-      history3_valid <= history2_valid;
+      staging_copy_valid <= result_valid;
+      history1_valid     <= staging_copy_valid;
+      history2_valid     <= history1_valid;
     end
   end
 
-  cce_clock_gate u_history1_gate (.clk_in (clk), .enable (staging_valid), .scan_en (scan_en), .clk_out (history1_clock));
+  cce_clock_gate u_staging_copy_gate (.clk_in (clk), .enable (result_valid), .scan_en (scan_en), .clk_out (staging_copy_clock));
+  cce_clock_gate u_history1_gate (.clk_in (clk), .enable (staging_copy_valid), .scan_en (scan_en), .clk_out (history1_clock));
   cce_clock_gate u_history2_gate (.clk_in (clk), .enable (history1_valid), .scan_en (scan_en), .clk_out (history2_clock));
-  cce_clock_gate u_history3_gate (.clk_in (clk), .enable (history2_valid), .scan_en (scan_en), .clk_out (history3_clock));
+
+  always_ff @(posedge staging_copy_clock) begin
+    staging_copy     <= result;
+    staging_copy_xid <= result_xid;
+  end
 
   always_ff @(posedge history1_clock) begin
-    history1     <= staging;
-    history1_xid <= staging_xid;
+    history1     <= staging_copy;
+    history1_xid <= staging_copy_xid;
   end
 
   always_ff @(posedge history2_clock) begin
@@ -410,13 +405,81 @@ module cce_ctx_pipe #(
     history2_xid <= history1_xid;
   end
 
-  always_ff @(posedge history3_clock) begin
-    history3     <= history2;
-    history3_xid <= history2_xid;
+  // ---------------------------------------------------------------
+  // P1 MERGE SELECTS
+  // ---------------------------------------------------------------
+  logic [8:0] e1_xid;
+  logic [8:0] e2_xid;
+  logic [8:0] e3_xid;
+  logic       hit2;
+  logic       hit3;
+  logic       hit4;
+  logic       hit5;
+  logic [4:0] merge_select;      // {macro, k5, k4, k3, k2}
+  logic [4:0] merge_select_q;
+  logic       hit1_q;
+
+  assign e1_xid = e1_event[151:143];
+  assign e2_xid = e2_event[151:143];
+  assign e3_xid = e3_event[151:143];
+
+  // Each compare names the register that holds the older write one cycle later.
+  assign hit2 = e3_valid & (e3_xid == e1_xid);
+  assign hit3 = result_valid & (result_xid == e1_xid);
+  assign hit4 = staging_copy_valid & (staging_copy_xid == e1_xid);
+  assign hit5 = history1_valid & (history1_xid == e1_xid);
+
+  assign merge_select[0] = hit2;
+  assign merge_select[1] = hit3 & ~hit2;
+  assign merge_select[2] = hit4 & ~hit3 & ~hit2;
+  assign merge_select[3] = hit5 & ~hit4 & ~hit3 & ~hit2;
+  assign merge_select[4] = ~hit5 & ~hit4 & ~hit3 & ~hit2;
+
+  always_ff @(posedge clk) begin
+    merge_select_q <= merge_select;
+    hit1_q         <= e3_valid & (e3_xid == e2_xid);
   end
 
   // ---------------------------------------------------------------
-  // P3 BYPASS
+  // P2 MERGE
+  // ---------------------------------------------------------------
+  logic [191:0] p2_context;
+  logic [191:0] merged;
+  logic         p2_clock;
+
+  assign merged = ({192{merge_select_q[0]}} & result)
+                | ({192{merge_select_q[1]}} & staging_copy)
+                | ({192{merge_select_q[2]}} & history1)
+                | ({192{merge_select_q[3]}} & history2)
+                | ({192{merge_select_q[4]}} & capture);
+
+  cce_clock_gate u_p2_gate (.clk_in (clk), .enable (e2_valid), .scan_en (scan_en), .clk_out (p2_clock));
+
+  always_ff @(posedge p2_clock) begin
+    p2_context <= merged;
+  end
+
+  // ---------------------------------------------------------------
+  // P2 EVENT DECODE
+  // ---------------------------------------------------------------
+  logic [7:0]           e2_kind;
+  logic [PAYLOAD_W-1:0] e2_payload;
+  logic [2:0]           e2_flags;      // {open pacing nonzero, credit nonzero, evaluates}
+  logic [2:0]           flags;
+
+  assign e2_kind    = e2_event[159:152];
+  assign e2_payload = e2_event[142:0];
+
+  assign e2_flags[0] = ~e2_kind[K_CLEAR] & ~e2_kind[K_CLOSE] & ~(e2_kind[K_HDR] & e2_payload[3]);
+  assign e2_flags[1] = e2_kind[K_CRD] & (e2_payload[3:0] != 4'd0);
+  assign e2_flags[2] = e2_kind[K_OPEN] & (e2_payload[129:122] != 8'd0);
+
+  always_ff @(posedge e3_clock) begin
+    flags <= e2_flags;
+  end
+
+  // ---------------------------------------------------------------
+  // P3 K=1 SELECT
   // ---------------------------------------------------------------
   logic [7:0]           kind;
   logic [8:0]           xid;
@@ -424,22 +487,7 @@ module cce_ctx_pipe #(
   logic [191:0]         context_in;
 
   assign {kind, xid, payload} = e3_event;
-
-  always_comb begin
-    if (result_valid && result_xid == xid) begin
-      context_in = result;
-    end else if (staging_valid && staging_xid == xid) begin
-      context_in = staging;
-    end else if (history1_valid && history1_xid == xid) begin
-      context_in = history1;
-    end else if (history2_valid && history2_xid == xid) begin
-      context_in = history2;
-    end else if (history3_valid && history3_xid == xid) begin
-      context_in = history3;
-    end else begin
-      context_in = p2_context;
-    end
-  end
+  assign context_in = hit1_q ? result : p2_context;
 
   // ---------------------------------------------------------------
   // P3 UPDATE
@@ -502,6 +550,17 @@ module cce_ctx_pipe #(
   assign open_first    = payload[142:132];
 
   // Decisions and outputs
+  logic        opened;
+  logic        credited;
+  logic        completed;
+  logic        pacing_in_nz;
+  logic [3:0]  inflight_in;
+  logic        fits_current;
+  logic        fits_next;
+  logic        residual_nz;
+  logic        credit_nz;
+  logic        below14;
+  logic        below13;
   logic        evaluate;
   logic        move_wanted;
   logic        move;
@@ -539,6 +598,13 @@ module cce_ctx_pipe #(
   logic        pend_set_next;
 
   assign pacing_sum = {1'b0, context_in[145:138]} + {5'd0, crd_count};
+
+  // Own-update outcomes taken straight from the loaded context
+  assign opened       = kind[K_OPEN] & (context_in[1:0] == ST_CLOSED);
+  assign credited     = kind[K_CRD] & (context_in[1:0] == ST_OPEN);
+  assign completed    = kind[K_CPL] & (context_in[1:0] == ST_OPEN) & (evt_gen == context_in[5:2]);
+  assign pacing_in_nz = (context_in[145:138] != 8'd0);
+  assign inflight_in  = context_in[176:173];
 
   always_comb begin
     {spare, pf_busy, pend, inflight, accum, st_park, st_byte, rsp_wait, req_vld, req_len, ack_out, pacing,
@@ -667,12 +733,20 @@ module cce_ctx_pipe #(
       state           = ST_CLOSED;
     end
 
-    evaluate = (state == ST_OPEN) & ~kind[K_CLEAR] & ~kind[K_CLOSE] & ~(kind[K_HDR] & hdr_malformed);
-    room     = (dma_free >= 4'd2) & (pf_free >= 4'd1);
+    evaluate = (state == ST_OPEN) & flags[0];
+    room     = queues_free;
+
+    // SHALLOW DECISION TERMS
+    move_wanted  = evaluate & (cur_res == 16'd0) & cur_flag[0] & nxt_vld;
+    move         = move_wanted & room;
+    fits_current = {4'd0, req_len} < cur_res;
+    fits_next    = {4'd0, req_len} < nxt_cnt;
+    residual_nz  = move ? (nxt_cnt != 16'd0) : (cur_res != 16'd0);
+    credit_nz    = opened ? flags[2] : (pacing_in_nz | (credited & flags[1]));
+    below14      = opened | (completed ? (inflight_in != 4'd0) : (inflight_in != 4'd15));
+    below13      = opened | (completed ? ((inflight_in != 4'd0) & (inflight_in != 4'd15)) : (inflight_in < 4'd14));
 
     // CHAIN MOVE
-    move_wanted = evaluate & (cur_res == 16'd0) & cur_flag[0] & nxt_vld;
-    move        = move_wanted & room;
     prefetch    = 1'b0;
     if (move) begin
       prefetch_request = {port, gen, xid, ccw_ptr};
@@ -690,14 +764,14 @@ module cce_ctx_pipe #(
     serve_rsp    = rsp_wait;
     serve_data   = req_vld & ~rsp_wait;
     length       = {1'b0, req_len} + 13'd1;
-    fits         = {4'd0, req_len} < cur_res;
+    fits         = move ? fits_next : fits_current;
     split        = ~fits & cur_flag[0] & nxt_vld;
     shorten      = ~fits & ~cur_flag[0];
-    drop_request = evaluate & serve_data & shorten & (cur_res == 16'd0);
-    placeable    = fits | split | (shorten & (cur_res != 16'd0));
+    drop_request = evaluate & serve_data & shorten & ~residual_nz;
+    placeable    = fits | split | (shorten & residual_nz);
     commands     = (serve_data & split) ? 5'd2 : 5'd1;
-    may_send     = evaluate & (serve_rsp | (serve_data & placeable)) & (pacing != 8'd0)
-                 & ({1'b0, inflight} + commands <= 5'd15);
+    may_send     = evaluate & (serve_rsp | (serve_data & placeable)) & credit_nz
+                 & ((serve_data & split) ? below13 : below14);
     send         = may_send & room;
     blocked      = (move_wanted & ~room) | (may_send & ~room);
 
@@ -815,16 +889,22 @@ module cce_ctx_pipe #(
   assign dma_taken = (e3_valid & send) ? commands[3:0] : 4'd0;
   assign pf_taken  = {3'd0, e3_valid & prefetch};
 
+  logic [3:0] dma_free_next;
+  logic [3:0] pf_free_next;
+
+  assign dma_free_next = dma_free - dma_taken + {3'd0, dma_credit};
+  assign pf_free_next  = pf_free - pf_taken + {3'd0, pf_credit};
+
+  // The send decision reads the space flag straight from its flop, so the count compare stays out of the loop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dma_free    <= 4'd8;
       pf_free     <= 4'(PF_REQ_DEPTH);
-      queues_free <= 1'b0;
+      queues_free <= 1'b1;
     end else begin
-      dma_free    <= dma_free - dma_taken + {3'd0, dma_credit};
-      pf_free     <= pf_free - pf_taken + {3'd0, pf_credit};
-      queues_free <= (dma_free - dma_taken + {3'd0, dma_credit} >= 4'd2)
-                   & (pf_free - pf_taken + {3'd0, pf_credit} >= 4'd1);
+      dma_free    <= dma_free_next;
+      pf_free     <= pf_free_next;
+      queues_free <= (dma_free_next >= 4'd2) & (pf_free_next >= 4'd1);
     end
   end
 

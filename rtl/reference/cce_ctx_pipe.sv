@@ -150,8 +150,8 @@ module cce_ctx_pipe #(
     found   = 1'b0;
     for (int i = 0; i < 5; i++) begin
       index = ({1'b0, rr_pointer} + 4'(i) >= 4'd5) ? {1'b0, rr_pointer} + 4'(i) - 4'd5 : {1'b0, rr_pointer} + 4'(i);
-      if (!found && request[index]) begin
-        grant[index] = 1'b1;
+      if (!found && request[index[2:0]]) begin
+        grant[index[2:0]] = 1'b1;
         rr_next      = (index == 4'd4) ? 3'd0 : index[2:0] + 3'd1;
         found        = 1'b1;
       end
