@@ -59,3 +59,10 @@ set_output_delay {*}$west -min 0 $west_out
 # Their assertion is bounded to one core cycle without clock latency, and the release is timed from the synchronizers.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
+
+# IN-RESET STATE
+# Each domain's out-of-reset flag drops asynchronously with its reset and reaches the other domain through a two-stage synchronizer.
+# The wire to the first stage is bounded without clock latency. A hold miss there only moves the capture by a cycle, which the synchronizer allows.
+set first_stages [get_pins {u_reg_core.u_axi_up.meta*/D u_axi_regs.u_core_up.meta*/D}]
+set_max_delay 8.0 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
