@@ -24,8 +24,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_core_n rst_axi_n}
 
-# The units stay apart, so that cells and area can be counted by unit.
-set_keep_hierarchy {*}$env(SYNTH_UNITS)
+# A count by unit keeps the units apart; the netlist itself is built flat.
+if {$env(SYNTH_UNITS) ne ""} {
+    set_keep_hierarchy {*}$env(SYNTH_UNITS)
+}
 
 # DESIGN
 set parameters {}
