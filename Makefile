@@ -12,9 +12,9 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/func.sdc constraints/common.sdc
 
 # DESIGN SETTINGS
-PREFETCH_DEPTH ?= 16
-SYNTH_PARAMETERS = PREFETCH_DEPTH=$(PREFETCH_DEPTH)
-SYNTH_UNITS = cce_ingress cce_pacing cce_ctx_pipe cce_chain_seq cce_status cce_axi_regs cce_reg_core
+# PREFETCH_DEPTH=N overrides the RTL's default for a trial only, since the bench and sign-off read the default.
+SYNTH_PARAMETERS = $(if $(PREFETCH_DEPTH),PREFETCH_DEPTH=$(PREFETCH_DEPTH))
+UNITS = cce_ingress cce_pacing cce_ctx_pipe cce_chain_seq cce_status cce_axi_regs cce_reg_core
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, scripts and settings differs from the
@@ -32,7 +32,7 @@ define stamp
 mv $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs.sha256
 endef
 
-.PHONY: all synth floorplan place cts route finish gds signoff bench model ci clean
+.PHONY: all synth units floorplan place cts route finish gds signoff bench model ci clean
 .PHONY: ci-bench ci-layout ci-layout-faults ci-equivalence ci-early ci-floorplan
 
 all: gds
@@ -41,13 +41,21 @@ all: gds
 NETLIST = $(BUILD)/synth/$(TOP).v
 
 synth:
-	@$(call unchanged,synth,$(RTL) $(SDC) $(SYNTH_SCRIPTS) tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_UNITS),$(NETLIST)) || { \
+	@$(call unchanged,synth,$(RTL) $(SDC) $(SYNTH_SCRIPTS) tools/tools.mk,$(SYNTH_PARAMETERS),$(NETLIST)) || { \
 	    rm -f $(BUILD)/synth/inputs.sha256 && \
 	    SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=constraints/func.sdc SYNTH_FILES="$(RTL)" \
-	    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_UNITS="$(SYNTH_UNITS)" \
+	    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_UNITS= \
 	    $(SYNTH) > $(BUILD)/synth/synth.log 2>&1 && \
 	    $(call stamp,synth) && grep FLOW-040 $(BUILD)/synth/synth.log; } || \
 	{ tail -20 $(BUILD)/synth/synth.log; exit 1; }
+
+# Cells and area by unit, from a trial that keeps the units apart
+units:
+	mkdir -p $(BUILD)/units
+	SYNTH_OUT=$(BUILD)/units SYNTH_SDC=constraints/func.sdc SYNTH_FILES="$(RTL)" \
+	    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_UNITS="$(UNITS)" \
+	    $(SYNTH) > $(BUILD)/units/synth.log 2>&1
+	awk '/^=== /{unit = $$2} /cells$$/{printf "%-16s %8d cells %12.0f um2\n", unit, $$1, $$2}' $(BUILD)/units/cells.txt
 
 # LAYOUT
 # Each stage reads the database of the one before and writes its own as STAGE.odb and STAGE.def.
