@@ -516,11 +516,11 @@ module cce_ctx_pipe #(
   logic        rsp_wait;
   logic [7:0]  st_byte;
   logic        st_park;
-  logic [2:0]  accum;
+  logic [3:0]  accum;
   logic [3:0]  inflight;
   logic        pend;
   logic        pf_busy;
-  logic [12:0] spare;
+  logic [11:0] spare;
 
   // Event fields
   logic [2:0]  hdr_type;
@@ -604,7 +604,7 @@ module cce_ctx_pipe #(
   assign credited     = kind[K_CRD] & (context_in[1:0] == ST_OPEN);
   assign completed    = kind[K_CPL] & (context_in[1:0] == ST_OPEN) & (evt_gen == context_in[5:2]);
   assign pacing_in_nz = (context_in[145:138] != 8'd0);
-  assign inflight_in  = context_in[176:173];
+  assign inflight_in  = context_in[177:174];
 
   always_comb begin
     {spare, pf_busy, pend, inflight, accum, st_park, st_byte, rsp_wait, req_vld, req_len, ack_out, pacing,
@@ -636,7 +636,7 @@ module cce_ctx_pipe #(
       end else begin
         case (hdr_type)
           HDR_DATA: begin
-            if (req_vld) begin
+            if (req_vld || st_park) begin
               count_proto = 1'b1;
               accum[2]    = 1'b1;
             end else begin
@@ -645,7 +645,7 @@ module cce_ctx_pipe #(
             end
           end
           HDR_CMDRESP: begin
-            if (rsp_wait) begin
+            if (rsp_wait || st_park) begin
               count_proto = 1'b1;
               accum[2]    = 1'b1;
             end else begin
@@ -660,10 +660,14 @@ module cce_ctx_pipe #(
           end
           HDR_STATUS: begin
             if (st_park) begin
-              count_drop_evt = 1'b1;
+              count_proto = 1'b1;
+              accum[2]    = 1'b1;
             end else begin
-              st_park = 1'b1;
-              st_byte = hdr_status;
+              st_park  = 1'b1;
+              st_byte  = hdr_status;
+              accum[3] = accum[3] | req_vld | rsp_wait;
+              req_vld  = 1'b0;
+              rsp_wait = 1'b0;
             end
           end
           default: begin
@@ -708,10 +712,11 @@ module cce_ctx_pipe #(
         rsp_wait     = 1'b0;
         st_byte      = 8'd0;
         st_park      = 1'b0;
-        accum        = 3'd0;
+        accum        = 4'd0;
         inflight     = 4'd0;
         pend         = 1'b0;
         pf_busy      = 1'b0;
+        spare        = 12'd0;
       end
     end
 
@@ -769,9 +774,9 @@ module cce_ctx_pipe #(
     shorten      = ~fits & ~cur_flag[0];
     drop_request = evaluate & serve_data & shorten & ~residual_nz;
     placeable    = fits | split | (shorten & residual_nz);
-    commands     = (serve_data & split) ? 5'd2 : 5'd1;
+    commands     = (serve_data & split & (nxt_cnt != 16'd0)) ? 5'd2 : 5'd1;
     may_send     = evaluate & (serve_rsp | (serve_data & placeable)) & credit_nz
-                 & ((serve_data & split) ? below13 : below14);
+                 & ((serve_data & split & (nxt_cnt != 16'd0)) ? below13 : below14);
     send         = may_send & room;
     blocked      = (move_wanted & ~room) | (may_send & ~room);
 
@@ -804,8 +809,9 @@ module cce_ctx_pipe #(
           cur_addr = cur_addr + {16'd0, cur_res};
           cur_res  = 16'd0;
         end else begin
-          command0 = {cur_cmd, 1'b0, 1'b0, port, gen, xid, 12'd0, cur_res[11:0], cur_addr};
-          command1_valid   = 1'b1;
+          command0 = {cur_cmd, nxt_cnt == 16'd0, 1'b0, port, gen, xid, 12'd0, cur_res[11:0], cur_addr};
+          command1_valid   = (nxt_cnt != 16'd0);
+          accum[1] = accum[1] | (({1'b0, nxt_cnt} < rest) & ~nxt_flag[0] & ~nxt_flag[2]);
           prefetch_request = {port, gen, xid, ccw_ptr};
           prefetch = 1'b1;
           cur_addr = nxt_addr + {20'd0, second_len};
@@ -877,7 +883,7 @@ module cce_ctx_pipe #(
     dma_req1_data  <= command1;
     pf_req_data    <= prefetch_request;
     pend_set_xid   <= xid;
-    stat_post_data <= {1'b1, 2'd0, gen, xid, 5'd0, accum, st_byte};
+    stat_post_data <= {1'b1, 2'd0, gen, xid, 4'd0, accum, st_byte};
   end
 
   // ---------------------------------------------------------------

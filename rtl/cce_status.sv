@@ -11,6 +11,7 @@ module cce_status (
 
   input  logic        pop_valid,
   output logic        pop_ready,
+  input  logic        pop_remove,   // 0 reads the head entry, 1 also removes it
   output logic        pop_done,
   output logic [31:0] pop_data,
 
@@ -22,6 +23,8 @@ module cce_status (
   logic [8:0]  read_ptr;
   logic        pop_busy;
   logic        pop_waiting;
+  logic        remove_waiting;
+  logic        remove_now;
   logic        pop_now;
   logic        read_now;
   logic        answer;
@@ -33,7 +36,8 @@ module cce_status (
 
   // A post owns the macro in its cycle, so a waiting pop reads one cycle later.
   assign pop_now  = pop_waiting & ~stat_post_valid;
-  assign read_now = pop_now & (stat_count != 10'd0);
+  assign read_now   = pop_now & (stat_count != 10'd0);
+  assign remove_now = read_now & remove_waiting;
 
   // RING
   cce_ram_status u_ram_status (
@@ -57,26 +61,28 @@ module cce_status (
       if (stat_post_valid) begin
         write_ptr <= write_ptr + 9'd1;
       end
-      if (read_now) begin
+      if (remove_now) begin
         read_ptr <= read_ptr + 9'd1;
       end
-      stat_count    <= stat_count + 10'(stat_post_valid) - 10'(read_now);
-      stat_reserved <= stat_reserved + 10'(stat_reserve) - 10'(stat_release) - 10'(read_now);
+      stat_count    <= stat_count + 10'(stat_post_valid) - 10'(remove_now);
+      stat_reserved <= stat_reserved + 10'(stat_reserve) - 10'(stat_release) - 10'(remove_now);
     end
   end
 
   // POP ANSWER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pop_busy    <= 1'b0;
-      pop_waiting <= 1'b0;
+      pop_busy       <= 1'b0;
+      pop_waiting    <= 1'b0;
+      remove_waiting <= 1'b0;
       answer      <= 1'b0;
       answer_read <= 1'b0;
       pop_done    <= 1'b0;
     end else begin
       if (pop_valid && pop_ready) begin
-        pop_busy    <= 1'b1;
-        pop_waiting <= 1'b1;
+        pop_busy       <= 1'b1;
+        pop_waiting    <= 1'b1;
+        remove_waiting <= pop_remove;
       end else if (pop_now) begin
         pop_waiting <= 1'b0;
       end

@@ -468,11 +468,11 @@ module cce_ctx_pipe #(
   logic        rsp_wait;
   logic [7:0]  st_byte;
   logic        st_park;
-  logic [2:0]  accum;
+  logic [3:0]  accum;
   logic [3:0]  inflight;
   logic        pend;
   logic        pf_busy;
-  logic [12:0] spare;
+  logic [11:0] spare;
 
   // Event fields
   logic [2:0]  hdr_type;
@@ -570,7 +570,7 @@ module cce_ctx_pipe #(
       end else begin
         case (hdr_type)
           HDR_DATA: begin
-            if (req_vld) begin
+            if (req_vld || st_park) begin
               count_proto = 1'b1;
               accum[2]    = 1'b1;
             end else begin
@@ -579,7 +579,7 @@ module cce_ctx_pipe #(
             end
           end
           HDR_CMDRESP: begin
-            if (rsp_wait) begin
+            if (rsp_wait || st_park) begin
               count_proto = 1'b1;
               accum[2]    = 1'b1;
             end else begin
@@ -594,10 +594,14 @@ module cce_ctx_pipe #(
           end
           HDR_STATUS: begin
             if (st_park) begin
-              count_drop_evt = 1'b1;
+              count_proto = 1'b1;
+              accum[2]    = 1'b1;
             end else begin
-              st_park = 1'b1;
-              st_byte = hdr_status;
+              st_park  = 1'b1;
+              st_byte  = hdr_status;
+              accum[3] = accum[3] | req_vld | rsp_wait;
+              req_vld  = 1'b0;
+              rsp_wait = 1'b0;
             end
           end
           default: begin
@@ -642,10 +646,11 @@ module cce_ctx_pipe #(
         rsp_wait     = 1'b0;
         st_byte      = 8'd0;
         st_park      = 1'b0;
-        accum        = 3'd0;
+        accum        = 4'd0;
         inflight     = 4'd0;
         pend         = 1'b0;
         pf_busy      = 1'b0;
+        spare        = 12'd0;
       end
     end
 
@@ -695,7 +700,7 @@ module cce_ctx_pipe #(
     shorten      = ~fits & ~cur_flag[0];
     drop_request = evaluate & serve_data & shorten & (cur_res == 16'd0);
     placeable    = fits | split | (shorten & (cur_res != 16'd0));
-    commands     = (serve_data & split) ? 5'd2 : 5'd1;
+    commands     = (serve_data & split & (nxt_cnt != 16'd0)) ? 5'd2 : 5'd1;
     may_send     = evaluate & (serve_rsp | (serve_data & placeable)) & (pacing != 8'd0)
                  & ({1'b0, inflight} + commands <= 5'd15);
     send         = may_send & room;
@@ -730,8 +735,9 @@ module cce_ctx_pipe #(
           cur_addr = cur_addr + {16'd0, cur_res};
           cur_res  = 16'd0;
         end else begin
-          command0 = {cur_cmd, 1'b0, 1'b0, port, gen, xid, 12'd0, cur_res[11:0], cur_addr};
-          command1_valid   = 1'b1;
+          command0 = {cur_cmd, nxt_cnt == 16'd0, 1'b0, port, gen, xid, 12'd0, cur_res[11:0], cur_addr};
+          command1_valid   = (nxt_cnt != 16'd0);
+          accum[1] = accum[1] | (({1'b0, nxt_cnt} < rest) & ~nxt_flag[0] & ~nxt_flag[2]);
           prefetch_request = {port, gen, xid, ccw_ptr};
           prefetch = 1'b1;
           cur_addr = nxt_addr + {20'd0, second_len};
@@ -803,7 +809,7 @@ module cce_ctx_pipe #(
     dma_req1_data  <= command1;
     pf_req_data    <= prefetch_request;
     pend_set_xid   <= xid;
-    stat_post_data <= {1'b1, 2'd0, gen, xid, 5'd0, accum, st_byte};
+    stat_post_data <= {1'b1, 2'd0, gen, xid, 4'd0, accum, st_byte};
   end
 
   // ---------------------------------------------------------------
