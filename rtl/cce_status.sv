@@ -11,7 +11,7 @@ module cce_status (
 
   input  logic        pop_valid,
   output logic        pop_ready,
-  input  logic        pop_remove,   // 0 reads the head entry, 1 also removes it
+  input  logic        pop_keep,     // read the head entry and leave it queued
   output logic        pop_done,
   output logic [31:0] pop_data,
 
@@ -82,7 +82,7 @@ module cce_status (
       if (pop_valid && pop_ready) begin
         pop_busy       <= 1'b1;
         pop_waiting    <= 1'b1;
-        remove_waiting <= pop_remove;
+        remove_waiting <= ~pop_keep;
       end else if (pop_now) begin
         pop_waiting <= 1'b0;
       end
