@@ -96,7 +96,7 @@ module cce_axi_regs (
 
   cce_sync2 u_core_up (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_up),
     .q     (core_up_sync)
   );

@@ -126,7 +126,7 @@ module cce_reg_core (
 
   cce_sync2 u_axi_up (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (axi_up),
     .q     (axi_up_sync)
   );
