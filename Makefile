@@ -135,7 +135,7 @@ ci-layout: stage-$(CI_STAGE)
 	@mkdir -p $(BUILD)/checks
 	@$(call layout_check,placed,constraints/func.sdc,)
 
-# Each planted fault must fail its own check, and a crash catches nothing.
+# Each planted fault must fail a check that passes on the clean layout, and a crash catches nothing.
 LAYOUT_FAULTS = sdc:tests/cases/unmatched_port.sdc: \
     constrained:tests/cases/no_port_budgets.sdc: \
     macros:constraints/func.sdc:tests/cases/overlapping_macro.tcl \
@@ -143,10 +143,13 @@ LAYOUT_FAULTS = sdc:tests/cases/unmatched_port.sdc: \
 
 ci-layout-faults: stage-$(CI_STAGE)
 	@mkdir -p $(BUILD)/checks; missed=0; \
+	$(call layout_check,clean,constraints/func.sdc,) > /dev/null; \
 	for fault in $(LAYOUT_FAULTS); do \
 	    IFS=: read check sdc plant <<< "$$fault"; \
 	    $(call layout_check,fault_$$check,$$sdc,$$plant) > /dev/null; \
-	    if grep -q "^FAIL $$check:" $(BUILD)/checks/fault_$$check.log && grep -q "^layout checks:" $(BUILD)/checks/fault_$$check.log; then \
+	    if ! grep -q "^PASS $$check:" $(BUILD)/checks/clean.log; then \
+	        echo "fault $$check: not judged, since the clean layout fails it too"; missed=$$((missed + 1)); \
+	    elif grep -q "^FAIL $$check:" $(BUILD)/checks/fault_$$check.log && grep -q "^layout checks:" $(BUILD)/checks/fault_$$check.log; then \
 	        echo "fault $$check: caught"; \
 	    else \
 	        echo "fault $$check: missed"; missed=$$((missed + 1)); \

@@ -7,6 +7,10 @@ synth = "build/twite_cce/synth/twite_cce.v"
 def = "build/twite_cce/layout/finish.def"
 gds = "build/twite_cce/layout/finish.gds"
 
+# The layout is made with the kit's own LEF, whose via rules the platform's copy names otherwise.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 # MODES
 [[mode]]
 name = "func"
@@ -17,8 +21,23 @@ name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
 # PORTS
-# The specification gives budgets in functional mode. In scan shift the links keep them, and
-# clocks and resets have the same driver as every other west port.
+# The specification gives the links' budgets in functional mode and the scan ports' in shift.
+# In shift the links keep their budgets, and in functional mode the scan ports get a small one,
+# since the ends of the chains are functional flops. Clocks and resets have the west ports' driver.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[timing.port]]
 name = "clk_*"
 driver = "sg13g2_buf_4"

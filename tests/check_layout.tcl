@@ -109,6 +109,7 @@ if {[llength $macro_faults]} {
 }
 
 # SUPPLIES CONNECTED
+# Before detailed placement the cells are off their rails, so the grid is checked as at the floorplan.
 set open_pins {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -126,7 +127,7 @@ if {$supply_faults} {
   fail supplies "$supply_faults supply pins on no supply net, such as [lrange $open_pins 0 2]"
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -error_file $reports/grid_$net.txt} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file $reports/grid_$net.txt} message]} {
     fail supplies "$net: $message"
     incr supply_faults
   }
