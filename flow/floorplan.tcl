@@ -116,6 +116,11 @@ odb::dbBlockage_create $block [um [expr {$center_x - $north_channel / 2.0}]] [um
 odb::dbBlockage_create $block [um [expr {$center_x - $south_channel / 2.0}]] [um $core_lly] \
   [um [expr {$center_x + $south_channel / 2.0}]] [um $south_top]
 
+# The DMA buses fan out east and west at the south mouth, where the chain sequencer's port registers packed
+# the rows, so global placement keeps the first rows above the mouth free as well.
+[odb::dbBlockage_create $block [um [expr {$center_x - $south_channel / 2.0}]] [um $south_top] \
+  [um [expr {$center_x + $south_channel / 2.0}]] [um [expr {$south_top + $mouth_depth}]]] setSoft
+
 # PINS
 set die_ury [expr {$core_ury + $core_lly}]
 proc port_names {pattern} {
@@ -222,11 +227,32 @@ set loop_regs [lsort -unique $loop_regs]
 if {![llength $loop_regs]} {
   error "no update loop register matches $loop_registers"
 }
+set cone_regs {}
+foreach inst $loop_regs {
+  foreach pattern $loop_cone_registers {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cone_regs $inst
+    }
+  }
+}
 lassign $loop_guide loop_width loop_height
 set loop_llx [expr {$center_x - $loop_width / 2.0}]
 set loop_lly [expr {round(($band_y - $loop_height / 2.0) / $row_height) * $row_height + $core_lly}]
 fence update_loop $loop_llx $loop_lly [expr {$loop_llx + $loop_width}] [expr {$loop_lly + $loop_height}] \
-  [concat $loop_regs [fanin_cone $loop_regs]]
+  [lsort -unique [concat $loop_regs [fanin_cone $cone_regs]]]
+
+# The capture and staging buses enter the guide from east and west, and cells packed against its
+# edges choked them there, so a soft moat keeps global placement off a ring around it.
+set moat_llx [expr {$loop_llx - $loop_moat}]
+set moat_urx [expr {$loop_llx + $loop_width + $loop_moat}]
+set moat_ury [expr {$loop_lly + $loop_height + $loop_moat}]
+foreach box [list \
+    [list $moat_llx $loop_lly $loop_llx $moat_ury] \
+    [list [expr {$loop_llx + $loop_width}] $loop_lly $moat_urx $moat_ury] \
+    [list $loop_llx [expr {$loop_lly + $loop_height}] [expr {$loop_llx + $loop_width}] $moat_ury]] {
+  lassign $box llx lly urx ury
+  [odb::dbBlockage_create $block [um $llx] [um $lly] [um $urx] [um $ury]] setSoft
+}
 
 # Capture and staging rows, found by their nets to each context macro
 set row_top [expr {$north_bottom}]

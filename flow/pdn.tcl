@@ -16,8 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $top_strap_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width -pitch $top_strap_pitch \
-  -offset [expr {$top_strap_pitch / 2.0}]
-add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer]
+  -offset $top_strap_offset
+# Vias as wide as the straps would close Metal2 and Metal4 under every strap, so the stacks are kept narrow.
+add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer] -max_columns $rail_via_columns
 
 # MACRO GRID
 # The memories bring their supplies up on Metal4 only, so Metal5 straps cross them and take them to TopMetal1.

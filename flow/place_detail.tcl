@@ -11,7 +11,14 @@ foreach {layer adjustment} $layer_adjustments {
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+# scan_en and test_mode are under case analysis, and their nets would otherwise keep every load.
+repair_design -max_wire_length $max_wire_length -case_ports
+detailed_placement
+
+# Setup is repaired on wires priced from the global routes, by layer. On the placement estimate's one
+# average wire the long Metal5 transports read twice their load, and the repair strung inverters along them.
+global_route -allow_congestion
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 
 # LEGALIZE
@@ -24,7 +31,7 @@ check_placement -verbose
 global_route -verbose -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 # PLACED TIMING
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set timing [open $reports/placed_timing.rpt w]
 puts $timing "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 3] ns"
 puts $timing "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
@@ -34,20 +41,13 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
   -digits 3 >> $reports/placed_timing.rpt
 
 # The send decision must keep 0.8 ns for the credit rule's revision, so its paths are reported apart.
-set send_nets [get_nets -quiet u_ctx_pipe*send*]
-set send_cells [get_cells -quiet u_ctx_pipe*send*]
-set send [open $reports/send_decision.rpt w]
-puts $send "send decision: [llength $send_nets] nets, [llength $send_cells] cells"
-close $send
-if {[llength $send_nets]} {
-  report_checks -path_delay max -through $send_nets -group_path_count 5 -digits 3 >> $reports/send_decision.rpt
-} elseif {[llength $send_cells]} {
-  report_checks -path_delay max -to $send_cells -group_path_count 5 -digits 3 >> $reports/send_decision.rpt
-}
+# Its nets do not survive synthesis, so the paths are taken to the registers that it loads.
+report_checks -path_delay max -to [get_cells $send_decision_endpoints] -group_path_count 5 -digits 3 \
+  > $reports/send_decision.rpt
 
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3 > $reports/routed_estimate.rpt
-report_tns -digits 3 >> $reports/routed_estimate.rpt
-report_design_area >> $reports/routed_estimate.rpt
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports/placement_estimate.rpt
+report_tns -digits 3 >> $reports/placement_estimate.rpt
+report_design_area >> $reports/placement_estimate.rpt
 
 write_stage_output

@@ -51,6 +51,7 @@ set south_channel 200.0
 set context_gap 10.0                    ;# between neighbours within a triple of context macros
 set south_gap 20.0
 set macro_halo 20.0
+set mouth_depth 40.0
 set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -68,16 +69,24 @@ set pin_depth 1.0
 # GUIDES
 set loop_guide {400.0 300.0}            ;# width and height, centred under the north channel
 set loop_registers {
-  u_ctx_pipe.p2_ctx*
-  u_ctx_pipe.p2_hit*
-  u_ctx_pipe.p2_arg*
-  u_ctx_pipe.p3_result*
+  u_ctx_pipe.p2_context*
+  u_ctx_pipe.hit1_q*
+  u_ctx_pipe.e3_*
+  u_ctx_pipe.result*
 }
+set loop_cone_registers {u_ctx_pipe.result*}  ;# the guide takes the logic behind these, not the P2 merge
+set loop_moat 15.0
 set macro_row_depth 20.0                ;# capture and staging rows under each context macro
 
 # SCAN
 set scan_chains 8
-set scan_excluded {u_rst_* u_sync_*}    ;# reset synchronizers and crossing synchronizers
+set scan_excluded {
+  u_rst_core.*
+  u_rst_axi.*
+  *.u_launch_reset.*
+  *.u_core_up.*
+  *.u_axi_up.*
+}
 set scan_en_fanout 8
 
 # POWER GRID
@@ -89,6 +98,11 @@ set macro_strap_pitch 30.0
 set top_strap_layer TopMetal1
 set top_strap_width 10.0
 set top_strap_pitch 100.0
+set top_strap_offset 25.0                ;# keeps the straps' via stacks off the channels' edges
+set rail_via_columns 4
+
+# PLACED TIMING
+set send_decision_endpoints {u_ctx_pipe.dma_req0_valid* u_ctx_pipe.dma_req1_valid*}
 
 # ROUTING
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -97,6 +111,7 @@ set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.45                   ;# cells fill 0.29 of the band; 0.60 packed them into its middle 2 mm
+set max_wire_length 1000.0
 set place_seed 1
 set setup_margin 0.0
