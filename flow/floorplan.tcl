@@ -48,6 +48,10 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACROS
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
 proc macros_of {master_name} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -102,11 +106,15 @@ place_at [lindex $descriptor_macros 2] $x2 $south_y MX
 place_at [lindex $descriptor_macros 3] [expr {$x2 + $descriptor_width + $south_gap}] $south_y MX
 
 # KEEP-OUTS
-proc um {value} {
-  return [expr {round($value * $::dbu)}]
-}
-
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $macro_halo
+
+# Cut rows alone do not keep global placement out of the halos.
+foreach inst [concat $context_macros $descriptor_macros $status_macros] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - [um $macro_halo], [um $core_llx])}] [expr {max([$box yMin] - [um $macro_halo], [um $core_lly])}] \
+    [expr {min([$box xMax] + [um $macro_halo], [um $core_urx])}] [expr {min([$box yMax] + [um $macro_halo], [um $core_ury])}]
+}
 
 # The placer would fill both channels with logic and choke their mouths, so they hold no cells.
 set north_bottom [expr {$north_y - $macro_halo}]
@@ -117,9 +125,9 @@ odb::dbBlockage_create $block [um [expr {$center_x - $south_channel / 2.0}]] [um
   [um [expr {$center_x + $south_channel / 2.0}]] [um $south_top]
 
 # The DMA buses fan out east and west at the south mouth, where the chain sequencer's port registers packed
-# the rows, so global placement keeps the first rows above the mouth free as well.
-[odb::dbBlockage_create $block [um [expr {$center_x - $south_channel / 2.0}]] [um $south_top] \
-  [um [expr {$center_x + $south_channel / 2.0}]] [um [expr {$south_top + $mouth_depth}]]] setSoft
+# the rows, so global placement keeps the first rows above the mouth and beside it free as well.
+[odb::dbBlockage_create $block [um [expr {$center_x - $south_channel / 2.0 - $mouth_depth}]] [um $south_top] \
+  [um [expr {$center_x + $south_channel / 2.0 + $mouth_depth}]] [um [expr {$south_top + $mouth_depth}]]] setSoft
 
 # PINS
 set die_ury [expr {$core_ury + $core_lly}]

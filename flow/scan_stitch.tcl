@@ -187,4 +187,7 @@ while {[llength [set loads [loads_of $enable_net]]] > $scan_en_fanout} {
   incr level
 }
 
+# The new buffers join the supply nets that the grid stage defined.
+global_connect
+
 write_stage_output
