@@ -106,8 +106,8 @@ clean:
 	rm -rf $(BUILD) build/signoff
 
 # CI
-# The flow is checked where placement has stitched the chains, before detailed placement.
-CI_STAGE = scan_stitch
+# The flow is checked once placement has stitched the chains and legalized the cells.
+CI_STAGE = place_detail
 CI_CHECKS = bench layout layout-faults equivalence early floorplan
 
 ci:
@@ -167,4 +167,4 @@ ci-early: stage-$(CI_STAGE)
 	signoff run $(CONFIG) --early $(LAYOUT)/$(CI_STAGE).def --out build/signoff/early
 
 ci-floorplan: stage-$(CI_STAGE)
-	python3 tests/check_floorplan.py $(LAYOUT)/$(CI_STAGE).def
+	python3 tests/check_floorplan.py $(LAYOUT)/$(CI_STAGE).def $(LAYOUT)/scan_swap.def

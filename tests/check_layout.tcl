@@ -99,17 +99,19 @@ foreach inst $macros {
     }
   }
 }
+if {[catch {check_placement -verbose -report_file_name $reports/placement.txt} message]} {
+  lappend macro_faults "check_placement: $message"
+}
 if {[llength $macros] != 11} {
   lappend macro_faults "[llength $macros] macros, not 11"
 }
 if {[llength $macro_faults]} {
   fail macros "[llength $macro_faults] faults: [join [lrange $macro_faults 0 2] {; }]"
 } else {
-  pass macros "[llength $macros] macros inside the core, on the grid and apart"
+  pass macros "[llength $macros] macros inside the core, on the grid and apart, and every cell placed legally"
 }
 
 # SUPPLIES CONNECTED
-# Before detailed placement the cells are off their rails, so the grid is checked as at the floorplan.
 set open_pins {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -127,7 +129,7 @@ if {$supply_faults} {
   fail supplies "$supply_faults supply pins on no supply net, such as [lrange $open_pins 0 2]"
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -floorplanning -error_file $reports/grid_$net.txt} message]} {
+  if {[catch {check_power_grid -net $net -error_file $reports/grid_$net.txt} message]} {
     fail supplies "$net: $message"
     incr supply_faults
   }
