@@ -249,8 +249,8 @@ set loop_lly [expr {round(($band_y - $loop_height / 2.0) / $row_height) * $row_h
 fence update_loop $loop_llx $loop_lly [expr {$loop_llx + $loop_width}] [expr {$loop_lly + $loop_height}] \
   [lsort -unique [concat $loop_regs [fanin_cone $cone_regs]]]
 
-# The capture and staging buses enter the guide from east and west, and cells packed against its
-# edges choked them there, so a soft moat keeps global placement off a ring around it.
+# The capture and staging buses enter the guide from east and west, so a soft ring keeps global placement
+# off its edges. Without it the global route overflowed again at two or three places.
 set moat_llx [expr {$loop_llx - $loop_moat}]
 set moat_urx [expr {$loop_llx + $loop_width + $loop_moat}]
 set moat_ury [expr {$loop_lly + $loop_height + $loop_moat}]
