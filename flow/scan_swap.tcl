@@ -93,4 +93,7 @@ foreach name [lsort $kept] {
   puts "  kept $name"
 }
 
+# Rebuilt flops join the supply nets at once where the grid stage has run before this one.
+global_connect
+
 write_stage_output
