@@ -26,29 +26,37 @@ module cce_axi_regs (
   // CORE CROSSING
   output logic        req_toggle,
   output logic        req_write,
+  output logic        req_remove,     // removes the status entry just read
   output logic [3:0]  req_index,
   output logic [31:0] req_wdata,
   input  logic        rsp_toggle,
   input  logic        rsp_error,
   input  logic [31:0] rsp_rdata,
-  output logic        axi_up,         // out of reset, to the core synchronizer
+  output logic        axi_up,         // out of reset, to a core synchronizer
+  output logic        axi_copy_n,     // reset copy on clk_axi edges
   input  logic        core_up,        // clk_core flop, ready and out of reset
+  input  logic        core_copy_n,    // reset copy on clk_core edges
   input  logic        stat_waiting    // clk_core flop
 );
 
-  localparam logic [2:0] IDLE    = 3'd0;
-  localparam logic [2:0] WRITE   = 3'd1;
-  localparam logic [2:0] READ    = 3'd2;
-  localparam logic [2:0] DECODE  = 3'd3;
-  localparam logic [2:0] WAIT    = 3'd4;
-  localparam logic [2:0] RESPOND = 3'd5;
+  localparam logic [2:0] IDLE        = 3'd0;
+  localparam logic [2:0] WRITE       = 3'd1;
+  localparam logic [2:0] READ        = 3'd2;
+  localparam logic [2:0] DECODE      = 3'd3;
+  localparam logic [2:0] WAIT        = 3'd4;
+  localparam logic [2:0] RESPOND     = 3'd5;
+  localparam logic [2:0] REMOVE      = 3'd6;
+  localparam logic [2:0] REMOVE_WAIT = 3'd7;
 
-  localparam logic [31:0] ID_VALUE = 32'h7CCE_0100;
+  localparam logic [31:0] ID_VALUE      = 32'h7CCE_0100;
+  localparam logic [15:0] CTRL_ADDR     = 16'h0004;
+  localparam logic [15:0] STAT_POP_ADDR = 16'h0024;
 
   logic [2:0]  state;
   logic        addr_taken;
   logic        data_taken;
   logic        access_write;
+  logic        access_remove;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
   logic        resp_error;
@@ -58,27 +66,31 @@ module cce_axi_regs (
   logic        aw_fire;
   logic        w_fire;
   logic        ar_fire;
+  logic        b_fire;
+  logic        r_fire;
   logic        core_hit;
   logic [31:0] local_rdata;
+  logic        core_usable;
   logic        issue;
   logic        answer;
   logic        refuse;
   logic        local_done;
+  logic        start_remove;
+  logic        remove_end;
   logic        load_rdata;
   logic [31:0] next_rdata;
 
-  logic        launch_rst_n;
   logic        core_up_sync;
-  logic        link_up;
+  logic        handshake_down;
 
   logic        addr_clk;
   logic        data_clk;
   logic        rdata_clk;
 
-  // CROSSING RESET
-  // The request toggle and its copy launch into clk_core, so they are cleared
-  // by a copy of the reset that changes only on clk_axi edges. It falls two
-  // or three edges after the assertion, when the core has stopped sampling.
+  // RESET COPY
+  // The toggle launches into clk_core, so it is cleared by this copy of the
+  // reset, which changes only on clk_axi edges. The core takes the copy as a
+  // timed signal and ignores the toggle from the edge that first sees it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_up <= 1'b0;
@@ -87,13 +99,16 @@ module cce_axi_regs (
     end
   end
 
-  cce_sync2 u_launch_reset (
+  cce_sync2 u_copy_sync (
     .clk   (clk),
     .rst_n (1'b1),
     .d     (axi_up),
-    .q     (launch_rst_n)
+    .q     (axi_copy_n)
   );
 
+  // CORE STATE
+  // Not reset here, so that it stays valid across a reset of this domain
+  // alone and the first access after the release is not refused.
   cce_sync2 u_core_up (
     .clk   (clk),
     .rst_n (1'b1),
@@ -101,7 +116,8 @@ module cce_axi_regs (
     .q     (core_up_sync)
   );
 
-  assign link_up = launch_rst_n & core_up_sync;
+  assign handshake_down = ~axi_copy_n | ~core_copy_n;
+  assign core_usable    = core_copy_n & core_up_sync;
 
   // HANDSHAKES
   assign axi_awready = (state == WRITE) & ~addr_taken;
@@ -115,6 +131,8 @@ module cce_axi_regs (
   assign aw_fire = axi_awvalid & axi_awready;
   assign w_fire  = axi_wvalid & axi_wready;
   assign ar_fire = axi_arvalid & axi_arready;
+  assign b_fire  = axi_bvalid & axi_bready;
+  assign r_fire  = axi_rvalid & axi_rready;
 
   // ADDRESS DECODE
   assign core_hit = (access_addr[15:6] == 10'd0) & (access_addr[1:0] == 2'd0) &
@@ -129,31 +147,35 @@ module cce_axi_regs (
     endcase
   end
 
-  // A core access waits in DECODE only until the crossing reset is released
-  // after rst_axi_n, because the core-state synchronizer is not valid before.
-  assign local_done = (state == DECODE) & ~core_hit;
-  assign refuse     = ((state == DECODE) & core_hit & launch_rst_n & ~core_up_sync) |
-                      ((state == WAIT) & ~core_up_sync);
-  assign issue      = (state == DECODE) & core_hit & link_up;
-  assign answer     = (state == WAIT) & link_up & (rsp_toggle != rsp_seen);
-  assign load_rdata = local_done | refuse | answer;
+  // A core access waits in DECODE only until the reset copy of this domain
+  // is released, right after rst_axi_n.
+  assign local_done   = (state == DECODE) & ~core_hit;
+  assign refuse       = ((state == DECODE) & core_hit & axi_copy_n & ~core_usable) |
+                        ((state == WAIT) & ~core_usable);
+  assign issue        = (((state == DECODE) & core_hit) | (state == REMOVE)) &
+                        ~handshake_down & core_up_sync;
+  assign answer       = ((state == WAIT) | (state == REMOVE_WAIT)) & ~handshake_down &
+                        core_up_sync & (rsp_toggle != rsp_seen);
+  assign remove_end   = ((state == REMOVE) | (state == REMOVE_WAIT)) & ~core_usable;
+  assign load_rdata   = local_done | refuse | ((state == WAIT) & answer);
+  assign start_remove = r_fire & ~resp_error & axi_rdata[31] & (access_addr == STAT_POP_ADDR);
 
   always_comb begin
     if (local_done) begin
       next_rdata = local_rdata;
-    end else if (answer) begin
-      next_rdata = rsp_rdata;
-    end else begin
+    end else if (refuse) begin
       next_rdata = 32'd0;
+    end else begin
+      next_rdata = rsp_rdata;
     end
   end
 
   // ACCESS SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= IDLE;
-      addr_taken   <= 1'b0;
-      data_taken   <= 1'b0;
+      state      <= IDLE;
+      addr_taken <= 1'b0;
+      data_taken <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -194,7 +216,21 @@ module cce_axi_regs (
           end
         end
         RESPOND: begin
-          if ((axi_bvalid && axi_bready) || (axi_rvalid && axi_rready)) begin
+          if (start_remove) begin
+            state <= REMOVE;
+          end else if (b_fire || r_fire) begin
+            state <= IDLE;
+          end
+        end
+        REMOVE: begin
+          if (remove_end) begin
+            state <= IDLE;
+          end else if (issue) begin
+            state <= REMOVE_WAIT;
+          end
+        end
+        REMOVE_WAIT: begin
+          if (remove_end || answer) begin
             state <= IDLE;
           end
         end
@@ -217,7 +253,7 @@ module cce_axi_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= 1'b0;
-    end else if (local_done && access_write && (access_addr == 16'h0004)) begin
+    end else if (local_done && access_write && (access_addr == CTRL_ADDR)) begin
       irq_enable <= access_wdata[0];
     end
   end
@@ -232,9 +268,9 @@ module cce_axi_regs (
 
   // REQUEST AND ANSWER TOGGLES
   always_ff @(posedge clk) begin
-    if (!link_up) begin
+    if (handshake_down) begin
       req_toggle <= 1'b0;
-      rsp_seen   <= 1'b0;
+      rsp_seen   <= rsp_toggle;
     end else begin
       if (issue) begin
         req_toggle <= ~req_toggle;
@@ -251,14 +287,17 @@ module cce_axi_regs (
   // never changes them while the core may still take a request.
   cce_clock_gate u_addr_gate (
     .clk_in  (clk),
-    .enable  (aw_fire | ar_fire),
+    .enable  (aw_fire | ar_fire | start_remove),
     .scan_en (scan_en),
     .clk_out (addr_clk)
   );
 
   always_ff @(posedge addr_clk) begin
-    access_write <= aw_fire;
-    access_addr  <= aw_fire ? axi_awaddr : axi_araddr;
+    access_remove <= start_remove;
+    if (!start_remove) begin
+      access_write <= aw_fire;
+      access_addr  <= aw_fire ? axi_awaddr : axi_araddr;
+    end
   end
 
   cce_clock_gate u_data_gate (
@@ -272,9 +311,10 @@ module cce_axi_regs (
     access_wdata <= axi_wdata;
   end
 
-  assign req_write = access_write;
-  assign req_index = access_addr[5:2];
-  assign req_wdata = access_wdata;
+  assign req_write  = access_write;
+  assign req_remove = access_remove;
+  assign req_index  = access_addr[5:2];
+  assign req_wdata  = access_wdata;
 
   // READ DATA
   cce_clock_gate u_rdata_gate (

@@ -6,14 +6,17 @@ module cce_reg_core (
 
   // REGISTER CROSSING
   input  logic        axi_up,         // clk_axi flop, register slave out of reset
+  input  logic        axi_copy_n,     // reset copy on clk_axi edges
   input  logic        req_toggle,
   input  logic        req_write,
+  input  logic        req_remove,
   input  logic [3:0]  req_index,
   input  logic [31:0] req_wdata,
   output logic        rsp_toggle,
   output logic        rsp_error,
   output logic [31:0] rsp_rdata,
   output logic        core_up,
+  output logic        core_copy_n,    // reset copy on clk_core edges
   output logic        stat_waiting,
 
   // OPEN AND CLOSE
@@ -39,6 +42,7 @@ module cce_reg_core (
   // STATUS QUEUE
   output logic        pop_valid,
   input  logic        pop_ready,
+  output logic        pop_keep,
   input  logic        pop_done,
   input  logic [31:0] pop_data,
   input  logic [9:0]  stat_count,
@@ -76,12 +80,10 @@ module cce_reg_core (
   logic [31:0] desc_low;
   logic        req_seen;
 
+  logic        pop_remove;
   logic        alive;
-  logic        launch_sync_n;
-  logic [2:0]  launch_delay_n;
-  logic        launch_rst_n;
   logic        axi_up_sync;
-  logic        link_up;
+  logic        handshake_down;
 
   logic        accept;
   logic        queue_full;
@@ -98,11 +100,11 @@ module cce_reg_core (
   logic        low_clk;
   logic        answer_clk;
 
-  // CROSSING RESET
-  // The answer toggle launches into clk_axi, so it is cleared by a copy of
-  // the reset that changes only on clk_core edges. Five stages hold the clear
-  // back until the register slave has seen the core leave ready, which takes
-  // it up to five clk_core cycles through its synchronizer.
+  // RESET COPY
+  // The answer toggle launches into clk_axi, so it is cleared by this copy of
+  // the reset, which changes only on clk_core edges. The register slave takes
+  // the copy as a timed signal and ignores the toggle from the edge that
+  // first sees it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alive <= 1'b0;
@@ -111,19 +113,14 @@ module cce_reg_core (
     end
   end
 
-  cce_sync2 u_launch_reset (
+  cce_sync2 u_copy_sync (
     .clk   (clk),
     .rst_n (1'b1),
     .d     (alive),
-    .q     (launch_sync_n)
+    .q     (core_copy_n)
   );
 
-  always_ff @(posedge clk) begin
-    launch_delay_n <= {launch_delay_n[1:0], launch_sync_n};
-  end
-
-  assign launch_rst_n = launch_delay_n[2];
-
+  // REGISTER SLAVE STATE
   cce_sync2 u_axi_up (
     .clk   (clk),
     .rst_n (1'b1),
@@ -131,19 +128,19 @@ module cce_reg_core (
     .q     (axi_up_sync)
   );
 
-  assign link_up = launch_rst_n & axi_up_sync;
+  assign handshake_down = ~core_copy_n | ~axi_copy_n;
 
   // CORE STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_up <= 1'b0;
     end else begin
-      core_up <= core_ready & launch_rst_n;
+      core_up <= core_ready & core_copy_n;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!launch_rst_n) begin
+    if (!core_copy_n) begin
       stat_waiting <= 1'b0;
     end else begin
       stat_waiting <= (stat_count != 10'd0);
@@ -151,9 +148,10 @@ module cce_reg_core (
   end
 
   // REQUEST DECODE
-  // The clear of the crossing lags the core reset by five cycles, so a
-  // request is taken only while the core itself is out of reset.
-  assign accept     = (state == IDLE) & alive & link_up & (req_toggle != req_seen);
+  // The reset copy lags the core reset by two or three cycles, so a request
+  // is taken only while the core itself is out of reset.
+  assign accept     = (state == IDLE) & alive & axi_up_sync & ~handshake_down &
+                      (req_toggle != req_seen);
   assign queue_full = (stat_reserved == 10'd512);
 
   always_comb begin
@@ -162,7 +160,9 @@ module cce_reg_core (
     finish_data  = 32'd0;
     if (accept) begin
       finish = 1'b1;
-      if (req_write) begin
+      if (req_remove) begin
+        finish = 1'b0;
+      end else if (req_write) begin
         case (req_index)
           REG_OPEN: begin
             finish       = queue_full;
@@ -213,7 +213,7 @@ module cce_reg_core (
             state <= CLOSE_REQ;
           end else if (accept && req_write && (req_index == REG_DESC_HI)) begin
             state <= DESC_WRITE;
-          end else if (accept && !req_write && (req_index == REG_STAT_POP)) begin
+          end else if (accept && (req_remove || (!req_write && (req_index == REG_STAT_POP)))) begin
             state <= POP_REQ;
           end
         end
@@ -233,6 +233,7 @@ module cce_reg_core (
   assign close_valid   = (state == CLOSE_REQ);
   assign desc_wr_valid = (state == DESC_WRITE);
   assign pop_valid     = (state == POP_REQ);
+  assign pop_keep      = ~pop_remove;
 
   // OPERATION DATA
   // The request data is taken at acceptance because the register slave can
@@ -245,7 +246,8 @@ module cce_reg_core (
   );
 
   always_ff @(posedge op_clk) begin
-    op_data <= req_wdata;
+    op_data    <= req_wdata;
+    pop_remove <= req_remove;
   end
 
   assign open_xid      = op_data[8:0];
@@ -295,13 +297,13 @@ module cce_reg_core (
 
   // REQUEST AND ANSWER TOGGLES
   // An answer returns the toggle value taken at acceptance. A reset of the
-  // register slave clears that copy, so the answer of an operation that was
-  // running then leaves the toggle unchanged and is dropped.
+  // register slave reloads that copy from its cleared toggle, so the answer of
+  // an operation that was running then leaves the toggle unchanged.
   assign answer_toggle = accept ? req_toggle : req_seen;
 
   always_ff @(posedge clk) begin
-    if (!link_up) begin
-      req_seen   <= 1'b0;
+    if (handshake_down) begin
+      req_seen   <= req_toggle;
       rsp_toggle <= 1'b0;
     end else begin
       if (accept) begin

@@ -89,6 +89,7 @@ module twite_cce #(
   logic [31:0]  stat_post_data;
   logic         pop_valid;
   logic         pop_ready;
+  logic         pop_keep;
   logic         pop_done;
   logic [31:0]  pop_data;
   logic [9:0]   stat_count;
@@ -117,9 +118,12 @@ module twite_cce #(
 
   // REGISTER CROSSING
   logic         axi_up;
+  logic         axi_copy_n;
   logic         core_up;
+  logic         core_copy_n;
   logic         req_toggle;
   logic         req_write;
+  logic         req_remove;
   logic [3:0]   req_index;
   logic [31:0]  req_wdata;
   logic         rsp_toggle;
@@ -274,6 +278,7 @@ module twite_cce #(
     .stat_post_data  (stat_post_data),
     .pop_valid       (pop_valid),
     .pop_ready       (pop_ready),
+    .pop_keep        (pop_keep),
     .pop_done        (pop_done),
     .pop_data        (pop_data),
     .stat_count      (stat_count),
@@ -304,13 +309,16 @@ module twite_cce #(
     .irq          (irq),
     .req_toggle   (req_toggle),
     .req_write    (req_write),
+    .req_remove   (req_remove),
     .req_index    (req_index),
     .req_wdata    (req_wdata),
     .rsp_toggle   (rsp_toggle),
     .rsp_error    (rsp_error),
     .rsp_rdata    (rsp_rdata),
     .axi_up       (axi_up),
+    .axi_copy_n   (axi_copy_n),
     .core_up      (core_up),
+    .core_copy_n  (core_copy_n),
     .stat_waiting (stat_waiting)
   );
 
@@ -319,14 +327,17 @@ module twite_cce #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .axi_up         (axi_up),
+    .axi_copy_n     (axi_copy_n),
     .req_toggle     (req_toggle),
     .req_write      (req_write),
+    .req_remove     (req_remove),
     .req_index      (req_index),
     .req_wdata      (req_wdata),
     .rsp_toggle     (rsp_toggle),
     .rsp_error      (rsp_error),
     .rsp_rdata      (rsp_rdata),
     .core_up        (core_up),
+    .core_copy_n    (core_copy_n),
     .stat_waiting   (stat_waiting),
     .open_valid     (open_valid),
     .open_ready     (open_ready),
@@ -346,6 +357,7 @@ module twite_cce #(
     .desc_wr_data   (desc_wr_data),
     .pop_valid      (pop_valid),
     .pop_ready      (pop_ready),
+    .pop_keep       (pop_keep),
     .pop_done       (pop_done),
     .pop_data       (pop_data),
     .stat_count     (stat_count),
