@@ -1,0 +1,149 @@
+Runs
+====
+
+Every run placed the same netlist (25,991 cells, depth 16) through detailed placement, at the
+slow corner with the functional constraints and ideal clocks. Slack is priced on the global
+routes. Hold is with ideal clocks, before the macros are clocked early. Overflow is the global
+route's, in tracks. No run reached detailed routing, so no DRC count exists yet. Area is that
+of the cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+     - record
+   * - 1
+     - placement
+     - -4.329 [#]_
+     - -8.336
+     - -0.654
+     - 43
+     - not run
+     - 2.385
+     - placement-1
+   * - 2
+     - placement
+     - +0.556
+     - 0.000
+     - -0.656
+     - 32
+     - not run
+     - 2.388
+     - placement-1
+   * - 3
+     - placement
+     - +0.574
+     - 0.000
+     - -0.653
+     - 63
+     - not run
+     - 2.392
+     - placement-2
+   * - 4
+     - placement
+     - +0.514
+     - 0.000
+     - -0.652
+     - 28
+     - not run
+     - 2.389
+     - placement-2
+   * - 5
+     - placement
+     - +0.603
+     - 0.000
+     - -0.655
+     - 9
+     - not run
+     - 2.391
+     - placement-2
+   * - 6
+     - placement
+     - +0.592
+     - 0.000
+     - -0.651
+     - 5
+     - not run
+     - 2.390
+     - placement-3
+   * - 7
+     - placement
+     - +0.600
+     - 0.000
+     - -0.654
+     - 2
+     - not run
+     - 2.389
+     - placement-3
+   * - 8
+     - placement
+     - +0.594
+     - 0.000
+     - -0.652
+     - 0
+     - not run
+     - 2.389
+     - placement-3
+   * - 9
+     - placement
+     - -0.075
+     - -0.209
+     - -0.650
+     - 0
+     - not run
+     - 2.396
+     - placement-4
+   * - 10
+     - placement
+     - +0.633
+     - 0.000
+     - -0.649
+     - 0
+     - not run
+     - 2.400
+     - placement-4
+   * - 11
+     - placement
+     - +0.550
+     - 0.000
+     - -0.650
+     - 2
+     - not run
+     - 2.402
+     - placement-3
+   * - 12
+     - placement
+     - +0.540
+     - 0.000
+     - -0.659
+     - 0
+     - not run
+     - 2.399
+     - placement-3
+   * - 12, seed 2
+     - placement
+     - +0.623
+     - 0.000
+     - -0.656
+     - 0
+     - not run
+     - 2.400
+     - placement-3
+   * - 12, seed 3
+     - placement
+     - +0.546
+     - 0.000
+     - -0.657
+     - 0
+     - not run
+     - 2.400
+     - placement-3
+
+.. [#] On the placement estimate. Priced on the global routes the same run read +0.611 ns.
