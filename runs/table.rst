@@ -146,4 +146,4 @@ of the cells and macros.
      - 2.400
      - placement-3
 
-.. [#] On the placement estimate. Priced on the global routes the same run read +0.611 ns.
+.. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
