@@ -52,12 +52,6 @@ set context_gap 10.0                    ;# between neighbours within a triple of
 set south_gap 20.0
 set macro_halo 20.0
 set mouth_depth 40.0
-set scan_twins {
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
-}
 
 # PINS
 set north_pin_pitch 0.96
@@ -79,6 +73,12 @@ set loop_moat 15.0
 set macro_row_depth 20.0                ;# capture and staging rows under each context macro
 
 # SCAN
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
 set scan_chains 8
 set scan_excluded {
   u_rst_core.*
@@ -101,9 +101,6 @@ set top_strap_pitch 100.0
 set top_strap_offset 25.0                ;# keeps the straps' via stacks off the channels' edges
 set rail_via_columns 4
 
-# PLACED TIMING
-set send_decision_endpoints {u_ctx_pipe.dma_req0_valid* u_ctx_pipe.dma_req1_valid*}
-
 # ROUTING
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set signal_layers Metal2-Metal5
@@ -115,3 +112,6 @@ set place_density 0.45                   ;# cells fill 0.29 of the band; 0.60 pa
 set max_wire_length 1000.0
 set place_seed 1
 set setup_margin 0.0
+
+# PLACED TIMING
+set send_decision_endpoints {u_ctx_pipe.dma_req0_valid* u_ctx_pipe.dma_req1_valid*}
