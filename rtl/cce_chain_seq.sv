@@ -65,7 +65,6 @@ module cce_chain_seq #(
   ) u_cpl_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .enable    (core_ready),
     .in_valid  (dma_cpl_valid),
     .in_ready  (dma_cpl_ready),
@@ -341,6 +340,7 @@ module cce_chain_seq #(
   logic [15:0][31:0] pending;
   logic [3:0]        scan_group;
   logic [31:0]       scan_word;
+  logic [3:0]        word_group;
   logic              scan_found;
   logic [4:0]        scan_bit;
   logic              scan_take;
@@ -348,7 +348,19 @@ module cce_chain_seq #(
   logic [8:0]        issue_xid;
   logic              issue_taken;
 
-  assign scan_word = pending[scan_group];
+  // One group a cycle is copied into scan_word and searched in the next, so
+  // every bit is visited once in 16 cycles and the search never sees a clear of its own group.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_group <= 4'd0;
+      word_group <= 4'd0;
+      scan_word  <= 32'd0;
+    end else begin
+      scan_group <= scan_group + 4'd1;
+      word_group <= scan_group;
+      scan_word  <= pending[scan_group];
+    end
+  end
 
   always_comb begin
     scan_found = 1'b0;
@@ -372,7 +384,7 @@ module cce_chain_seq #(
       logic [31:0] clear_bits;
 
       assign set_bits   = (pend_set_valid && pend_set_xid[8:5] == 4'(g)) ? (32'd1 << pend_set_xid[4:0]) : 32'd0;
-      assign clear_bits = (scan_take && scan_group == 4'(g)) ? (32'd1 << scan_bit) : 32'd0;
+      assign clear_bits = (scan_take && word_group == 4'(g)) ? (32'd1 << scan_bit) : 32'd0;
 
       cce_clock_gate u_gate (
         .clk_in  (clk),
@@ -396,12 +408,8 @@ module cce_chain_seq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_group  <= 4'd0;
       issue_valid <= 1'b0;
     end else begin
-      if (scan_take || !scan_found) begin
-        scan_group <= scan_group + 4'd1;
-      end
       if (scan_take) begin
         issue_valid <= 1'b1;
       end else if (issue_taken) begin
@@ -412,7 +420,7 @@ module cce_chain_seq #(
 
   always_ff @(posedge clk) begin
     if (scan_take) begin
-      issue_xid <= {scan_group, scan_bit};
+      issue_xid <= {word_group, scan_bit};
     end
   end
 

@@ -116,7 +116,6 @@ module cce_ctx_pipe #(
   ) u_close_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .enable    (core_ready),
     .in_valid  (close_valid),
     .in_ready  (close_ready),
@@ -555,6 +554,16 @@ module cce_ctx_pipe #(
   logic        completed;
   logic        pacing_in_nz;
   logic [3:0]  inflight_in;
+  logic        short_next;
+  logic [31:0] sum_cur_len;
+  logic [31:0] sum_nxt_len;
+  logic [31:0] sum_cur_res;
+  logic [31:0] sum_nxt_cnt;
+  logic [31:0] sum_split;
+  logic [15:0] res_cur_len;
+  logic [15:0] res_nxt_len;
+  logic [15:0] res_split;
+  logic [10:0] ptr_next;
   logic        fits_current;
   logic        fits_next;
   logic        residual_nz;
@@ -751,6 +760,23 @@ module cce_ctx_pipe #(
     below14      = opened | (completed ? (inflight_in != 4'd0) : (inflight_in != 4'd15));
     below13      = opened | (completed ? ((inflight_in != 4'd0) & (inflight_in != 4'd15)) : (inflight_in < 4'd14));
 
+    // ARITHMETIC CANDIDATES
+    // Every sum is formed from the context before the chain move, and the decision only selects.
+    length      = {1'b0, req_len} + 13'd1;
+    rest        = {4'd0, length} - {1'b0, cur_res};
+    short_next  = {1'b0, nxt_cnt} < rest;
+    sum_cur_len = cur_addr + {19'd0, length};
+    sum_nxt_len = nxt_addr + {19'd0, length};
+    sum_cur_res = cur_addr + {16'd0, cur_res};
+    sum_nxt_cnt = nxt_addr + {16'd0, nxt_cnt};
+    sum_split   = nxt_addr + {19'd0, length} - {16'd0, cur_res};
+    res_cur_len = cur_res - {3'd0, length};
+    res_nxt_len = nxt_cnt - {3'd0, length};
+    res_split   = nxt_cnt - {4'd0, rest[11:0]};
+    ptr_next    = ccw_ptr + 11'd1;
+    second_len  = short_next ? nxt_cnt[11:0] : rest[11:0];
+    command1    = {nxt_cmd, 1'b1, 1'b0, port, gen, xid, cur_res[11:0], second_len, nxt_addr};
+
     // CHAIN MOVE
     prefetch    = 1'b0;
     if (move) begin
@@ -762,13 +788,12 @@ module cce_ctx_pipe #(
       cur_cmd  = nxt_cmd;
       nxt_vld  = 1'b0;
       pf_busy  = 1'b1;
-      ccw_ptr  = ccw_ptr + 11'd1;
+      ccw_ptr  = ptr_next;
     end
 
     // SEND DECISION
     serve_rsp    = rsp_wait;
     serve_data   = req_vld & ~rsp_wait;
-    length       = {1'b0, req_len} + 13'd1;
     fits         = move ? fits_next : fits_current;
     split        = ~fits & cur_flag[0] & nxt_vld;
     shorten      = ~fits & ~cur_flag[0];
@@ -780,11 +805,7 @@ module cce_ctx_pipe #(
     send         = may_send & room;
     blocked      = (move_wanted & ~room) | (may_send & ~room);
 
-    rest       = {4'd0, length} - {1'b0, cur_res};
-    second_len = ({1'b0, nxt_cnt} < rest) ? nxt_cnt[11:0] : rest[11:0];
-
     command0       = {cur_cmd, 1'b1, 1'b0, port, gen, xid, 12'd0, length[11:0], cur_addr};
-    command1       = {nxt_cmd, 1'b1, 1'b0, port, gen, xid, cur_res[11:0], second_len, nxt_addr};
     command1_valid = 1'b0;
 
     if (drop_request) begin
@@ -801,26 +822,26 @@ module cce_ctx_pipe #(
       end else begin
         req_vld = 1'b0;
         if (fits) begin
-          cur_addr = cur_addr + {19'd0, length};
-          cur_res  = cur_res - {3'd0, length};
+          cur_addr = move ? sum_nxt_len : sum_cur_len;
+          cur_res  = move ? res_nxt_len : res_cur_len;
         end else if (shorten) begin
           command0 = {cur_cmd, 1'b1, 1'b0, port, gen, xid, 12'd0, cur_res[11:0], cur_addr};
           accum[1] = accum[1] | ~cur_flag[2];
-          cur_addr = cur_addr + {16'd0, cur_res};
+          cur_addr = move ? sum_nxt_cnt : sum_cur_res;
           cur_res  = 16'd0;
         end else begin
           command0 = {cur_cmd, nxt_cnt == 16'd0, 1'b0, port, gen, xid, 12'd0, cur_res[11:0], cur_addr};
           command1_valid   = (nxt_cnt != 16'd0);
-          accum[1] = accum[1] | (({1'b0, nxt_cnt} < rest) & ~nxt_flag[0] & ~nxt_flag[2]);
+          accum[1] = accum[1] | (short_next & ~nxt_flag[0] & ~nxt_flag[2]);
           prefetch_request = {port, gen, xid, ccw_ptr};
           prefetch = 1'b1;
-          cur_addr = nxt_addr + {20'd0, second_len};
-          cur_res  = nxt_cnt - {4'd0, second_len};
+          cur_addr = short_next ? sum_nxt_cnt : sum_split;
+          cur_res  = short_next ? 16'd0 : res_split;
           cur_flag = nxt_flag;
           cur_cmd  = nxt_cmd;
           nxt_vld  = 1'b0;
           pf_busy  = 1'b1;
-          ccw_ptr  = ccw_ptr + 11'd1;
+          ccw_ptr  = ptr_next;
         end
       end
     end
