@@ -4,13 +4,20 @@ read_stage_input
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc excluded {name} {
-  foreach pattern $::scan_excluded {
-    if {[string match $pattern $name]} {
-      return 1
+# SYNCHRONIZERS
+# Each synchronizer's first flop is found by its name in the wrapper, and the second as the flop that it drives.
+set synchronizers [dict create]
+foreach inst [$block getInsts] {
+  foreach pattern $synchronizer_first_stages {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      dict set synchronizers [$inst getName] 1
+      foreach load [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+          dict set synchronizers [[$load getInst] getName] 1
+        }
+      }
     }
   }
-  return 0
 }
 
 # RESET DRIVERS
@@ -60,7 +67,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $scan_twins $plain]} {
     continue
   }
-  if {[excluded $name] || [dict exists $reset_drivers $name]} {
+  if {[dict exists $synchronizers $name] || [dict exists $reset_drivers $name]} {
     lappend kept $name
     continue
   }

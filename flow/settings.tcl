@@ -80,13 +80,7 @@ set scan_twins {
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set scan_chains 8
-set scan_excluded {
-  u_rst_core.*
-  u_rst_axi.*
-  *.u_launch_reset.*
-  *.u_core_up.*
-  *.u_axi_up.*
-}
+set synchronizer_first_stages {*.meta$* *.meta_n$*}   ;# the synchronizer wrappers' first flops
 set scan_en_fanout 8
 
 # POWER GRID
