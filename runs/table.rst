@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run placed the same netlist (25,991 cells, depth 16) through detailed placement, at the
+Runs 1 to 12 placed the first netlist (25,991 cells, depth 16) and run 13 the later one
+(26,198 cells), each through detailed placement, at the
 slow corner with the functional constraints and ideal clocks. Slack is priced on the global
 routes. Hold is with ideal clocks, before the macros are clocked early. Overflow is the global
 route's, in tracks. No run reached detailed routing, so no DRC count exists yet. Area is that
@@ -145,5 +146,51 @@ of the cells and macros.
      - not run
      - 2.400
      - placement-3
+
+   * - 13
+     - placement
+     - +0.512
+     - 0.000
+     - -0.646
+     - 10
+     - not run
+     - 2.409
+     - placement-5
+   * - 13, seed 2
+     - placement
+     - +0.527
+     - 0.000
+     - -0.651
+     - 1
+     - not run
+     - 2.405
+     - placement-5
+   * - 13, seed 3
+     - placement
+     - +0.531
+     - 0.000
+     - -0.648
+     - 1
+     - not run
+     - 2.409
+     - placement-5
+   * - 14, first netlist
+     - placement
+     - +0.512
+     - 0.000
+     - -0.660
+     - 4
+     - not run
+     - 2.400
+     - placement-5
+   * - 14, later netlist
+     - placement
+     - +0.474
+     - 0.000
+     - -0.645
+     - 4
+     - not run
+     - 2.406
+     - placement-5
 
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
