@@ -6,7 +6,7 @@ other domain as a timed signal, and the synchronizers inside the register
 slave and its core side were renamed. Synthesis of the new RTL at depth 16
 gave 26,198 cells, of which 9,199 are registers.
 
-The first placement of it (run 13) kept only 8 flops out of the chains. The
+A first placement of it kept only 8 flops out of the chains. The
 swap had named the synchronizers by their instances, and two of the four
 ``cce_sync2`` instances had new names, so their flops were stitched. The
 floorplan check caught it::
@@ -19,7 +19,7 @@ register (``meta`` or ``meta_n``) and the flop that its output drives, so it
 follows the wrappers and not their instance names. Both netlists then kept
 12 flops out and passed every check.
 
-With the new netlist the placed design met setup over three seeds, but the
+With the new netlist (run 13) the placed design met setup over three seeds, but the
 global route overflowed by one track in 10, 1 and 1 gcells. All lay east of
 the south mouth (x = 2,426 to 2,534 um, y = 223 to 310 um), where the DMA
 buses run east along the chain sequencer, two of the three columns under
