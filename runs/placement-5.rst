@@ -64,9 +64,26 @@ overflows on each netlist, so it was not kept.
      - mouth blockage 80 um
      - +0.474
      - 4
+   * - 15
+     - first
+     - DMA command register fenced at the mouth
+     - +0.378
+     - 38
+   * - 15
+     - later
+     - DMA command register fenced at the mouth
+     - +0.463
+     - 6
+
+The DMA command register (``u_chain_seq.out_data``, 81 bits) stood 0.6 to
+1.3 mm east of the mouth, near the prefetch queues that feed it. A fence of
+280 x 40 um at the mouth took the register and the logic between it and the
+pins (130 cells, 39% full). The overflow rose to 38 and 6 tracks on the two
+netlists: the register's inputs from the queues are wider than its outputs,
+so the placer's own choice had the shorter wiring. The fence was not kept.
 
 The south mouth has about one track of horizontal margin per gcell, and any
 change of netlist or seed moves the result between 0 and 10 overflows. It
-is open. The next things to try there are to give the chain sequencer's DMA
-port registers a region at the mouth and to measure whether the TopMetal1
-via stacks can stand further apart for the static IR drop.
+is open. The next thing to try there is to measure whether the TopMetal1 via stacks
+can stand further apart for the static IR drop, since they take tracks from
+every gcell column under a strap.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Runs 1 to 12 placed the first netlist (25,991 cells, depth 16), and runs 13 and 14 the later
+Runs 1 to 12 placed the first netlist (25,991 cells, depth 16), and runs 13 to 15 the later
 one (26,198 cells), each through detailed placement, at the slow corner with the functional
 constraints and ideal clocks. Slack is priced on the global routes. Hold is with ideal clocks,
 before the macros are clocked early. Overflow is the global route's, in tracks. No run reached
@@ -190,6 +190,25 @@ detailed routing, so no DRC count exists yet. Area is that of the cells and macr
      - 4
      - not run
      - 2.406
+     - placement-5
+
+   * - 15, first netlist
+     - placement
+     - +0.378
+     - 0.000
+     - -0.654
+     - 38
+     - not run
+     - 2.403
+     - placement-5
+   * - 15, later netlist
+     - placement
+     - +0.463
+     - 0.000
+     - -0.652
+     - 6
+     - not run
+     - 2.408
      - placement-5
 
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
