@@ -1,11 +1,12 @@
 Runs
 ====
 
-Runs 1 to 12 placed the first netlist (25,991 cells, depth 16), and runs 13 to 15 the later
-one (26,198 cells), each through detailed placement, at the slow corner with the functional
-constraints and ideal clocks. Slack is priced on the global routes. Hold is with ideal clocks,
-before the macros are clocked early. Overflow is the global route's, in tracks. No run reached
-detailed routing, so no DRC count exists yet. Area is that of the cells and macros.
+Runs 1 to 12 placed the first netlist (25,991 cells, depth 16), run 13 the later one
+(26,198 cells), and runs 14 and 15 both. Every run went through detailed placement, at the slow
+corner with the functional constraints and ideal clocks. Slack is priced on the global routes.
+Hold is with ideal clocks, before the macros are clocked early. Overflow is the global route's,
+in tracks. No run reached detailed routing, so no DRC count exists yet. Area is that of the cells
+and macros.
 
 .. list-table::
    :header-rows: 1
