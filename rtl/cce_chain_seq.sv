@@ -428,6 +428,7 @@ module cce_chain_seq #(
   // CHAIN EVENT OUTPUT
   // ---------------------------------------------------------------
   logic [5:0]   candidate;
+  logic [5:0]   choice;
   logic [5:0]   pick;
   logic [2:0]   chain_pointer;
   logic [2:0]   chain_pointer_next;
@@ -443,13 +444,13 @@ module cce_chain_seq #(
   always_comb begin
     logic [3:0] index;
     logic       found;
-    pick               = 6'd0;
+    choice             = 6'd0;
     chain_pointer_next = chain_pointer;
     found              = 1'b0;
     for (int i = 0; i < 6; i++) begin
       index = ({1'b0, chain_pointer} + 4'(i) >= 4'd6) ? {1'b0, chain_pointer} + 4'(i) - 4'd6 : {1'b0, chain_pointer} + 4'(i);
       if (!found && candidate[index[2:0]]) begin
-        pick[index[2:0]]   = chain_load;
+        choice[index[2:0]] = 1'b1;
         chain_pointer_next = (index == 4'd5) ? 3'd0 : index[2:0] + 3'd1;
         found              = 1'b1;
       end
@@ -459,6 +460,8 @@ module cce_chain_seq #(
     end
   end
 
+  // The choice does not wait for the grant, which only enables the load.
+  assign pick        = chain_load ? choice : 6'd0;
   assign open_taken  = pick[0];
   assign port_taken  = pick[4:1];
   assign issue_taken = pick[5];
@@ -469,11 +472,11 @@ module cce_chain_seq #(
 
   always_comb begin
     picked_event = {2'd2, issue_xid, 143'd0};
-    if (pick[0]) begin
+    if (choice[0]) begin
       picked_event = open_event;
     end
     for (int p = 0; p < 4; p++) begin
-      if (pick[p + 1]) begin
+      if (choice[p + 1]) begin
         picked_event = {2'd1, port_head[p][71:63], 80'd0, port_head[p][58:0], port_head[p][62:59]};
       end
     end
@@ -507,21 +510,15 @@ module cce_chain_seq #(
   logic             out_valid;
   logic [80:0]      out_data;
   logic             out_load;
-  logic             bypass;
-  logic             queue_first;
-  logic             queue_second;
-  logic [80:0]      first_data;
+  logic             out_take;
   logic [2:0]       second_ptr;
-  logic             dma_pop;
 
-  // The output register takes the queue head, or the first new command straight from P3 when the queue is empty.
-  assign out_load     = ~out_valid | dma_cmd_ready;
-  assign bypass       = out_load & (dma_count == 4'd0) & dma_req0_valid;
-  assign dma_pop      = out_load & (dma_count != 4'd0);
-  assign queue_first  = bypass ? dma_req1_valid : dma_req0_valid;
-  assign queue_second = ~bypass & dma_req1_valid;
-  assign first_data   = bypass ? dma_req1_data : dma_req0_data;
-  assign second_ptr   = dma_write_ptr + 3'd1;
+  // Every new command is written into the queue. When the queue is empty the
+  // output register takes the first one straight from P3 and the read pointer
+  // steps over its entry, so the writes never wait on dma_cmd_ready.
+  assign out_load   = ~out_valid | dma_cmd_ready;
+  assign out_take   = out_load & ((dma_count != 4'd0) | dma_req0_valid);
+  assign second_ptr = dma_write_ptr + 3'd1;
 
   generate
     for (g = 0; g < 8; g++) begin : gen_dma
@@ -530,8 +527,8 @@ module cce_chain_seq #(
       logic        write_second;
       logic [80:0] entry_word;
 
-      assign write_first  = queue_first & (dma_write_ptr == 3'(g));
-      assign write_second = queue_second & (second_ptr == 3'(g));
+      assign write_first  = dma_req0_valid & (dma_write_ptr == 3'(g));
+      assign write_second = dma_req1_valid & (second_ptr == 3'(g));
 
       cce_clock_gate u_gate (
         .clk_in  (clk),
@@ -541,7 +538,7 @@ module cce_chain_seq #(
       );
 
       always_ff @(posedge entry_clock) begin
-        entry_word <= write_second ? dma_req1_data : first_data;
+        entry_word <= write_second ? dma_req1_data : dma_req0_data;
       end
 
       assign dma_entry[g] = entry_word;
@@ -556,22 +553,20 @@ module cce_chain_seq #(
       out_valid     <= 1'b0;
       dma_credit    <= 1'b0;
     end else begin
-      dma_write_ptr <= dma_write_ptr + 3'(queue_first) + 3'(queue_second);
-      dma_read_ptr  <= dma_read_ptr + 3'(dma_pop);
-      dma_count     <= dma_count + 4'(queue_first) + 4'(queue_second) - 4'(dma_pop);
+      dma_write_ptr <= dma_write_ptr + 3'(dma_req0_valid) + 3'(dma_req1_valid);
+      dma_read_ptr  <= dma_read_ptr + 3'(out_take);
+      dma_count     <= dma_count + 4'(dma_req0_valid) + 4'(dma_req1_valid) - 4'(out_take);
       if (out_load) begin
-        out_valid <= dma_pop | bypass;
+        out_valid <= out_take;
       end
-      dma_credit <= dma_pop | bypass;
+      dma_credit <= out_take;
     end
   end
 
   // S0 OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    if (dma_pop) begin
-      out_data <= dma_entry[dma_read_ptr];
-    end else if (bypass) begin
-      out_data <= dma_req0_data;
+    if (out_take) begin
+      out_data <= (dma_count != 4'd0) ? dma_entry[dma_read_ptr] : dma_req0_data;
     end
   end
 
