@@ -11,8 +11,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 # REPAIR
 estimate_parasitics -placement
-# scan_en and test_mode are under case analysis, and their nets would otherwise keep every load.
-repair_design -max_wire_length $max_wire_length -case_ports
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 
 # Setup is repaired on wires priced from the global routes, by layer. On the placement estimate's one

@@ -8,6 +8,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_placement -density $place_density -timing_driven -routability_driven -random_seed $place_seed
+global_placement -density $place_density -timing_driven -routability_driven
 
 write_stage_output

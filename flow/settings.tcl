@@ -104,7 +104,6 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # PLACEMENT
 set place_density 0.45                   ;# cells fill 0.29 of the band; 0.60 packed them into its middle 2 mm
 set max_wire_length 1000.0
-set place_seed 1
 set setup_margin 0.0
 
 # PLACED TIMING

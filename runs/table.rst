@@ -2,7 +2,7 @@ Runs
 ====
 
 Runs 1 to 12 placed the first netlist (25,991 cells, depth 16), run 13 the later one
-(26,198 cells), and runs 14 and 15 both. Every run went through detailed placement, at the slow
+(26,198 cells), and runs 14 to 16 both. Every run went through detailed placement, at the slow
 corner with the functional constraints and ideal clocks. Slack is priced on the global routes.
 Hold is with ideal clocks, before the macros are clocked early. Overflow is the global route's,
 in tracks. No run reached detailed routing, so no DRC count exists yet. Area is that of the cells
@@ -211,5 +211,24 @@ and macros.
      - not run
      - 2.408
      - placement-5
+
+   * - 16, first netlist
+     - placement
+     - +0.494
+     - 0.000
+     - -0.659
+     - 1
+     - not run
+     - 2.399
+     - placement-6
+   * - 16, later netlist
+     - placement
+     - +0.509
+     - 0.000
+     - -0.646
+     - 7
+     - not run
+     - 2.408
+     - placement-6
 
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
