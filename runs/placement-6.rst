@@ -7,7 +7,7 @@ analysis in the design repair. Both were taken out, so that the stages run on
 any OpenROAD. The seeds of runs 12 and 13 cannot be set from the stages any
 more.
 
-``scan_en`` still reaches its 9,187 loads through a buffer tree (the port
+``scan_en`` still reaches every scan flop through a buffer tree (the port
 drives two loads after placement), built during global placement or, where
 that leaves more than eight loads, by the stitch stage. ``test_mode`` has
 four loads.
