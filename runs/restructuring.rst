@@ -51,9 +51,22 @@ revised credit rule can add its AND-OR level later.
 Results
 -------
 
-=========  ====================  ==============================
-revision   trace compare         timing through the send loop
-=========  ====================  ==============================
-reference  (reference)           not yet run
-1          not yet run           not yet run
-=========  ====================  ==============================
+The figures below come from synthesis of the whole block with the units kept
+apart, once with each revision of the pipeline in the file list. Slack is the
+worst setup slack inside the unit in the timing report written right after
+synthesis, before layout. Both revisions end on the result register.
+
+=========  =============  =====  ===========================  ============
+revision   trace compare  cells  worst slack after synthesis  send margin
+=========  =============  =====  ===========================  ============
+reference  (reference)    7,144  -0.80 ns                     not measured
+1          not yet run    6,617  -0.77 ns                     not measured
+=========  =============  =====  ===========================  ============
+
+Synthesis judged the clock met in both runs by its own estimate of the layout
+(0.05 ns and 0.07 ns to spare), and its report after mapping still shows the
+loop about 0.8 ns short. The slack of either figure moved by up to 0.7 ns
+between runs of one revision when other units changed, so the table does not
+yet separate the two revisions. The 0.8 ns margin that the revised credit rule
+needs through the send decision is not shown by revision 1. It has to be
+measured on placed timing, and a further revision is expected.
