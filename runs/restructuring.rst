@@ -51,22 +51,28 @@ revised credit rule can add its AND-OR level later.
 Results
 -------
 
-The figures below come from synthesis of the whole block with the units kept
-apart, once with each revision of the pipeline in the file list. Slack is the
-worst setup slack inside the unit in the timing report written right after
-synthesis, before layout. Both revisions end on the result register.
+Synthesis stops working on a path once its own estimate of the layout meets
+the clock, so at 8.333 ns both revisions end a few tens of picoseconds inside
+that estimate and about 0.7 ns to 0.9 ns short in the timing report after
+mapping. That figure moved by up to 0.7 ns between runs of one revision when
+other units changed, and it does not separate the revisions. We therefore
+also synthesized the unit alone against a 6.5 ns clock, which makes synthesis
+work the loop as hard as it can. The loop delay below is that period less the
+worst slack to the result register, with 250 ps of uncertainty and the 5% late
+derate. The port-A address and the DOUT capture miss that clock by design and
+are left out.
 
-=========  =============  =====  ===========================  ============
-revision   trace compare  cells  worst slack after synthesis  send margin
-=========  =============  =====  ===========================  ============
-reference  (reference)    7,144  -0.80 ns                     not measured
-1          not yet run    6,617  -0.77 ns                     not measured
-=========  =============  =====  ===========================  ============
+=========  =============  =====================  ==============  ================
+revision   trace compare  cells (unit, 8.333 ns)  loop delay      loop starts at
+=========  =============  =====================  ==============  ================
+reference  (reference)    6,428                  8.57 ns         staging_xid
+1          not yet run    6,116                  6.99 ns         p2_context
+=========  =============  =====================  ==============  ================
 
-Synthesis judged the clock met in both runs by its own estimate of the layout
-(0.05 ns and 0.07 ns to spare), and its report after mapping still shows the
-loop about 0.8 ns short. The slack of either figure moved by up to 0.7 ns
-between runs of one revision when other units changed, so the table does not
-yet separate the two revisions. The 0.8 ns margin that the revised credit rule
-needs through the send decision is not shown by revision 1. It has to be
-measured on placed timing, and a further revision is expected.
+Revision 1 takes about 1.6 ns out of the loop. In the reference the worst
+path starts at the exchange compare against the staging register, and in
+revision 1 at the P2 register, through the state decode, the fit compare and
+the residual update. On these figures revision 1 leaves about 1.3 ns in the
+loop at 8.333 ns before wires, which covers the 0.8 ns that the revised credit
+rule needs only if placement adds less than 0.5 ns. The margin through the
+send decision itself has to be measured on placed timing, and it is not yet.
