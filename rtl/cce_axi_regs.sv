@@ -234,9 +234,6 @@ module cce_axi_regs (
             state <= IDLE;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end

@@ -224,7 +224,6 @@ module cce_reg_core (
         DESC_WRITE: if (desc_wr_ready) state <= IDLE;
         POP_REQ:    if (pop_ready) state <= POP_WAIT;
         POP_WAIT:   if (pop_done) state <= IDLE;
-        default:    state <= IDLE;
       endcase
     end
   end
