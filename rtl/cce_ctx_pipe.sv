@@ -85,6 +85,8 @@ module cce_ctx_pipe #(
   // ---------------------------------------------------------------
   // POST-RESET CLEAR
   // ---------------------------------------------------------------
+  // The macros power up with random contents, so all 512 contexts are written
+  // before any streaming ready rises.
   logic [9:0] clear_count;
   logic       clear_active;
 
@@ -373,6 +375,8 @@ module cce_ctx_pipe #(
   logic         history2_clock;
 
   // The staging copy duplicates the staging flops beside the macros, so the merge never reaches across the strip.
+  // A read on the edge of a write to the same word returns an undefined word, so
+  // the write two cycles back (history2) is still merged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staging_copy_valid <= 1'b0;

@@ -85,6 +85,8 @@ module cce_ctx_pipe #(
   // ---------------------------------------------------------------
   // POST-RESET CLEAR
   // ---------------------------------------------------------------
+  // The macros power up with random contents, so all 512 contexts are written
+  // before any streaming ready rises.
   logic [9:0] clear_count;
   logic       clear_active;
 
@@ -370,6 +372,8 @@ module cce_ctx_pipe #(
   // ---------------------------------------------------------------
   // WRITE HISTORY
   // ---------------------------------------------------------------
+  // A read on the edge of a write to the same word returns an undefined word, so
+  // the history reaches back five events.
   logic [191:0] history1;
   logic [191:0] history2;
   logic [191:0] history3;
