@@ -326,7 +326,10 @@ removed only after the R handshake of that read, by a second request that the
 slave sends to the core on its own. An entry is therefore never lost to
 ``rst_axi_n``. When the reset falls between the R handshake and the removal,
 the same entry is read again, and firmware tells the copies apart by xid and
-generation. A write-only register (OPEN, CLOSE, DESC_HI) reads 0.
+generation. A read of a write-only register (OPEN, CLOSE, DESC_HI) returns 0 and a write
+to a read-only one is ignored, both with OKAY, except that an access to a
+core register gets SLVERR while the core is in reset or clearing. An address
+with bits [1:0] not 0 is an address that is not listed.
 
 ``irq`` is high while CTRL bit 0 is set and at least one status entry waits.
 It is registered on ``clk_axi``.
@@ -400,9 +403,12 @@ reset          minimum length          what it does
 =============  ======================  =========================================
 
 Each domain sends the other a copy of its reset that is asserted and released
-on its own clock, on the same edge that clears its request or acknowledge
-toggle and held data. Because the clocks are synchronous, this copy crosses as
-an ordinary timed signal. While a domain sees the other's copy asserted, it
+on its own clock. It asserts two to three edges after the reset pin falls and
+releases five edges after the pin rises. The domain clears its outgoing toggle
+on the edge after its copy asserts, so the other side never sees the cleared
+toggle before the copy. Held address and data are not cleared, because they
+are never read without a toggle. Because the clocks are synchronous, the copy
+crosses as an ordinary timed signal. While a domain sees the other's copy asserted, it
 acts on no toggle, clears its own outgoing toggle, and loads its copy of the
 incoming toggle from that toggle. So a reset
 of one domain alone never makes a false request or a false acknowledge. When

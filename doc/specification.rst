@@ -389,19 +389,21 @@ logic behind it is in reset. After ``rst_core_n`` the context pipeline writes
 all 512 contexts CLOSED before any ready rises. What each reset does at the
 ports is given in Twite-CCE interface, section Resets.
 
-The copy is asserted at most three edges of its own clock after the pin falls
-(two, and one more where the first synchronizer flop goes metastable), and it
-is released two or three edges after the pin rises. So it is asserted for at
-least the reset length less one cycle of its own clock. The minimum lengths
-follow from what the other domain must see:
+The copy is asserted two or three edges of its own clock after the pin falls
+(three where the first synchronizer flop goes metastable). It is released
+five or six edges after the pin rises: two through the reset synchronizer, one
+for the domain's flag flop and two through the copy's own synchronizer. The
+outgoing toggle is cleared on the edge after the copy asserts, so the other
+side sees the copy first. The minimum lengths follow from what the other
+domain must see:
 
-- The copy of ``rst_core_n`` must cover a ``clk_axi`` edge, which comes at
-  every second ``clk_core`` edge, so a reset of 3 ``clk_core`` cycles is
-  enough. The minimum is 8 ``clk_core`` cycles (4 ``clk_axi`` cycles), which
-  leaves 5 cycles of margin.
-- The copy of ``rst_axi_n`` must cover a ``clk_core`` edge, which comes twice
-  in every ``clk_axi`` cycle, so 2 ``clk_axi`` cycles are enough. The minimum
-  is 4 ``clk_axi`` cycles, the same 66.7 ns as the core's.
+- The core's copy must be seen by the register slave, cleared against and
+  reloaded, which takes 4 ``clk_core`` edges, so a reset of 2 ``clk_core``
+  cycles is enough. The minimum is 8 ``clk_core`` cycles (4 ``clk_axi``
+  cycles), which leaves margin for metastability in both synchronizers.
+- The register slave's copy must cover 2 ``clk_core`` edges, which one
+  ``clk_axi`` cycle gives. The minimum is 4 ``clk_axi`` cycles, the same
+  66.7 ns as the core's.
 
 Both clocks must run while a reset is asserted.
 
