@@ -1,6 +1,6 @@
 // Twite-CCE command-chain engine top level.
 module twite_cce #(
-  parameter int PREFETCH_DEPTH = 16
+  parameter int PREFETCH_DEPTH = 8
 ) (
   input  logic         clk_core,
   input  logic         clk_axi,
