@@ -564,8 +564,11 @@ module cce_chain_seq #(
   end
 
   // S0 OUTPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (out_take) begin
+  // The command bits are reset because dma_cmd_data is seen at the port before the first command.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= 81'd0;
+    end else if (out_take) begin
       out_data <= (dma_count != 4'd0) ? dma_entry[dma_read_ptr] : dma_req0_data;
     end
   end
