@@ -306,15 +306,19 @@ module cce_chain_seq #(
     for (g = 0; g < 4; g++) begin : gen_port
       logic [RESERVE_W-1:0] reserved;
       logic                 reserve;
+      logic                 taken_q;
 
       assign reserve      = pf_go & (pf_port == 2'(g));
       assign port_room[g] = (reserved < RESERVE_W'(PREFETCH_DEPTH));
 
+      // An entry taken by the chain output frees its reservation a cycle later, which keeps the grant out of this count.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           reserved <= '0;
+          taken_q  <= 1'b0;
         end else begin
-          reserved <= reserved + RESERVE_W'(reserve) - RESERVE_W'(port_taken[g]);
+          reserved <= reserved + RESERVE_W'(reserve) - RESERVE_W'(taken_q);
+          taken_q  <= port_taken[g];
         end
       end
 
