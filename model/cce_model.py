@@ -295,7 +295,7 @@ def read_trace(path):
             values = line.split()
             if len(values) != len(names):
                 raise ModelError("%s line %d: %d values for %d ports" % (path, number, len(values), len(names)))
-            yield {n: int(v, 16) for n, v in zip(names, values)}
+            yield {n: int(v, 10 if n == "cycle" else 16) for n, v in zip(names, values)}
 
 
 # One trace line for each clk_core rising edge, with the values sampled before it.
