@@ -100,7 +100,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 model:
-	$(MAKE) -C model/murphi
+	bash model/murphi/run.sh build/model
 
 clean:
 	rm -rf $(BUILD) build/signoff
