@@ -9,6 +9,7 @@ SYNTH_SCRIPTS = tools/synth.tcl
 
 # PLACE AND ROUTE
 PNR = laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
+PNR_OPTIONS = tools/layout_options.tcl
 
 # SIMULATION
 SIM = poppy
