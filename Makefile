@@ -60,7 +60,7 @@ units:
 # LAYOUT
 # Each stage reads the database of the one before and writes its own as STAGE.odb and STAGE.def.
 LAYOUT = $(BUILD)/layout
-FLOW_SHARED = flow/settings.tcl
+FLOW_SHARED = flow/settings.tcl $(PNR_OPTIONS)
 
 # $(call layout_stage,STAGE,PREVIOUS)
 define layout_stage
@@ -69,7 +69,7 @@ stage-$1: $(if $2,stage-$2,synth)
 	@$$(call unchanged,$1,$(NETLIST) $(SDC) flow/$1.tcl $(FLOW_SHARED) $(if $2,$(LAYOUT)/$2.def),$(FLOW_THREADS),$(LAYOUT)/$1.odb $(LAYOUT)/$1.def) || { \
 	    rm -f $(BUILD)/$1/inputs.sha256 && mkdir -p $(LAYOUT) $(BUILD)/reports/$1 && \
 	    FLOW_NETLIST=$(NETLIST) FLOW_SDC=constraints/func.sdc FLOW_IN=$(if $2,$(LAYOUT)/$2.odb) \
-	    FLOW_OUT=$(LAYOUT)/$1 FLOW_REPORTS=$(BUILD)/reports/$1 FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_OUT=$(LAYOUT)/$1 FLOW_REPORTS=$(BUILD)/reports/$1 FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) \
 	    $(PNR) flow/$1.tcl > $(BUILD)/$1/$1.log 2>&1 && \
 	    test -s $(LAYOUT)/$1.odb && test -s $(LAYOUT)/$1.def && \
 	    $$(call stamp,$1) && echo "$1: done"; } || \
@@ -83,14 +83,20 @@ $(eval $(call layout_stage,place_global,scan_swap))
 $(eval $(call layout_stage,scan_stitch,place_global))
 $(eval $(call layout_stage,place_detail,scan_stitch))
 $(eval $(call layout_stage,cts,place_detail))
-$(eval $(call layout_stage,route,cts))
-$(eval $(call layout_stage,finish,route))
+$(eval $(call layout_stage,route_global,cts))
+$(eval $(call layout_stage,route_detail,route_global))
+$(eval $(call layout_stage,finish,route_detail))
 
 floorplan: stage-scan_swap
 place: stage-place_detail
 cts: stage-cts
-route: stage-route
-finish gds: stage-finish
+route: stage-route_detail
+finish: stage-finish
+
+# The GDS is merged from the final DEF and the kit's cell and macro layouts.
+gds: stage-finish
+	python3 flow/gds.py $(LAYOUT)/finish.def $(LAYOUT)/finish.gds > $(BUILD)/finish/gds.log 2>&1 || \
+	{ tail -20 $(BUILD)/finish/gds.log; exit 1; }
 
 # SIGN-OFF
 signoff: gds
