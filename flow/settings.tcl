@@ -108,3 +108,73 @@ set setup_margin 0.0
 
 # PLACED TIMING
 set send_decision_endpoints {u_ctx_pipe.dma_req0_valid* u_ctx_pipe.dma_req1_valid*}
+
+# CORNERS
+# From the clock tree on, hold is repaired at the fast corner as well.
+set fast_libs [list $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_libs $pdk_refs/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+proc read_stage_input_corners {} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::macro_masters {
+    read_lef $::pdk_refs/sg13g2_sram/lef/$master.lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(FLOW_IN)
+  set_thread_count $::threads
+}
+
+# CLOCK TREE
+set clock_leaf_fanout 6                 ;# of the eight that Liberty allows, two stay free for the credit rule's flops
+set delay_cell sg13g2_dlygate4sd3_1
+set trim_cell sg13g2_buf_1
+set macro_advance 0.8                   ;# macros ahead of their own capture and staging flops, slow corner
+set macro_tap_cell sg13g2_buf_8
+set macro_tap_reach 1500.0              ;# um from a macro's clock pin to the tree net that feeds it early
+set hold_margin 0.1
+set clock_tree_options {}
+
+# Options of the place-and-route tool's own, where the make include names a file of them
+if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} {
+  source $::env(FLOW_TOOL_OPTIONS)
+}
+
+# Worst slack by corner, then the worst paths
+proc report_stage_timing {file} {
+  set timing [open $file w]
+  foreach corner {slow fast} {
+    set setup [lindex [find_timing_paths -path_delay max -scene $corner -group_path_count 1 -sort_by_slack] 0]
+    set hold [lindex [find_timing_paths -path_delay min -scene $corner -group_path_count 1 -sort_by_slack] 0]
+    puts $timing [format "%s: setup WNS %s ns, hold WNS %s ns" $corner [get_property $setup slack] [get_property $hold slack]]
+  }
+  puts $timing "setup TNS [sta::time_sta_ui [sta::total_negative_slack_cmd max]] ns"
+  puts $timing "hold TNS [sta::time_sta_ui [sta::total_negative_slack_cmd min]] ns"
+  close $timing
+  report_checks -path_delay max -scene slow -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
+  report_checks -path_delay min -scene slow -group_path_count 3 -format full_clock_expanded -digits 3 >> $file
+  report_checks -path_delay min -scene fast -group_path_count 3 -format full_clock_expanded -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_design_area >> $file
+}
+
+# GLOBAL ROUTE
+set route_setup_margin 0.1
+
+# DETAILED ROUTE
+set route_iterations 64
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# FINISH
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

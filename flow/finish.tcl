@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] settings.tcl]
+read_stage_input_corners
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $rc_file
+set reports $::env(FLOW_REPORTS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ANTENNAS
+# Each repair is routed again, and the rule is checked once more on the result.
+check_antennas -report_file $reports/antenna_routed.rpt
+for {set round 0} {$round < $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_placement
+  detailed_route -output_drc $reports/antenna_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -droute_end_iter $route_iterations -verbose 1
+  check_antennas -report_file $reports/antenna_round$round.rpt
+}
+
+# FILL
+# Plain fill cells only, since the decap cells break the Metal1 spacing rule of the decks.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+
+write_stage_output
+
+# FINAL TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(FLOW_OUT).spef
+read_spef $::env(FLOW_OUT).spef
+report_stage_timing $reports/final_timing.rpt

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] settings.tcl]
+read_stage_input_corners
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $rc_file
+set reports $::env(FLOW_REPORTS)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -droute_end_iter $route_iterations -verbose 1
+check_placement -verbose
+
+# The database is written before extraction, which drops the router's patches.
+write_stage_output
+
+# ROUTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(FLOW_OUT).spef
+read_spef $::env(FLOW_OUT).spef
+report_stage_timing $reports/routed_timing.rpt
