@@ -97,10 +97,10 @@ proc near_registers {iterm forward depth} {
 proc move_up_tree {inst clock_pins target} {
   set dbu [$::block getDbUnitsPerMicron]
   lassign [[$inst findITerm [get_property [lindex $clock_pins 0] lib_pin_name]] getAvgXY] -> x y
-  set best ""
-  set best_distance 1e9
+  set candidates {}
   foreach driver [$::block getInsts] {
-    if {![string match clkbuf_* [$driver getName]]} {
+    # Buffers behind a clock gate carry a gated clock and are never taken.
+    if {![string match clkbuf_*_clk_core [$driver getName]]} {
       continue
     }
     set output [get_pins [$driver getName]/X]
@@ -109,20 +109,32 @@ proc move_up_tree {inst clock_pins target} {
       continue
     }
     lassign [$driver getLocation] dx dy
-    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-    if {$distance > $best_distance || $distance > $::macro_tap_reach} {
-      continue
+    lappend candidates [list [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}] $driver $net $output]
+  }
+  # Room for the tap buffer and its wire, narrowed where no net nearby is that early
+  set best ""
+  foreach room {0.3 0.2 0.1} {
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate distance driver net output
+      if {$distance > $::macro_tap_reach} {
+        break
+      }
+      if {[clock_arrival $output] <= $target - $room} {
+        set best $net
+        set best_driver $driver
+        break
+      }
     }
-    set at [clock_arrival $output]
-    if {$at > $target - 0.3} {
-      continue
+    if {$best ne ""} {
+      break
     }
-    set best $net
-    set best_driver $driver
-    set best_distance $distance
   }
   if {$best eq ""} {
-    error "no tree net early enough within $::macro_tap_reach um of [$inst getName]"
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 9] {
+      lassign $candidate distance driver net output
+      puts [format "candidate %s at %.0f um, %.3f ns" [$driver getName] $distance [clock_arrival $output]]
+    }
+    error "no tree net early enough within $::macro_tap_reach um of [$inst getName], target [format %.3f $target] ns"
   }
   set tap_net [$::block findNet [get_full_name $best]]
   foreach pin $clock_pins {
