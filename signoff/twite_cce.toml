@@ -2,10 +2,14 @@ include = "signoff/twite_cce.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
+# A trial layout in another build folder is judged with -D build=FOLDER.
+[vars]
+build = "build/twite_cce"
+
 [files]
-synth = "build/twite_cce/synth/twite_cce.v"
-def = "build/twite_cce/layout/finish.def"
-gds = "build/twite_cce/layout/finish.gds"
+synth = "$build/synth/twite_cce.v"
+def = "$build/layout/finish.def"
+gds = "$build/layout/finish.gds"
 
 # The layout is made with the kit's own LEF, whose via rules the platform's copy names otherwise.
 [platform]
