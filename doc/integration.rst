@@ -144,8 +144,9 @@ Power
 
 The block's supply pins are TopMetal1 straps for VDD and VSS that run north to
 south over the whole block, 10 um wide at a 100 um pitch. The chip feeds them
-where its TopMetal2 straps cross them. The pitch of those crossings is to be
-stated from the block's IR-drop run. Nothing of the block is drawn on
+where its TopMetal2 straps cross them. The block's IR drop is measured with the
+chip's TopMetal2 straps running east to west, one VDD and one VSS strap every
+200 um (VDD at y = 50 um and VSS at y = 150 um from the die's south edge). Nothing of the block is drawn on
 TopMetal2.
 
 The 3% static IR-drop limit on each rail is shared between the chip and the

@@ -1,4 +1,4 @@
-include = "signoff/twite_cce.limits.toml"
+include = ["signoff/twite_cce.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
