@@ -66,8 +66,16 @@ are left out.
 revision   trace compare  cells (unit, 8.333 ns)  loop delay      loop starts at
 =========  =============  =====================  ==============  ================
 reference  (reference)    6,428                  8.57 ns         staging_xid
-1          not yet run    6,116                  6.99 ns         p2_context
+1          passed         6,116                  6.99 ns         p2_context
 =========  =============  =====================  ==============  ================
+
+The trace comparison of revision 1 against the reference ran on the seed-1
+workload with the tree at commit 446bb63 and reported::
+
+    TRACE PASS: 62960 cycles identical at every port
+
+The workload run itself ends in BENCH FAIL in both builds alike, on its event
+rate check (84%), which counts link handshakes rather than pipeline grants.
 
 Revision 1 takes about 1.6 ns out of the loop. In the reference the worst
 path starts at the exchange compare against the staging register, and in
