@@ -60,7 +60,7 @@ units:
 # LAYOUT
 # Each stage reads the database of the one before and writes its own as STAGE.odb and STAGE.def.
 LAYOUT = $(BUILD)/layout
-FLOW_SHARED = flow/settings.tcl $(PNR_OPTIONS)
+FLOW_SHARED = flow/settings.tcl constraints/scan_shift.sdc $(PNR_OPTIONS)
 
 # $(call layout_stage,STAGE,PREVIOUS)
 define layout_stage
@@ -85,7 +85,8 @@ $(eval $(call layout_stage,place_detail,scan_stitch))
 $(eval $(call layout_stage,cts,place_detail))
 $(eval $(call layout_stage,route_global,cts))
 $(eval $(call layout_stage,route_detail,route_global))
-$(eval $(call layout_stage,finish,route_detail))
+$(eval $(call layout_stage,eco_fix,route_detail))
+$(eval $(call layout_stage,finish,eco_fix))
 
 floorplan: stage-scan_swap
 place: stage-place_detail

@@ -10,6 +10,14 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# PORT BUFFERS
+# The test inputs are constant in every mode, so the port buffering leaves them out.
+buffer_ports -inputs -outputs
+foreach name {test_mode scan_en} {
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets $name] -buffer_name ${name}_port -net_name ${name}_port
+}
+detailed_placement
+
 # TREES
 clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options
 set ::clock_tree_built 1

@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-read_stage_input_corners
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_stage_input_modes
 source $rc_file
 set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -133,7 +133,34 @@ proc read_stage_input_corners {} {
   set_thread_count $::threads
 }
 
+# After the tree both modes are timed at both corners, since the reset bypass of scan shift
+# has its own long path from the port.
+set shift_sdc [file join [file dirname [info script]] .. constraints scan_shift.sdc]
+set timing_scenes {slow fast}
+
+proc read_stage_input_modes {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::macro_masters {
+    read_lef $::pdk_refs/sg13g2_sram/lef/$master.lef
+  }
+  foreach lib [concat $::slow_libs $::fast_libs] {
+    read_liberty $lib
+  }
+  read_db $::env(FLOW_IN)
+  set_thread_count $::threads
+  set ::clock_tree_built 1
+  read_sdc -mode func $::env(FLOW_SDC)
+  read_sdc -mode scan_shift $::shift_sdc
+  define_scene slow -mode func -liberty $::slow_libs
+  define_scene fast -mode func -liberty $::fast_libs
+  define_scene slow_shift -mode scan_shift -liberty $::slow_libs
+  define_scene fast_shift -mode scan_shift -liberty $::fast_libs
+  set ::timing_scenes {slow fast slow_shift fast_shift}
+}
+
 # CLOCK TREE
+set port_buffer_cell sg13g2_buf_4
 set clock_leaf_fanout 6                 ;# of the eight that Liberty allows, two stay free for the credit rule's flops
 set delay_cell sg13g2_dlygate4sd3_1
 set trim_cell sg13g2_buf_1
@@ -151,7 +178,7 @@ if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} {
 # Worst slack by corner, then the worst paths
 proc report_stage_timing {file} {
   set timing [open $file w]
-  foreach corner {slow fast} {
+  foreach corner $::timing_scenes {
     set setup [lindex [find_timing_paths -path_delay max -scene $corner -group_path_count 1 -sort_by_slack] 0]
     set hold [lindex [find_timing_paths -path_delay min -scene $corner -group_path_count 1 -sort_by_slack] 0]
     puts $timing [format "%s: setup WNS %s ns, hold WNS %s ns" $corner [get_property $setup slack] [get_property $hold slack]]
@@ -178,3 +205,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO FIX
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
