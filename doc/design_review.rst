@@ -229,6 +229,136 @@ again in the same way. These cases failed.
        together, in each cycle of a transfer), ``+test=reset_core``,
        ``+test=reset_axi``, sign-off crossings check
 
+Third review
+------------
+
+The design after the second review's changes was read once more against the
+requirements and the interface, case by case. These cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - 1
+     - ``dma_cpl_ready`` was promised high whenever the block is out of
+       reset. Under round-robin arbitration three busy sources leave the
+       completion source one grant in three, while the DMA engine can
+       return thousands of completions back to back.
+     - high
+     - Fixed. ``dma_cpl_ready`` is low only in reset, during the context
+       clear, or while the completion skid buffer is full because other
+       sources were granted. It never depends on ``dma_cmd_ready``.
+     - ``+test=backpressure``, ``+test=workload``
+   * - 2
+     - An OPEN outlasts a minimum-length ``rst_axi_n``. When it ends the
+       core toggles its acknowledge, a STAT_POP started after the release
+       takes the OPEN's answer, and every later response is one behind.
+     - high
+     - Fixed. The core finishes an abandoned access without acknowledging
+       it and takes no new request until it has finished.
+     - ``+test=reset_axi``, ``+test=reset_sweep``
+   * - 3
+     - The two sides of a toggle cleared on different edges. After
+       ``rst_core_n`` the slave answered OKAY with data 0, and after
+       ``rst_axi_n`` alone the core saw the cleared toggle before the reset
+       and started an access nobody issued.
+     - medium
+     - Fixed. Each domain sends the other a reset copy made on its own
+       clock and clears its own toggle on the edge after the copy asserts.
+       A side that sees the other's copy acts on no toggle and reloads its
+       copy of the incoming one.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_sweep``
+   * - 4
+     - A STAT_POP cut off by ``rst_axi_n`` between the pop and the R
+       handshake lost its entry, and firmware never learned that the
+       exchange had ended.
+     - medium
+     - Fixed. The read returns the head entry, and the slave removes it by
+       a second request after the R handshake. Across an AXI reset an entry
+       can be read twice but is never lost.
+     - ``+test=reset_axi``, ``+test=status``
+   * - 5
+     - A DATA request waiting for a credit is never sent once the device
+       has ended the operation with STATUS, so the status is never posted
+       and the exchange hangs.
+     - medium
+     - Fixed. STATUS cancels the requests not yet sent and sets bit 3 of
+       the accumulated status.
+     - ``+test=status``, ``+test=protocol``
+   * - 6
+     - A second CLOSE, or a CLOSE after the clear, freed a status
+       reservation again. The count wrapped and every later OPEN was
+       refused.
+     - medium
+     - Fixed. Only a CLOSE that finds the exchange OPEN frees a
+       reservation.
+     - ``+test=status`` (close twice, close after the clear)
+   * - 7
+     - A split IU that ran off the end of the chain was shortened without
+       the incorrect-length bit, unlike the single-CCW case.
+     - medium
+     - Fixed. Bit 1 is set unless the second CCW has SLI.
+     - ``+test=chain``
+   * - 8
+     - With at most two CCWs per IU, the IU size and credit use depend on
+       the CCW layout (16 CCWs of 128 bytes turn a 2,048-byte request into
+       8 IUs and 8 credits). A next CCW of count 0 gave a DMA command of
+       0 bytes.
+     - medium
+     - The limit is kept, because it keeps every DMA command counted at P3
+       and needs no chain-busy queue. Its cost is stated as a known limit
+       in the specification. A second part of 0 bytes is now left out, and
+       the first part carries ``last``.
+     - ``+test=chain``
+   * - 9
+     - In the ECO revision the held flag survived a close and reopen, so
+       HELD_COUNT undercounted, and the order of the placement drop and the
+       credit rule was open.
+     - low
+     - Fixed. An open writes the whole context with the spare bits 0, the
+       held flag clears on send, drop, cancel, OPEN and CLOSE, and
+       placement drops come before the credit rule.
+     - ``+test=credits`` with ``+credit_rule=revised``
+   * - 10
+     - The SLI rule pointed at the wrong placement case, and a residual of
+       0 at the end of the chain had no stated status bit.
+     - low
+     - Fixed in the interface.
+     - ``+test=chain``
+   * - 11
+     - Several output values were not stated: the first generation, the
+       CMDRESP command fields, the second part's command code, header
+       errors and reads of write-only registers.
+     - low
+     - Fixed in the interface.
+     - ``+test=protocol``, ``+test=registers``
+   * - 12
+     - Drop counting for chain and issue events was not stated, and the
+       rule that no completion can arrive for an ENDED exchange was false
+       for a completion of an older open.
+     - low
+     - Fixed. Such chain and issue events are dropped without counting. A
+       completion of an older open is dropped by its generation and
+       counted.
+     - ``+test=exchanges``
+   * - 13
+     - The two commands of a split IU were promised back to back, which
+       cannot hold when ``dma_cmd_ready`` falls between them.
+     - low
+     - Fixed. No other command leaves between them.
+     - ``+test=chain``, ``+test=backpressure``
+
+The workload, backpressure, status and protocol runs do not pass yet. The
+status and protocol runs still send STATUS to an exchange whose DATA request
+waits for a credit and expect the request to be sent after it, which is the
+rule before case 5. They fail there until their cases are rewritten to the
+cancel rule.
+
 Checks that held
 ----------------
 
@@ -236,7 +366,8 @@ Checks that held
   ahead of it, and k = 5 is a same-edge collision that the macro does not
   resolve, so five entries are needed and enough.
 - Latency. The DMA command is at the port six cycles after the header
-  handshake, inside the bound of 7.
+  handshake, inside the bound of 7, and the second command of a split IU
+  follows in cycle 7.
 - Macro figures. The sizes (1.584 mm2 in all), the signal pins on one edge,
   the clock-to-DOUT of 6.56 ns and 6.42 ns at the slow corner and the 2 mm
   transports (about 1.1 ns buffered) agree with the PDK's views.
@@ -245,3 +376,18 @@ Checks that held
   channel.
 - ECO size. The late change needs about 100 instances, within the 300
   allowed.
+- Context map. The fields fit the 192 bits without overlap.
+- Lengths and counters. The 12-bit request length holds every legal IU
+  length, and the counters saturate.
+- Credit rules. Pacing counts 0, 1 and 2 behave as stated under both rules,
+  and the in-flight limit holds at 14 and 15.
+- Waits. A request that waits for the next CCW while its prefetch is pending
+  is sent by the chain advance, and ``dma_cmd_ready`` held low for thousands
+  of cycles loses no event.
+- Status reservations. Every order of open, post, pop and close balances,
+  except the one of case 6 above, and a close racing completions, chain
+  advances and posts leaves the count right.
+- Descriptor writes. A write that meets a fetch of the same bank gives the
+  old or the new word.
+- Resets, area and pins. The reset lengths, the area and the pin figures
+  agree with the specification.
