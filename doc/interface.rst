@@ -64,7 +64,8 @@ DATA       the FC-2 block has room for a data IU of ``length`` bytes and
 CMDRESP    the FC-2 block asks the engine to send a command-response IU
 ACKREQ     a device-level acknowledgment is now outstanding
 ACK        the device-level acknowledgment has arrived; it is no longer
-           outstanding
+           outstanding (an ACK with none outstanding is accepted and is
+           not an error)
 STATUS     ending status from the device; ends the exchange once its data
            has moved
 =========  ============================================================
@@ -72,10 +73,13 @@ STATUS     ending status from the device; ends the exchange once its data
 At most one DATA request and one CMDRESP request wait in an exchange at a
 time. This is a rule on the FC-2 block: it sends the next DATA request for an
 exchange only after it has seen the DMA command of the previous one. A DATA
-request that finds one waiting, and a CMDRESP request that finds one waiting,
-are counted as protocol errors, set bit 2 of the accumulated status and are
-otherwise dropped. Because requests wait in the context, a waiting request
-never holds ``hdr_ready`` low.
+request that is dropped at the end of the chain (Data placement, case 4) gives
+no DMA command, so the rule cannot be followed after it. The FC-2 block
+therefore sends no further DATA request for that exchange, and one that still
+comes is dropped the same way. A DATA request that finds one waiting, and a
+CMDRESP request that finds one waiting, are counted as protocol errors, set
+bit 2 of the accumulated status and are otherwise dropped. Because requests
+wait in the context, a waiting request never holds ``hdr_ready`` low.
 
 A header with an unknown type, or a DATA header with a length of 0 or more
 than 2048, is counted in PROTO and dropped, whatever the state of the
@@ -110,18 +114,29 @@ CLOSED or ENDED is dropped and counted in DROPS[31:16].
 Send rule
 ---------
 
-Every event on an OPEN exchange evaluates the send decision after the event's
-own update. A waiting request is sent when all of these hold:
+Every event on an exchange that is OPEN after the event's own update
+evaluates the send decision. This includes headers that are dropped as
+duplicates, completions of another generation, chain-advance and issue
+events, and the open itself. A header with an unknown type or a bad length
+does not evaluate it, and neither does a CLOSE.
 
-- the pacing count is above zero,
-- the DMA command queue has at least two free entries at the start of the
-  cycle, and the prefetch request queue has one,
-- the DMA-in-flight count stays at 15 or less after the send,
-- for DATA, the placement rules below allow it,
-- the credit rule below allows it.
+A waiting request is sent when all of these hold, and they are checked in
+this order:
 
-CMDRESP is served before DATA when both wait. Only one IU is sent per event.
-Sending an IU takes one credit from the pacing count.
+1. for DATA, the placement rules below neither make it wait nor drop it,
+2. the pacing count is above zero,
+3. the DMA-in-flight count stays at 15 or less after the send,
+4. the credit rule below allows it (otherwise the request is held),
+5. the DMA command queue has at least two free entries at the start of the
+   cycle, and the prefetch request queue has one (otherwise the exchange is
+   marked pending).
+
+Every send needs this queue space, CMDRESP and IUs of one command included.
+A request that fails an earlier check is not tested against the later ones,
+so a held request is never also pending. CMDRESP is served before DATA when
+both wait, and a DATA request that is dropped at the end of the chain waits
+while a CMDRESP waits. Only one IU is sent or dropped per event. Sending an
+IU takes one credit from the pacing count.
 
 Base credit rule: an IU may be sent while the pacing count is above zero.
 
@@ -129,9 +144,11 @@ Revised credit rule (the ECO revision): while a device-level acknowledgment is
 outstanding and the pacing count is exactly 1, a DATA request is held and the
 last credit is kept for a command-response IU. The first time a request is
 held, the exchange's held flag is set and HELD_COUNT increments, saturating at
-255. The held flag clears when the request is sent. An ACK header re-evaluates
-the decision, so a held request is sent by the ACK's own event when the other
-conditions hold.
+255. The flag stays set while the request waits on, also for a credit after
+the ACK, so a second hold of the same request is not counted again. It clears
+when the request is sent, dropped or cancelled, and by OPEN and CLOSE. An ACK
+header re-evaluates the decision, so a held request is sent by the ACK's own
+event when the other conditions hold.
 
 When a request could be sent but a queue lacks space, the exchange is marked
 pending. The chain sequencer later offers an issue event for it, which
@@ -148,8 +165,8 @@ The context holds the current CCW (data address, residual count, flags) and
 the next CCW of the chain. At every event on an OPEN exchange, before the send
 decision, the next CCW becomes current when the current residual is 0, the
 current CCW has chain-data set and the next CCW has been fetched. Each such
-move requests a prefetch of the CCW after it, so it needs a free entry in the
-prefetch request queue, and without one the exchange is marked pending.
+move requests a prefetch of the CCW after it, so it needs the same queue
+space as a send, and without it the exchange is marked pending.
 
 A DATA request of length L against a current residual R is placed as follows.
 
@@ -157,21 +174,24 @@ A DATA request of length L against a current residual R is placed as follows.
    address. The address advances by L and R decreases by L.
 2. If L is more than R, the current CCW has chain-data set and the next CCW
    has been fetched, the IU is split. The first command carries R bytes at the
-   current address (it is left out when R is 0), the second carries the rest
-   at the next CCW's address, at most the next CCW's count. The next CCW
-   becomes current, less what the second command took, and a prefetch of the
-   CCW after it is requested. An IU never spans more than two CCWs. Where the
-   two CCWs hold less than L, the IU is shortened to what they hold, and
-   where the second CCW has chain-data clear, bit 1 (incorrect length) is set
-   unless the second CCW has SLI set. A second command of 0 bytes (a next CCW
-   of count 0) is left out, and the first command then carries ``last``.
+   current address, the second carries the rest at the next CCW's address, at
+   most the next CCW's count. R is never 0 here, because the next CCW has
+   already become current at the start of the event. The next CCW becomes
+   current, less what the second command took, and a prefetch of the CCW
+   after it is requested. An IU never spans more than two CCWs. Where the two
+   CCWs hold less than L, the IU is shortened to what they hold, and where the
+   second CCW has chain-data clear, bit 1 (incorrect length) is set unless
+   the second CCW has SLI set. A second command of 0 bytes (a next CCW of
+   count 0) is left out and the first command then carries ``last``. The
+   empty CCW still becomes current, and with chain-data set it sets no
+   status bit.
 3. If L is more than R, chain-data is set and the next CCW is not fetched
    yet, the request waits for the chain-advance event that brings it.
 4. If L is more than R and chain-data is clear, the IU is shortened to R bytes
    and bit 1 (incorrect length) of the accumulated status is set, unless the
    current CCW has SLI set. If R is 0 as well, nothing is sent, the request is
-   dropped, and bit 1 is set on the same terms. A dropped request takes no
-   credit.
+   dropped, and bit 1 is set on the same terms. A dropped request needs no
+   credit and no queue space and gives no DMA command.
 
 The length of an IU as sent is the sum of its commands' lengths, and the
 ``offset`` of its second command is the first command's length.
@@ -257,10 +277,10 @@ Ending status
 A STATUS header parks the status byte in the context. The entry is posted
 when the exchange has a parked status, no request waits, it is not pending and
 its DMA-in-flight count is 0. Whichever event brings the exchange to that
-state posts it, most often the last completion. After posting, the exchange is
-ENDED.
+state posts it, most often the last completion. Posting does not wait for an
+outstanding prefetch. After posting, the exchange is ENDED.
 
-Status entry, as read from STATUS_POP:
+Status entry, as read from STAT_POP:
 
 =========  ==========  ==============================================
 bits       field       meaning
@@ -377,46 +397,61 @@ OPEN of an exchange that is not        SLVERR, nothing changes
 CLOSED
 =====================================  =======================================
 
-Resets
-------
+Clocks, resets and test
+-----------------------
 
-``rst_core_n`` and ``rst_axi_n`` are active low and asynchronous. They may be
-asserted at any time, alone or together. Both clocks must run while a reset is
-asserted.
+=================  =====  ==================================================
+port               dir    meaning
+=================  =====  ==================================================
+``clk_core``       in     core clock, 120 MHz
+``clk_axi``        in     register clock, 60 MHz, divided from the core
+                          source
+``rst_core_n``     in     core reset, active low
+``rst_axi_n``      in     register slave reset, active low
+``test_mode``      in     1 in scan test, 0 in functional mode
+``scan_en``        in     1 while the scan chains shift
+``scan_in[7:0]``   in     scan chain inputs, one a chain
+``scan_out[7:0]``  out    scan chain outputs, one a chain
+=================  =====  ==================================================
 
-=============  ======================  =========================================
-reset          minimum length          what it does
-=============  ======================  =========================================
-``rst_core_n`` 8 ``clk_core`` cycles   clears the core; all four streaming links
-                                       drop ready and ``dma_cmd_valid``; after
-                                       release the block writes all 512
-                                       contexts CLOSED with generation 0, which
-                                       takes 520 cycles, and only then raises
-                                       any ready; waiting AXI accesses to core
-                                       registers end with SLVERR; descriptors
-                                       and queued status are lost
-``rst_axi_n``  4 ``clk_axi`` cycles    clears the register slave, CTRL and
-                                       ``irq``; the core finishes the access it
-                                       was doing and drops its answer; the
-                                       contexts, descriptors and status queue
-                                       are kept, and the streaming links go on
-=============  ======================  =========================================
+``test_mode`` and ``scan_en`` are tied low in functional mode. In test mode
+the reset pins reach the flops directly, without their synchronizers, and no
+macro is accessed while ``scan_en`` is high.
 
-Each domain sends the other a copy of its reset that is asserted and released
-on its own clock. It asserts two to three edges after the reset pin falls and
-releases five edges after the pin rises. The domain clears its outgoing toggle
-on the edge after its copy asserts, so the other side never sees the cleared
-toggle before the copy. Held address and data are not cleared, because they
-are never read without a toggle. Because the clocks are synchronous, the copy
-crosses as an ordinary timed signal. While a domain sees the other's copy asserted, it
-acts on no toggle, clears its own outgoing toggle, and loads its copy of the
-incoming toggle from that toggle. So a reset
-of one domain alone never makes a false request or a false acknowledge. When
-the core sees the register slave in reset while it is carrying out an access,
-it finishes that access, sends no acknowledge for it, and takes no new request
-until it has finished. After ``rst_axi_n`` alone, the first AXI access may start
-in the first cycle after the release. It is answered once the core has seen
-the release and finished any abandoned access.
+``rst_core_n`` and ``rst_axi_n`` are asynchronous. They may be asserted at
+any time, alone or together. Both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - reset
+     - minimum length
+     - what it does
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - Clears the core. All four streaming links drop ready and
+       ``dma_cmd_valid``. After the release the block writes all 512
+       contexts CLOSED with generation 0 and only then raises a ready.
+       Waiting AXI accesses to core registers end with SLVERR. Descriptors
+       and queued status are lost.
+   * - ``rst_axi_n``
+     - 4 ``clk_axi`` cycles
+     - Clears the register slave, CTRL and ``irq``. The contexts,
+       descriptors and status queue are kept, and the streaming links go on.
+
+The context clear ends 518 ``clk_core`` cycles after the release of
+``rst_core_n`` has passed its two-stage synchronizer, and the streaming readies
+rise one cycle later. The testbench measures 522 cycles from the rising edge
+of the pin to the first ready. STATE bit 0 follows through a synchronizer in
+the ``clk_axi`` domain.
+
+A reset of one domain alone never makes a false request or acknowledge
+between the domains. When ``rst_axi_n`` falls while the core is carrying out
+an access, the core finishes it, sends no answer for it, and takes no new
+request until it has finished. After ``rst_axi_n`` alone, the first AXI access
+may start in the first cycle after the release. It is answered once the core
+has seen the release and finished any abandoned access.
 
 Because the generations restart at 0 after ``rst_core_n``, the DMA engine must
 be reset or drained with the core. A completion that still arrives for a
@@ -458,8 +493,8 @@ bits        field     width  meaning
 [191:180]   spare     12     read and written back unchanged in the base
 ==========  ========  =====  ================================================
 
-An open writes the whole context, spare bits as 0, and so does the clear. The
-revision's held flag takes spare bit 180, and the other 11 spare bits stay
-free. In the revision the held flag clears when the request is sent, dropped
-or cancelled, and by OPEN and CLOSE. Placement drops are applied before the
-credit rule, so a request that would be dropped is never held. The clear after ``rst_core_n`` writes every bit of every context to 0.
+An open writes the whole context, spare bits as 0. The clear after
+``rst_core_n`` writes every bit of every context to 0. A CLOSE changes only the
+state (and in the revision clears the held flag). The other fields keep their
+values until the next OPEN rewrites the whole context. The revision's held flag takes spare bit 180, and the other 11
+spare bits stay free.
