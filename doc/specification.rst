@@ -82,7 +82,9 @@ Five sources offer events to one arbiter:
 - close requests from the register slave.
 
 Each source holds its event in its own skid buffer until it is granted, so no
-event is lost. The arbiter grants one event in each cycle in which any source
+event is lost. The chain sequencer picks its next chain event round-robin
+among the waiting open event, the heads of the four port prefetch queues and
+the issue event. The arbiter grants one event in each cycle in which any source
 offers one, in round-robin order. It does not look at queue space downstream,
 and the pipeline has no stall. The pipeline therefore takes one event a cycle
 in total, and a source sees back-pressure only while the sum of the offered
@@ -183,17 +185,21 @@ A second one is counted as a protocol error. Because waiting requests take no
 space in the ingress unit, ``hdr_ready`` does not depend on them, and ACK
 headers, which may be what a waiting request needs, always get in.
 
-Every event on an OPEN exchange evaluates the send decision after its own
-update. This includes the ACK that clears an outstanding acknowledgment, which
-the base rule does not need but the revised credit rule does (see Late
-change). The rule itself is given in Twite-CCE interface, section Send rule.
+The events that evaluate the send decision and the order of its checks are
+given in Twite-CCE interface, section Send rule. They include the ACK that
+clears an outstanding acknowledgment, which the base rule does not need but
+the revised credit rule does (see Late change). P3 evaluates with one flag
+that the event decode sets at P2 for every event but the clear, a CLOSE and a
+header with a bad type or length.
 
 - A request that waits for credit stays in the context, and the credit event
   that raises the pacing count sends it.
 - A request that could be sent but finds a queue without space marks the
   exchange pending, in the ``pend`` context bit and in a 512-bit pending map
   in the chain sequencer. The chain sequencer offers an issue event for the
-  exchange once entries free, and that event evaluates the decision again.
+  exchange once entries free. That event clears ``pend`` and evaluates the
+  decision again, which sets it again if space is still short. Other events
+  leave ``pend`` as it is, so the map bit is set only when ``pend`` was clear.
 - A DATA request whose next CCW is still being fetched waits for the chain
   advance event that brings it.
 
@@ -245,11 +251,21 @@ The 4-bit generation of each open is carried in the DMA command tag and
 returned in the completion. A completion whose generation differs from the
 context's, or for a CLOSED exchange, is dropped and counted. Chain events
 carry the generation of the open they belong to (for an open event, the one
-after the context's), and P3 drops a chain event whose generation does not
-match. A CCW prefetched for an old open is therefore not used by a new one.
+after the context's). A chain advance applies only when the exchange is OPEN,
+the generation matches and a prefetch is outstanding (``pf_busy``). Otherwise
+it is dropped without being counted, so a CCW prefetched for an old open is
+never used by a new one.
 
-Generations restart at 0 after ``rst_core_n``, so the DMA engine must be reset
-or drained together with the core (see Twite-CCE integration notes).
+The generation bounds how long a command or prefetch may stay out. This gives
+two obligations on the rest of the adapter:
+
+- Firmware and the DMA engine must not let an exchange be reopened 16 times
+  while a DMA command or a prefetch of an older open of it may be
+  outstanding. The 16th reopen has the old generation again, and its context
+  would take the old completion or CCW.
+- The DMA engine must be reset or drained with the core, because the
+  generations restart at 0 after ``rst_core_n`` (see Twite-CCE integration
+  notes).
 
 Queues
 ~~~~~~
@@ -267,12 +283,22 @@ Queues
    * - prefetch store (``PREFETCH_DEPTH`` CCWs per FC port)
      - filled from the descriptor banks ahead of need, read for each refill
    * - pending map (512 bits)
-     - set at P3, cleared when the exchange's issue event is granted
+     - set at P3, cleared when the scanner takes the bit for an issue event
 
 P3 writes a queue only while it has a free entry, which it knows from a count
-at the start of the cycle. With the reservation at P3 and 8 entries, the queue
-does not limit the event rate. The sustained workload run reports the rate as
-``event_rate_pct``, which must be 100.
+at the start of the cycle. Each send and each chain move needs two free DMA
+command entries and one prefetch request entry, whatever it writes, so the
+check is one flag (``queues_free``) computed in the cycle before. The free
+counts are taken at P3 and returned when an entry is read, so they already
+include requests that sit in P3's output register. With the reservation at P3
+and 8 entries, the queue does not limit the event rate. The sustained
+workload run reports the rate as ``event_rate_pct``, which must be 100.
+
+The pending map is 16 groups of 32 bits. The scanner copies one group a cycle
+and searches the copy in the next, so every bit is visited once in 16 cycles.
+It takes at most one bit a visit, the lowest, and only while both queues have
+room and the previous issue event has been taken. A set and a clear of one bit
+in the same cycle leave it set, so the exchange is offered again.
 
 Memories
 --------
@@ -298,8 +324,12 @@ Memories
      - 512 ending-status words
      - status unit writes and pops
 
-A register write to a descriptor bank that the chain sequencer is reading
-waits for it, and for at most 2 cycles.
+An open reads the banks of both its CCWs in the same cycle, since CCWs i and
+i + 1 always lie in different banks, and holds the two words in their capture
+flops until its open event is taken. Prefetch reads wait for those banks
+meanwhile. A register write to a bank that the chain sequencer is reading
+waits, and a write that has waited 2 cycles takes its bank ahead of the
+reads.
 
 Macro timing
 ~~~~~~~~~~~~
@@ -375,19 +405,40 @@ inputs.
 The flops that launch into the other domain must not be cleared
 asynchronously, because that would change them inside the other domain's setup
 window. So each domain makes a copy of its reset that is asserted and released
-on its own clock, and clears its request or acknowledge toggle and its held
-data on the same edge. The copy is sent to the other domain, and because the
-clocks are synchronous it crosses as an ordinary timed signal.
+on its own clock. A flag flop (``axi_up`` in the register slave, ``alive`` in
+the core) is cleared by the domain's synchronized reset and set on the first
+edge after the release, and a two-stage synchronizer without reset
+(``cce_sync2``) turns it into the copy (``axi_copy_n``, ``core_copy_n``). The
+copy is sent to the other domain, and because the clocks are synchronous it
+crosses as an ordinary timed signal.
 
-While a domain sees the other's reset copy asserted, it acts on no toggle from
-that side, loads its copy of the incoming toggle from it, and clears its own
-outgoing toggle. An AXI access waiting on the core ends with SLVERR, and the
-core finishes an access it was carrying out without acknowledging it. When the
-reset ends, each toggle equals its copy, so a reset of one domain alone
-creates no false request or acknowledge. No port accepts a transfer while the
-logic behind it is in reset. After ``rst_core_n`` the context pipeline writes
-all 512 contexts CLOSED before any ready rises. What each reset does at the
-ports is given in Twite-CCE interface, section Resets.
+The request and acknowledge toggles and each side's copy of the incoming
+toggle have no reset. While either copy is asserted, a side acts on no toggle,
+clears its outgoing toggle on the next edge and loads its copy of the incoming
+toggle from it. When both copies are released each toggle equals its copy, so
+a reset of one domain alone creates no false request or acknowledge.
+
+The slave's held address, kind and write data have no reset either. They load
+only at an AXI handshake, so a reset of the slave alone never changes them
+while the core may still take a request. The core copies the request data
+into its own register when it accepts the request, because the slave can
+start its next access while an operation whose answer was dropped goes on.
+The core answers with the toggle value it took at acceptance. After a reset of
+the slave that value has been reloaded from the cleared toggle, so the answer
+of an abandoned access changes nothing, and the core takes no new request
+until the abandoned operation has ended.
+
+Each side also sees whether the other is up, through a two-stage synchronizer
+in its own domain. The core's flag (``core_up``, set once the context clear
+is done and the core's copy is released) reaches the slave, which reads it as
+STATE bit 0 and answers an access to a core register with SLVERR while it is
+low. The slave's ``axi_up`` reaches the core, which accepts a request only
+while it is high and the core itself is out of reset. A core access waits in
+the slave until the slave's own copy is released. No port accepts a transfer
+while the logic behind it is in reset, and after ``rst_core_n`` the context
+pipeline writes all 512 contexts CLOSED before any ready rises. What each
+reset does at the ports is given in Twite-CCE interface, section Clocks,
+resets and test.
 
 The copy is asserted two or three edges of its own clock after the pin falls
 (three where the first synchronizer flop goes metastable). It is released
