@@ -21,7 +21,10 @@ detailed_placement
 # TREES
 clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options
 set ::clock_tree_built 1
-estimate_parasitics -placement
+# The tree is timed on global routes while macros and clk_axi are adjusted. On the placement estimate
+# clk_core read 0.26 ns later than on the routed wires and clk_axi as early, which undid the alignment.
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 # Clock arrival at a pin, midway between early and late at the slow corner
 proc clock_arrival {pin} {
@@ -57,11 +60,11 @@ proc delay_loads {loads measured target name cell_type coarse} {
   while {$added < 8} {
     set before [mean_arrival $measured]
     set cell [insert_buffer -buffer_cell $cell_type -load_pins $loads -buffer_name $name -net_name $name]
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set after [mean_arrival $measured]
     if {($coarse && $after > $target) || abs($target - $after) >= abs($target - $before)} {
       remove_buffers [get_cells [$cell getName]]
-      estimate_parasitics -placement
+      estimate_parasitics -global_routing
       break
     }
     set_dont_touch [get_cells [$cell getName]]
@@ -154,7 +157,7 @@ proc move_up_tree {inst clock_pins target} {
   set cell [insert_buffer -buffer_cell $::macro_tap_cell -load_pins $clock_pins \
     -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] -buffer_name macro_tap -net_name macro_tap]
   set_dont_touch [get_cells [$cell getName]]
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
 }
 
 set advanced {}
@@ -237,9 +240,8 @@ set axi_root [get_nets clk_axi]
 set axi_loads [get_pins -of_objects $axi_root -filter "direction == input"]
 set axi_delays 0
 if {[mean_arrival $axi_crossing] < [mean_arrival $core_crossing]} {
-  foreach {cell_type coarse} [list $delay_cell 1 $trim_cell 0] {
-    incr axi_delays [delay_loads $axi_loads $axi_crossing [mean_arrival $core_crossing] axi_clock $cell_type $coarse]
-  }
+  # Buffers, not delay cells, so that clk_axi follows clk_core from corner to corner
+  incr axi_delays [delay_loads $axi_loads $axi_crossing [mean_arrival $core_crossing] axi_clock $trim_cell 0]
 }
 set crossing_report [open $reports/crossing.rpt w]
 puts $crossing_report [format "clk_core at %d crossing registers %.3f ns" [llength $core_crossing] [mean_arrival $core_crossing]]
