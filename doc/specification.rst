@@ -219,7 +219,8 @@ chain-data set is split at P3 into two DMA commands, the next CCW moves up to
 current, and a prefetch request refills the next. Where the two CCWs hold less
 than the IU asks for, the IU is shortened to what they hold. The chain
 sequencer therefore issues no command of its own, and the design has no
-chain-busy mode. Chains of short CCWs cost descriptor rate, not context rate.
+chain-busy mode. Chains of short CCWs cost descriptor rate, IU count and
+pacing credits, but not context rate (see Known limits).
 
 In flight and ending status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,6 +300,150 @@ and searches the copy in the next, so every bit is visited once in 16 cycles.
 It takes at most one bit a visit, the lowest, and only while both queues have
 room and the previous issue event has been taken. A set and a clear of one bit
 in the same cycle leave it set, so the exchange is offered again.
+
+Protocol models
+---------------
+
+We check the exchange protocol and the context pipeline with two small Murphi
+models in ``model/murphi``, run by ``make model``. Each model runs on two
+threads with a limit of 300 s, and the whole set, with the broken variants
+below, takes about five and a half minutes. The models are not part of CI.
+
+- The message model holds firmware, the FC-2 block, the device, the DMA
+  engine and one context for each exchange. Every event is applied to the
+  context in one step, as the pipeline promises, and the DMA command queue,
+  the commands held by the DMA engine and the prefetch request queue are
+  modelled as queues. It runs with the base and with the revised credit rule.
+- The pipeline model steps one clock edge a rule. Five sources with one skid
+  buffer each, the round-robin arbiter, the macro read at P0 and write at W1,
+  the five-deep bypass, the DMA request queue and the pending map are
+  modelled, and a read on the edge of a write to the same word returns
+  undefined data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - item
+     - message model
+     - pipeline model
+     - design
+   * - exchanges
+     - 2
+     - 2 (one takes only credits)
+     - 512
+   * - generation
+     - mod 2
+     - mod 2
+     - mod 16
+   * - pacing count
+     - 0 to 2
+     - 0 to 1
+     - 0 to 255
+   * - commands in flight
+     - 2
+     - 1
+     - 15
+   * - DMA command queue
+     - 2 entries
+     - 2 entries
+     - 8 entries
+   * - prefetch request queue
+     - 1 entry
+     - not modelled
+     - 4 entries
+   * - DATA length
+     - 1 or 2 bytes
+     - not modelled
+     - 1 to 2,048 bytes
+   * - CCWs
+     - chains of 4 and 1
+     - not modelled
+     - 2,048 shared
+   * - length of a run
+     - 3 opens
+     - 6 new events
+     - any
+
+The message model checks that every command in flight belongs to the open
+that counts it, that every byte goes to the host address its place in the
+data stream maps to, that no other command comes between the two parts of a
+split, that status is posted only with nothing of the open left, that no
+waiting request is left without an event to evaluate it, and that every open
+can reach ENDED. The pipeline model checks that each event at P3 sees the
+context that a one-step update in grant order would give, that no undefined
+macro data reaches the update loop, that the queue never overflows and that a
+pending exchange is never lost.
+
+The models leave out the accumulated status bits, the counters, the
+completion's error bit, chain-command, the register slave and its crossing,
+descriptor rewrites during a fetch, and everything past the run lengths
+above. The pipeline model also leaves out CCWs and placement, CMDRESP and the
+acknowledgment, and the status queue. The revised rule runs with 1-byte IUs
+only, because with 2-byte IUs it passes 6 million states and does not end in
+300 s.
+
+Readings taken by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the interface was silent, the models took the simplest reading. The
+interface now states these readings:
+
+- one IU sent or dropped per event, CMDRESP first, and a drop at the end of
+  the chain needing no credit and no queue space,
+- the same queue space for every send,
+- the order of the checks in the send decision and the life of the held flag,
+- a next CCW of count 0 left out of a split,
+- an ACK with no acknowledgment outstanding taken and evaluated,
+- posting that does not wait for an outstanding prefetch,
+- a completion of another generation dropped and counted in every state.
+
+Two readings of the pipeline model differ from the RTL. In the model every
+event clears the pending flag and sets it again if space is still short, and
+the issue event is offered once the DMA request queue is empty. In the RTL
+only the issue event clears ``pend``, and the scanner offers it once both
+queues have room (see Queues). The model keeps firmware from reopening an
+exchange while a command or prefetch of the generation it would take is
+outstanding, which is the first obligation under Generations. It lets the
+FC-2 block send DATA at any time.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each broken variant must fail, and the run script fails otherwise. The
+sequences they found are cases for the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - variant
+     - sequence found
+     - testbench case
+   * - generation not checked
+     - A command of the first open is still held by the DMA engine when the
+       exchange is closed and reopened until its generation comes round. Its
+       completion is taken by the new open.
+     - ``+test=exchanges`` holds completions over four reopens and sees
+       them dropped, and opens one exchange 17 times. A completion held over
+       15 reopens, which the model asks for, is not in the testbench yet.
+   * - ACK does not evaluate
+     - Under the revised rule a request is held at pacing 1 with an
+       acknowledgment outstanding. Nothing sends it after the ACK.
+     - ``+test=credits`` with ``+credit_rule=revised`` in the ECO revision
+       (held at pacing 1, CMDRESP takes the last credit, then a credit and
+       the ACK send it, and HELD_COUNT is 1)
+   * - status posted on the header
+     - DATA is sent, and STATUS arrives with its command in flight. Status is
+       posted at once.
+     - ``+test=status`` (status behind a data IU waits for a delayed
+       completion)
+   * - bypass four deep
+     - Two events of one exchange granted exactly five cycles apart. The
+       second reads the macro on the edge of the first's write.
+     - ``+test=chain`` (headers, credits and completions of one exchange at
+       distances 1 to 6). A distance that the run does not reach is printed
+       as a note and does not fail.
 
 Memories
 --------
@@ -485,40 +630,69 @@ accesses a macro.
 
 Scan is full scan in eight chains, stitched by location after the first global
 placement. Chain 0 holds the ``clk_axi`` flops and chains 1 to 7 the
-``clk_core`` flops, so no chain crosses clock domains. At about 7,300 flops a
-core chain holds about 1,000 flops, and its length is to be measured after
-stitching. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
+``clk_core`` flops, so no chain crosses clock domains. With the 6,884 flops of
+synthesis at depth 8 a core chain holds about 970 flops, and its length is to
+be measured after stitching. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
 ``scan_en``, on every register bank that has a common enable.
 
 Size
 ----
 
 The sizing parameter is ``PREFETCH_DEPTH``, the CCWs that the chain sequencer
-holds ahead for each FC port. It is planned at 16 and accepted from 8 to 32
-after trial synthesis. At 8, chains of short CCWs run out of prefetched CCWs
-and lose descriptor rate, while the context pipeline still takes one event a
-cycle.
+holds ahead for each FC port. It was planned at 16, with 8 to 32 allowed, and
+the RTL sets it to 8, the depth whose placed size lands nearest 30,000 cells.
+At 8, chains of short CCWs run out of prefetched CCWs and lose descriptor
+rate, while the context pipeline still takes one event a cycle.
 
-The planned cell budget is about 30,000 placed cells:
+The planned budget was about 30,000 placed cells. The measured column is
+synthesis of the RTL at commit e23624e with the units kept apart (``make
+units``), at depth 8 and the slow corner, before scan insertion and
+placement. Each unit's count includes its macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - part
-     - cells
+     - planned
+     - synthesized
    * - context pipeline
      - 7,000
+     - 6,676
    * - chain sequencer with prefetch store
      - 9,000
+     - 13,015
    * - ingress and pacing
      - 2,000
+     - 430
    * - status unit and register slave
      - 3,000
+     - 1,005
+   * - top level
+     -
+     - 406
    * - clock tree, scan and repair
      - 9,000
+     - not yet built
+   * - total
+     - 30,000
+     - 21,532
 
-The area is derived as follows.
+The synthesized design has 6,884 registers. The chain sequencer is 4,000
+cells over its budget. Its prefetch store holds 4 x 8 x 73 = 2,336 registers,
+as planned, but the registers outside the store come to about 4,550 where
+2,700 were planned.
+
+Placement adds more than the sizing assumed. In the trials recorded in
+Synthesis trials and the prefetch depth (sections Depth sweep and Choice), the
+placed count was 38% above synthesis at every depth, mostly buffers for the
+fanout limit and tie cells, against the 20 to 30% assumed. After detailed
+placement depth 8 came to 29,522 cells, depth 12 to 33,188 and depth 16 to
+36,196, and the clock tree and hold repair are expected to add about 1,500
+more at depth 8. So depth 8 lands nearest 30,000. Under the assumed growth
+depth 12 would have been nearest.
+
+The planned area was derived as follows.
 
 - The prefetch store is four queues of ``PREFETCH_DEPTH`` entries of 72 bits
   (the CCW with its exchange and generation), 4,608 flops at depth 16. With
@@ -567,8 +741,8 @@ At 4.30 mm width that is 0.079 mm of height per step.
      - 1.18 mm
      - 3.6:1
 
-These figures are estimates, and the cell count and area are still to be
-measured. The outline is fixed at RTL freeze from the measured area.
+The area figures above are the plan's estimates. The outline is fixed at RTL
+freeze from the measured area.
 
 Floorplan
 ---------
@@ -725,10 +899,13 @@ the same targets.
 Known limits
 ------------
 
-- A completion of a previous life of the block that arrives after
-  ``rst_core_n`` and a reopen with the same generation cannot be told apart
-  from a completion of the new open. The integration rule that the DMA engine
-  is reset or drained with the core is what excludes it.
-- The generation is 4 bits, so a completion that is still outstanding after
-  16 reopens of its exchange matches the newest open. Firmware must not reopen
-  an exchange 16 times while a completion of it may be outstanding.
+- An IU never spans more than two CCWs, so chains of short CCWs cost IU count
+  and pacing credits. Sixteen CCWs of 128 bytes turn a request for a
+  2,048-byte IU into 8 IUs of 256 bytes, each taking a credit. The limit is
+  kept because every DMA command is then counted at P3.
+- A completion of the current generation that arrives with no command in
+  flight is a fault of the DMA engine. It is not detected. The in-flight count
+  wraps to 15, so the exchange sends nothing more and never posts its status
+  until firmware closes it.
+- The generation wrap and a completion from before ``rst_core_n`` are
+  excluded only by the obligations under Generations, not by the block.
