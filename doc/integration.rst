@@ -123,7 +123,7 @@ Resets
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
      - the block writes all 512 contexts CLOSED after release and raises no
-       ready until STATE bit 0 is set
+       ready before that
    * - ``rst_axi_n``
      - 4 ``clk_axi`` cycles
      - clears the register slave, CTRL and ``irq``, and the streaming links

@@ -179,9 +179,8 @@ Waiting requests
 
 A DATA request waits in the context with its length (``req_len`` and
 ``req_vld``), and a CMDRESP request waits as the flag ``rsp_wait``. The FC-2
-block keeps at most one of each waiting in an exchange, because it sends the
-next DATA request only after it has seen the DMA command of the previous one.
-A second one is counted as a protocol error. Because waiting requests take no
+block keeps at most one of each waiting in an exchange (Twite-CCE interface,
+section Header link). Because waiting requests take no
 space in the ingress unit, ``hdr_ready`` does not depend on them, and ACK
 headers, which may be what a waiting request needs, always get in.
 
