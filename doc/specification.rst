@@ -286,9 +286,9 @@ Queues
      - set at P3, cleared when the scanner takes the bit for an issue event
 
 P3 writes a queue only while it has a free entry, which it knows from a count
-at the start of the cycle. Each send and each chain move needs two free DMA
-command entries and one prefetch request entry, whatever it writes, so the
-check is one flag (``queues_free``) computed in the cycle before. The free
+at the start of the cycle. Every send and chain move needs the same space
+(Twite-CCE interface, section Send rule), so the check is one flag
+(``queues_free``) computed in the cycle before. The free
 counts are taken at P3 and returned when an entry is read, so they already
 include requests that sit in P3's output register. With the reservation at P3
 and 8 entries, the queue does not limit the event rate. The sustained
