@@ -82,7 +82,9 @@ hold repair are in. Depth 12 comes to about 34,500 and depth 16 to about
 38,000. Under the 20 to 30% growth that the sizing assumed, depth 12 would
 have been nearest (28,900 to 31,300). The depth is the RTL's default, which
 the testbench and sign-off read, so a change of depth is made in the top
-module and not by the build.
+module and not by the build. The top took depth 8 as its default at commit
+33e2f2c, and the build then gave 21,322 cells, of which 6,880 are
+registers, with 0.11 ns to spare by the estimate.
 
 Open points
 -----------
