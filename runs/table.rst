@@ -231,4 +231,46 @@ and macros.
      - 2.408
      - placement-6
 
+   * - 17, first netlist
+     - GDS
+     - +0.272 [#]_
+     - 0.000
+     - +0.040
+     - 5
+     - 0 [#]_
+     - 2.461
+     - route-1
+   * - 18, depth 8
+     - finish
+     - +0.758
+     - 0.000
+     - +0.024
+     - 3
+     - 0
+     - not kept
+     - route-1, route-2
+   * - 19, depth 8
+     - GDS
+     - +0.200
+     - 0.000
+     - +0.103
+     - 6
+     - 0
+     - 2.259
+     - route-2
+   * - 20, depth 8
+     - GDS
+     - +0.242
+     - 0.000
+     - +0.101
+     - 2
+     - 0
+     - 2.262
+     - route-2
+
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
+.. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
+   and 20 sign-off's worst over both modes and all corners, with propagated clocks. Hold is the worst over the
+   corners.
+.. [#] From run 17 on, DRC is the router's own count after the last stage. The kit's decks are named in the
+   records where they ran.
