@@ -89,3 +89,7 @@ Open
   of run 20, at an activity of 0.1 on every net, the typical corner and the
   215 feed points of each rail, is 99 mW, with a drop of 0.69% on VDD and
   0.61% on VSS. It was run by hand and is not a stage.
+
+The GDS merge stops on a placed cell whose layout is empty. With an empty
+cell put in place of the status macro's layout it printed
+``no layout for RM_IHPSG13_1P_512x32_c2_bm_bist`` and wrote no GDS.
