@@ -67,4 +67,5 @@ Not checked
 -----------
 
 The two free slots are kept on every leaf, not only in the loop guide and at
-the register read mux. Seven leaves drive seven loads after repair.
+the register read mux. Seven leaves drive seven loads after repair, none of
+them inside the loop guide.
