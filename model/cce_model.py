@@ -48,6 +48,8 @@ class Exchange:
         self.stbyte = 0
         self.accum = 0
         self.dontcare = 0
+        self.cancel = False
+        self.resp_cmd = (0, 0)
         self.expected = []
         self.held = False
 
@@ -76,6 +78,7 @@ class Model:
         self.desc_lo = 0
         self.split_xid = None
         self.orphans = {}
+        self.last_entry = None
 
     def fetch_next(self, e):
         d = self.desc[e.ptr]
@@ -119,7 +122,9 @@ class Model:
     # PLACEMENT
     def place_data(self, x, e, length):
         e.expected = []
-        if e.cur[1] == 0 and e.cur[2] & CD:
+        spent = e.cur[1] == 0 and e.cur[2] & CD
+        e.resp_cmd = (e.cur[3], e.nxt[3] if spent else e.cur[3])
+        if spent:
             self.move_up(e)
         res = e.cur[1]
         if length <= res:
@@ -130,9 +135,12 @@ class Model:
             first = res
             second = min(length - res, e.nxt[1])
             if first:
-                e.expected.append(self.command(x, e, e.cur[0], first, 0, 0, 0, e.cur[3]))
-            e.expected.append(self.command(x, e, e.nxt[0], second, first, 0, 1, e.nxt[3]))
-            if first + second < length:
+                e.expected.append(self.command(x, e, e.cur[0], first, 0, 0, int(second == 0), e.cur[3]))
+            if second:
+                e.expected.append(self.command(x, e, e.nxt[0], second, first, 0, 1, e.nxt[3]))
+            if length - res > e.nxt[1] and not e.nxt[2] & (CD | SLI):
+                e.accum |= 2
+            if not first and not second:
                 e.dontcare |= 2
             self.move_up(e)
             e.cur[0] += second
@@ -156,18 +164,18 @@ class Model:
     def header(self, h):
         kind, x, length = field(h, 3, 0), field(h, 12, 4), field(h, 27, 16)
         e = self.ex[x]
-        if kind > 4:
+        if kind > 4 or kind == T_DATA and (length == 0 or length > 2048):
             self.proto += 1
-            e.dontcare |= 4
             return
         if e.state != OPEN:
             self.drop_evt += 1
             return
+        if e.park and kind in (T_DATA, T_CMDRESP, T_STATUS):
+            self.proto += 1
+            e.accum |= 4
+            return
         if kind == T_DATA:
-            if length == 0 or length > 2048:
-                self.proto += 1
-                e.dontcare |= 4
-            elif e.data_wait:
+            if e.data_wait:
                 self.proto += 1
                 e.accum |= 4
             else:
@@ -182,11 +190,10 @@ class Model:
             e.ack = True
         elif kind == T_ACK:
             e.ack = False
-        elif e.park:
-            self.drop_evt += 1
         else:
             e.park = True
             e.stbyte = field(h, 35, 28)
+            e.cancel = bool(e.expected or e.resp_exp)
 
     def credit(self, c):
         x, n = field(c, 8, 0), field(c, 12, 9)
@@ -225,7 +232,16 @@ class Model:
             if not e.resp_exp:
                 raise ModelError("CMDRESP command with no request: %s" % seen)
             e.resp_exp -= 1
-            if self.command(x, e, 0, 0, 0, 1, 1, seen["cmd"]) != seen:
+            # While a placed DATA request is unsent, the CMDRESP, which goes first, reads the CCW
+            # from before the placement. A spent CCW with chain-data moves up at the first event
+            # after its prefetch, so either command code is right then.
+            if e.expected and e.expected[0]["offset"] == 0:
+                allowed = e.resp_cmd
+            elif e.cur[1] == 0 and e.cur[2] & CD:
+                allowed = (e.cur[3], e.nxt[3])
+            else:
+                allowed = (e.cur[3],)
+            if seen["cmd"] not in allowed or self.command(x, e, 0, 0, 0, 1, 1, seen["cmd"]) != seen:
                 raise ModelError("CMDRESP command fields wrong: %s" % seen)
         elif seen["kind"] == 0:
             if not e.expected:
@@ -252,7 +268,11 @@ class Model:
             return
         x, gen = field(word, 24, 16), field(word, 28, 25)
         e = self.ex[x]
-        accum = field(word, 10, 8)
+        accum = field(word, 11, 8)
+        # A pop cut by rst_axi_n after its read handshake returns the same entry again.
+        if word == self.last_entry and e.state == ENDED and gen == e.gen:
+            return
+        self.last_entry = word
         if x in self.orphans and self.orphans[x][0] == gen:
             _, st, want, dc = self.orphans.pop(x)
             if field(word, 7, 0) != st or (accum & ~dc) != (want & ~dc):
@@ -263,13 +283,18 @@ class Model:
             raise ModelError("status entry %08x for exchange %d, which has no status to post" % (word, x))
         if gen != e.gen:
             raise ModelError("status entry %08x has the wrong generation" % word)
-        if e.expected or e.resp_exp:
+        if (e.expected or e.resp_exp) and not e.cancel:
             raise ModelError("status entry %08x posted while a request waits" % word)
+        if e.expected or e.resp_exp:
+            e.accum |= 8
+            e.expected = []
+            e.resp_exp = 0
+            e.data_wait = False
         if e.issued != e.done:
             raise ModelError("status entry %08x posted with commands in flight" % word)
         if field(word, 7, 0) != e.stbyte or (accum & ~e.dontcare) != (e.accum & ~e.dontcare):
             raise ModelError("status entry %08x, expected status %02x accum %d" % (word, e.stbyte, e.accum))
-        if field(word, 15, 11) or field(word, 30, 29):
+        if field(word, 15, 12) or field(word, 30, 29):
             raise ModelError("status entry %08x has reserved bits set" % word)
         e.state = ENDED
         self.reserved -= 1
@@ -382,7 +407,8 @@ class TraceChecker:
                 raise ModelError("OPEN of exchange %d answered OKAY, expected SLVERR" % field(d, 8, 0))
         elif a == A_CLOSE:
             e = m.ex[field(d, 8, 0)]
-            m.close(field(d, 8, 0), e.park and not e.expected and not e.resp_exp and e.issued == e.done)
+            posted = e.park and e.issued == e.done and (e.cancel or not (e.expected or e.resp_exp))
+            m.close(field(d, 8, 0), posted)
         elif a == A_DESC_IDX:
             m.desc_idx = field(d, 10, 0)
         elif a == A_DESC_LO:
@@ -399,6 +425,9 @@ class TraceChecker:
             if self.core_up:
                 raise ModelError("read of core register %04x refused with the core up" % a)
             return
+        listed = (A_ID, A_CTRL, A_STATE, A_DESC_IDX, A_DESC_LO, A_STAT_POP, A_STAT_CNT, A_DROPS, A_PROTO, A_HELD)
+        if a not in listed and d != 0:
+            raise ModelError("read of %04x, which is write-only or not listed, returned %08x" % (a, d))
         if a == A_ID and d != ID_VALUE:
             raise ModelError("ID reads %08x" % d)
         elif a == A_CTRL and d != m.ctrl:

@@ -16,16 +16,16 @@ module twite_cce_trace_tb;
   end
 
   // Every port is read at the falling edge of clk_core, where it is stable, and stands for the next
-  // rising edge. axi_edge marks the rising edges at which clk_axi rises too.
+  // rising edge. Inputs are read after the bench's drive delay, as the block sees them. axi_edge marks the rising edges at which clk_axi rises too.
   always @(negedge bench.clk_core) begin
     bit axi_edge;
     axi_edge = !bench.clk_axi;
     $fwrite(fd, "%0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
-            cycle, axi_edge, bench.rst_core_n, bench.rst_axi_n, bench.test_mode, bench.scan_en,
-            bench.scan_in, bench.hdr_valid, bench.hdr_data, bench.crd_valid, bench.crd_data,
-            bench.dma_cmd_ready, bench.dma_cpl_valid, bench.dma_cpl_data, bench.axi_awvalid,
-            bench.axi_awaddr, bench.axi_awprot, bench.axi_wvalid, bench.axi_wdata, bench.axi_wstrb,
-            bench.axi_bready, bench.axi_arvalid, bench.axi_araddr, bench.axi_arprot, bench.axi_rready,
+            cycle, axi_edge, bench.rst_core_n, bench.rst_axi_n, bench.test_mode_pin, bench.scan_en_pin,
+            bench.scan_in_pin, bench.hdr_valid_pin, bench.hdr_data_pin, bench.crd_valid_pin, bench.crd_data_pin,
+            bench.dma_cmd_ready_pin, bench.dma_cpl_valid_pin, bench.dma_cpl_data_pin, bench.axi_awvalid_pin,
+            bench.axi_awaddr_pin, bench.axi_awprot_pin, bench.axi_wvalid_pin, bench.axi_wdata_pin, bench.axi_wstrb_pin,
+            bench.axi_bready_pin, bench.axi_arvalid_pin, bench.axi_araddr_pin, bench.axi_arprot_pin, bench.axi_rready_pin,
             bench.scan_out, bench.hdr_ready, bench.crd_ready, bench.dma_cmd_valid, bench.dma_cmd_data,
             bench.dma_cpl_ready, bench.axi_awready, bench.axi_wready, bench.axi_bvalid, bench.axi_bresp,
             bench.axi_arready, bench.axi_rvalid, bench.axi_rdata, bench.axi_rresp, bench.irq);
