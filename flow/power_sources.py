@@ -12,7 +12,10 @@ chip_offset = {"VDD": 50.0, "VSS": 150.0}
 
 text = open(def_path).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M).group(0)
+special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
+if not special:
+    sys.exit(f"{def_path}: no supply wiring")
+special = special.group(0)
 
 # OUR STRAPS
 straps = {}
