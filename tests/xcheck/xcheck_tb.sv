@@ -57,6 +57,9 @@ module tb;
 
   twite_cce dut (.*);
 
+  // Inputs change 1 ns after the clock edge, so none races the clock-gate latch inside the block.
+  localparam real DRIVE_DELAY = 1.0;
+
   // CONTROL OUTPUTS
   bit judge = 1'b0;
   int bad = 0;
@@ -80,41 +83,41 @@ module tb;
   // STIMULUS
   task automatic axi_write(input logic [15:0] addr, input logic [31:0] data);
     @(posedge clk_axi);
-    axi_awaddr <= addr;
-    axi_wdata <= data;
-    axi_awvalid <= 1'b1;
-    axi_wvalid <= 1'b1;
+    axi_awaddr <= #(DRIVE_DELAY) addr;
+    axi_wdata <= #(DRIVE_DELAY) data;
+    axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    axi_wvalid <= #(DRIVE_DELAY) 1'b1;
     repeat (200) begin
       @(posedge clk_axi);
-      if (axi_awready === 1'b1) axi_awvalid <= 1'b0;
-      if (axi_wready === 1'b1) axi_wvalid <= 1'b0;
+      if (axi_awready === 1'b1) axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+      if (axi_wready === 1'b1) axi_wvalid <= #(DRIVE_DELAY) 1'b0;
       if (axi_bvalid === 1'b1) break;
     end
-    axi_awvalid <= 1'b0;
-    axi_wvalid <= 1'b0;
+    axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    axi_wvalid <= #(DRIVE_DELAY) 1'b0;
   endtask
 
   task automatic axi_read(input logic [15:0] addr);
     @(posedge clk_axi);
-    axi_araddr <= addr;
-    axi_arvalid <= 1'b1;
+    axi_araddr <= #(DRIVE_DELAY) addr;
+    axi_arvalid <= #(DRIVE_DELAY) 1'b1;
     repeat (200) begin
       @(posedge clk_axi);
-      if (axi_arready === 1'b1) axi_arvalid <= 1'b0;
+      if (axi_arready === 1'b1) axi_arvalid <= #(DRIVE_DELAY) 1'b0;
       if (axi_rvalid === 1'b1) break;
     end
-    axi_arvalid <= 1'b0;
+    axi_arvalid <= #(DRIVE_DELAY) 1'b0;
   endtask
 
   task automatic send_header(input logic [63:0] h);
     @(posedge clk_core);
-    hdr_data <= h;
-    hdr_valid <= 1'b1;
+    hdr_data <= #(DRIVE_DELAY) h;
+    hdr_valid <= #(DRIVE_DELAY) 1'b1;
     repeat (100) begin
       @(posedge clk_core);
       if (hdr_ready === 1'b1) break;
     end
-    hdr_valid <= 1'b0;
+    hdr_valid <= #(DRIVE_DELAY) 1'b0;
   endtask
 
   // One DATA IU of exchange 3, its completion, then ending status and a pop.
@@ -145,13 +148,13 @@ module tb;
       if (dma_cmd_valid === 1'b1) break;
     end
     @(posedge clk_core);
-    dma_cpl_data <= {18'h0, 1'b0, 4'd1, 9'd3, 16'd100};
-    dma_cpl_valid <= 1'b1;
+    dma_cpl_data <= #(DRIVE_DELAY) {18'h0, 1'b0, 4'd1, 9'd3, 16'd100};
+    dma_cpl_valid <= #(DRIVE_DELAY) 1'b1;
     repeat (50) begin
       @(posedge clk_core);
       if (dma_cpl_ready === 1'b1) break;
     end
-    dma_cpl_valid <= 1'b0;
+    dma_cpl_valid <= #(DRIVE_DELAY) 1'b0;
     send_header({28'h0, 8'h0C, 12'd0, 3'b000, 9'd3, 4'd4});
     repeat (40) @(posedge clk_core);
     axi_read(16'h0028);
