@@ -75,8 +75,8 @@ The crossing and advance figures are the flow's own, on its extraction.
 Sign-off gives for run 20 a clock latency of 2.144 ns, 0.214 ns of skew,
 0.112 ns of port skew and 71 ps of clock slew.
 
-Open
-----
+Open and unchecked
+------------------
 
 - The global route ends with one track over on two or three gcell edges in
   the rows just above descriptor banks 1 and 2 (x = 1,830 and 2,680 um,
@@ -84,11 +84,12 @@ Open
   where the banks' buses run east to west. Detailed routing ended with no
   violation there in runs 17 to 20. A region adjustment of Metal3 in that
   band cut capacity rather than adding it (35 tracks over) and was not kept.
-- The workload run does not pass, so sign-off's power and IR-drop checks
-  cannot run. An estimate by the place-and-route tool on the final database
-  of run 20, at an activity of 0.1 on every net, the typical corner and the
-  215 feed points of each rail, is 99 mW, with a drop of 0.69% on VDD and
-  0.61% on VSS. It was run by hand and is not a stage.
+- Sign-off's power and IR-drop checks passed on run 20, with the workload's
+  activity at 25.5 mW (7.3 mW of it in the macros, 6.3 mW in the clock) and a
+  static drop of 0.084% (1.0 mV), fed at the 215 crossings of each rail. The
+  drop per rail is not reported apart. An estimate by the place-and-route
+  tool at an activity of 0.1 on every net (99 mW) gave 0.69% on VDD and 0.61%
+  on VSS. It was run by hand and is not a stage.
 
 The GDS merge stops on a placed cell whose layout is empty. With an empty
 cell put in place of the status macro's layout it printed
