@@ -137,7 +137,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$unlisted -eq 0
 
-ci-bench: bench
+# Mutants joined CI once every bench run passed.
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/bench
 
 # $(call layout_check,NAME,SDC,FAULT)
 define layout_check
