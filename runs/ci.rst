@@ -9,7 +9,7 @@ ended ``6 passed, 0 failed``.
 ================  =====================================================  ======
 check             what it runs                                           result
 ================  =====================================================  ======
-bench             sign-off's lock, design and bench checks               open
+bench             sign-off's lock, design, bench and mutants checks      pass
 layout            constraints, endpoints, macros and supplies            pass
 layout-faults     each planted layout fault fails its check              pass
 equivalence       the placed netlist against the RTL                     pass
@@ -17,8 +17,11 @@ early             sign-off's early run on the placed DEF                 pass
 floorplan         the floorplan and scan targets                         pass
 ================  =====================================================  ======
 
-The bench check ends as SIGNOFF PARTIAL with exit code 0, since the runs
-that fail stand in the pending list as open items, so it counts as passed.
+At first the bench check ended as SIGNOFF PARTIAL with the failing runs open
+in the pending list. Once every run passed (event rate 100%, header to DMA
+command in 5 cycles), the mutants joined it. They passed the bars in 227 s on
+four cores, with survivors in ``cce_ctx_pipe``, ``cce_chain_seq`` and
+``cce_reg_core``, and the bench check then took 3 min 46 s.
 
 Layout checks
 -------------
@@ -68,5 +71,4 @@ out. One compare point stayed undecided, the data input of
 Not checked
 -----------
 
-- Mutants are not run yet, since the bench does not pass.
 - The clock tree, routing and finish stages are outside CI.
