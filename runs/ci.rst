@@ -4,7 +4,8 @@ CI checks and their planted faults
 CI runs ``make ci`` from a fresh clone, which builds synthesis and the layout
 stages through detailed placement and then runs six checks. The first run
 from a clean clone of commit 33e2f2c (prefetch depth 8) took 2 minutes and
-ended ``6 passed, 0 failed``.
+ended ``6 passed, 0 failed``. With the mutants added, a clean clone of
+commit d448513 took 5 min 23 s and again ended ``6 passed, 0 failed``.
 
 ================  =====================================================  ======
 check             what it runs                                           result
