@@ -117,25 +117,19 @@ clean:
 CI_STAGE = place_detail
 CI_CHECKS = bench layout layout-faults equivalence early floorplan
 
-# A check that fails counts as failed. The run still ends well if every failed check has its own row
-# in signoff/pending, as the sign-off command does for its items.
+# Every check runs even after one fails, and any failure fails the run.
 ci:
-	@passed=0; failed=0; unlisted=0; \
+	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	    echo "ci: $$check"; \
 	    if $(MAKE) --no-print-directory ci-$$check; then \
 	        passed=$$((passed + 1)); echo "ci: $$check passed"; \
 	    else \
-	        failed=$$((failed + 1)); \
-	        if grep -q "^ci-$$check[[:space:]]" signoff/pending; then \
-	            echo "ci: $$check FAILED, listed in signoff/pending"; \
-	        else \
-	            unlisted=$$((unlisted + 1)); echo "ci: $$check FAILED"; \
-	        fi; \
+	        failed=$$((failed + 1)); echo "ci: $$check FAILED"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$unlisted -eq 0
+	test $$failed -eq 0
 
 # Mutants joined CI once every bench run passed.
 ci-bench:
