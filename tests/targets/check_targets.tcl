@@ -1,0 +1,416 @@
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
+
+set start_band {50.5 53.5}              ;# 52% within the floorplan check's band
+set aspect_range {3.6 4.5}              ;# the specification's table, depth 32 to depth 8
+set macro_advance_range {0.71 0.89}     ;# about 0.8 ns, where B_DIN hold needs 1.02 + 0.05 - 0.36 = 0.71 ns
+set port_register_share 0.03            ;# port-register rule with macros, of the clk_core period
+set port_register_floor 0.5
+set core_period 8.333
+set clocks {clk_core clk_axi}
+set tree_skew_limit 0.3                 ;# the port-register rule's 300 ps, held over every flop
+set corners {slow fast}
+
+set results {}
+set failures 0
+set passes 0
+
+proc result {name corner figure bound ok} {
+  lappend ::results [list $name $corner $figure $bound [expr {$ok ? "pass" : "FAIL"}]]
+  if {$ok} {
+    incr ::passes
+  } else {
+    incr ::failures
+  }
+}
+
+proc report_only {name corner figure} {
+  lappend ::results [list $name $corner $figure "reported" "-"]
+}
+
+proc print_results {} {
+  set format "%-34s %-5s %-28s %-20s %s"
+  puts [format $format target corner figure bound result]
+  foreach row $::results {
+    puts [format $format {*}$row]
+  }
+  puts "$::passes passed, $::failures failed"
+}
+
+# DESIGN
+foreach name {TARGET_DEF TARGET_SPEF TARGET_START_DEF TARGET_SDC} {
+  if {![file readable $::env($name)]} {
+    result "read $name" - "missing: $::env($name)" readable 0
+    print_results
+    exit 1
+  }
+}
+define_corners {*}$corners
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $pdk_refs/sg13g2_sram/lef/$master.lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_def $::env(TARGET_DEF)
+read_sdc $::env(TARGET_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(TARGET_SPEF)
+set block [ord::get_db_block]
+
+if {[info exists ::env(TARGET_FAULT)] && $::env(TARGET_FAULT) ne ""} {
+  puts "planting $::env(TARGET_FAULT)"
+  source $::env(TARGET_FAULT)
+}
+
+# Rising-edge arrival at a pin, midway between early and late
+proc arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  set sum 0.0
+  foreach value $sorted {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [lindex $sorted 0] [expr {$sum / [llength $sorted]}] [lindex $sorted end]]
+}
+
+# UTILIZATION
+# Cells and macros over the core, fill left out. The start is the netlist as the floorplan took it.
+set db [ord::get_db]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+
+proc master_area {master} {
+  set dbu [$::block getDbUnitsPerMicron]
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+proc placed_area {masters} {
+  set area 0.0
+  foreach name $masters {
+    if {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
+      continue
+    }
+    set master [$::db findMaster $name]
+    if {$master eq "NULL"} {
+      error "no LEF view of $name"
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  return $area
+}
+
+set channel [open $::env(TARGET_START_DEF)]
+set text [read $channel]
+close $channel
+if {![regexp {\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS} $text -> components]} {
+  error "no components in $::env(TARGET_START_DEF)"
+}
+set start_area [placed_area [lmap {all name master} [regexp -all -inline {\n\s*- (\S+) (\S+)} $components] {set master}]]
+set final_area [placed_area [lmap inst [$block getInsts] {[$inst getMaster] getName}]]
+set core_area [expr {$core_width * $core_height}]
+set start_percent [expr {100.0 * $start_area / $core_area}]
+set final_percent [expr {100.0 * $final_area / $core_area}]
+result "utilization at start" - [format "%.1f%%" $start_percent] [format "%.1f to %.1f%%" {*}$start_band] \
+  [expr {$start_percent >= [lindex $start_band 0] && $start_percent <= [lindex $start_band 1]}]
+report_only "utilization, finished" - [format "%.1f%%, %+.1f points" $final_percent [expr {$final_percent - $start_percent}]]
+
+# ASPECT RATIO
+set aspect [expr {$core_width / $core_height}]
+result "core aspect ratio" - [format "%.2f:1 (%.0f x %.0f um)" $aspect $core_width $core_height] \
+  [format "%.1f to %.1f" {*}$aspect_range] \
+  [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}]
+
+# CLOCK TREES
+# Insertion delay and skew over the flops of each clock. The macros are clocked early on purpose.
+foreach clock $clocks {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "no flops on $clock"
+  }
+  foreach corner $corners {
+    lassign [spread [lmap pin $pins {arrival $pin $corner}]] early mean late
+    report_only "$clock insertion delay" $corner [format "%.3f / %.3f / %.3f ns" $early $mean $late]
+    set skew [expr {$late - $early}]
+    result "$clock skew, [llength $pins] flops" $corner [format "%.3f ns" $skew] \
+      [format "<= %.3f ns" $tree_skew_limit] [expr {$skew <= $tree_skew_limit}]
+  }
+}
+
+# CROSSING REGISTERS
+# Each register's clock comes from the timer, and the nets that cross are found by labelling every net
+# with the clocks of the registers that drive it through logic.
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+set register_clock [dict create]
+set register_master [dict create]
+set register_pin [dict create]
+set register_cell [dict create]
+foreach clock $clocks {
+  foreach cell [all_registers -clock $clock] {
+    set name [plain [get_full_name $cell]]
+    dict set register_clock $name $clock
+    dict set register_master $name [get_property $cell ref_name]
+    dict set register_cell $name $cell
+    set pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $pins] == 1} {
+      dict set register_pin $name [lindex $pins 0]
+    }
+  }
+}
+set clock_inputs {CLK A_CLK B_CLK SCD SCE}      ;# the chains never cross, and scan_en comes from a port
+
+proc signal_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return ""
+  }
+  return $net
+}
+
+set queue {}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  if {![dict exists $register_clock $name]} {
+    continue
+  }
+  set clock [dict get $register_clock $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [set net [signal_net $iterm]] ne ""} {
+      lappend queue [list $net $clock]
+    }
+  }
+}
+set labelled [dict create]
+set crossing_inputs {}
+while {[llength $queue]} {
+  set item [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  lassign $item net clock
+  set key "[$net getName] $clock"
+  if {[dict exists $labelled $key]} {
+    continue
+  }
+  dict set labelled $key 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [plain [$inst getName]]
+    if {[dict exists $register_clock $name]} {
+      if {[dict get $register_clock $name] ne $clock && [[$iterm getMTerm] getName] ni $clock_inputs} {
+        lappend crossing_inputs [list $iterm $clock]
+      }
+    } elseif {![[$inst getMaster] isSequential] && [[$inst getMaster] getType] ne "BLOCK"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [set next [signal_net $output]] ne ""} {
+          lappend queue [list $next $clock]
+        }
+      }
+    }
+  }
+}
+
+# Registers of the other clock behind each crossing input
+proc launching_registers {iterm clock} {
+  set found {}
+  set seen [dict create]
+  set nets [list [signal_net $iterm]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set name [plain [$inst getName]]
+      if {[dict exists $::register_clock $name]} {
+        if {[dict get $::register_clock $name] eq $clock} {
+          lappend found $name
+        }
+      } elseif {![[$inst getMaster] isSequential]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend nets [signal_net $input]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set pairs {}
+foreach item $crossing_inputs {
+  lassign $item iterm clock
+  set capture [plain [[$iterm getInst] getName]]
+  foreach launch [launching_registers $iterm $clock] {
+    lappend pairs [list $launch $capture]
+  }
+}
+
+# Macros are clocked early on purpose and are timed at their own pins, so only flops count.
+set clock_pins [dict create]
+set kept {}
+foreach pair [lsort -unique $pairs] {
+  set flops 1
+  foreach name $pair {
+    if {[dict get $register_master $name] in $macro_masters} {
+      set flops 0
+    } elseif {![dict exists $register_pin $name]} {
+      error "no single clock pin on $name"
+    } else {
+      dict set clock_pins $name [dict get $register_pin $name]
+    }
+  }
+  if {$flops} {
+    lappend kept $pair
+  }
+}
+set pairs $kept
+if {![llength $pairs]} {
+  error "no flops found that talk between the clocks"
+}
+set units [dict create]
+foreach name [dict keys $clock_pins] {
+  dict incr units "[lindex [split $name .] 0] [dict get $register_clock $name]"
+}
+
+set crossing_limit [expr {max($port_register_share * $core_period, $port_register_floor)}]
+foreach corner $corners {
+  set arrivals [dict create]
+  dict for {name pin} $clock_pins {
+    dict set arrivals $name [arrival $pin $corner]
+  }
+  set worst 0.0
+  foreach pair $pairs {
+    lassign $pair launch capture
+    set skew [expr {[dict get $arrivals $capture] - [dict get $arrivals $launch]}]
+    if {abs($skew) > abs($worst)} {
+      set worst $skew
+    }
+  }
+  set means {}
+  foreach clock $clocks {
+    lappend means [lindex [spread [lmap name [dict keys $arrivals] {
+      if {[dict get $register_clock $name] ne $clock} continue
+      dict get $arrivals $name
+    }]] 1]
+  }
+  result "crossing skew, [llength $pairs] pairs" $corner [format "%+.3f ns" $worst] \
+    [format "within %.3f ns" $crossing_limit] [expr {abs($worst) <= $crossing_limit}]
+  report_only "crossing flops' mean, core / axi" $corner [format "%.3f / %.3f ns" {*}$means]
+}
+puts "crossing flops: [join [lmap {unit count} $units {format "%d %s" $count $unit}] {, }]"
+
+# MACRO ADVANCE
+# A macro's own flops take its outputs, or drive its inputs, through at most two cells.
+proc near_flops {iterm forward depth} {
+  set found {}
+  set net [signal_net $iterm]
+  if {$net eq ""} {
+    return {}
+  }
+  foreach other [$net getITerms] {
+    if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+      continue
+    }
+    set inst [$other getInst]
+    set name [plain [$inst getName]]
+    if {[dict exists $::register_pin $name] && [dict get $::register_master $name] ni $::macro_masters} {
+      lappend found $name
+    } elseif {$depth > 0 && ![[$inst getMaster] isSequential] && [[$inst getMaster] getType] ne "BLOCK"} {
+      foreach next [$inst getITerms] {
+        if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend found {*}[near_flops $next $forward [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set name [plain [$inst getName]]
+  set own {}
+  set macro_pins [get_pins -of_objects [dict get $register_cell $name] -filter "is_register_clock == 1"]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match *BIST* $pin] || [regexp {^[AB]_CLK$} $pin]} {
+      continue
+    }
+    if {[string match *_DOUT* $pin]} {
+      lappend own {*}[near_flops $iterm 1 2]
+    } elseif {[$iterm isInputSignal]} {
+      lappend own {*}[near_flops $iterm 0 2]
+    }
+  }
+  set own [lsort -unique $own]
+  if {![llength $own] || ![llength $macro_pins]} {
+    error "no clock pins or own flops found at $name"
+  }
+  foreach corner $corners {
+    set macro_at [lindex [spread [lmap pin $macro_pins {arrival $pin $corner}]] 1]
+    set flops_at [lindex [spread [lmap flop $own {arrival [dict get $register_pin $flop] $corner}]] 1]
+    set advance [expr {$flops_at - $macro_at}]
+    set label "advance [lindex [split $name .] 1], [llength $own] flops"
+    if {$corner eq "slow"} {
+      result $label $corner [format "%.3f ns" $advance] [format "%.2f to %.2f ns" {*}$macro_advance_range] \
+        [expr {$advance >= [lindex $macro_advance_range 0] && $advance <= [lindex $macro_advance_range 1]}]
+    } else {
+      report_only $label $corner [format "%.3f ns" $advance]
+    }
+  }
+}
+
+# CLOCK SLEW LIMIT
+# No max transition in the constraints reaches a clock pin. A limit on the design or on clock paths would
+# need the slew at every clock-tree pin, at every corner and in both modes, which this script does not measure.
+set limits {}
+foreach file $::env(TARGET_SDC_FILES) {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {[string match set_max_transition* $line] && ![string match *-data_path* $line]} {
+      lappend limits "[file tail $file]: $line"
+    }
+  }
+  close $channel
+}
+result "no max transition on clock paths" - "[llength $limits] in [llength $::env(TARGET_SDC_FILES)] SDC files" none \
+  [expr {![llength $limits]}]
+foreach limit $limits {
+  puts "transition limit $limit"
+}
+
+print_results
+exit [expr {$failures > 0}]
