@@ -100,8 +100,27 @@ gds: stage-finish
 	{ tail -20 $(BUILD)/finish/gds.log; exit 1; }
 
 # SIGN-OFF
+# The sign-off command's own verdict stands as printed, and the project's checks run after it either way.
 signoff: gds
-	signoff run $(CONFIG)
+	@status=0; signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Scan shift, four-state after reset and layout targets: every check runs even after one fails.
+CHECKS = build/verify/checks
+
+.PHONY: checks
+checks: stage-finish
+	@mkdir -p $(CHECKS); passed=0; failed=0; \
+	echo "checks: scan shift"; \
+	if SCAN_DEF=$(LAYOUT)/finish.def SCAN_NETLIST=$(CHECKS)/finish.v $(PNR) tests/scan/netlist.tcl > $(CHECKS)/netlist.log 2>&1 && \
+	    tests/scan/check.sh $(CHECKS)/finish.v $(CHECKS)/scan; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "checks: four-state after reset"; \
+	if tests/xcheck/run.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "checks: layout targets"; \
+	if PNR="$(PNR)" tests/targets/check.sh $(LAYOUT) $(CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
