@@ -6,5 +6,5 @@ foreach master $macro_masters {
 }
 read_def $::env(SCAN_DEF)
 
-# Fill, tap and antenna cells carry no logic and have no simulation model.
+# Fill cells, decaps and antenna diodes carry no logic.
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} $::env(SCAN_NETLIST)

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-# Writes a copy of a netlist with one scan fault, for the check to be seen failing:
-#   swap     the scan inputs of flop 100 of chains 1 and 2 are exchanged
-#   enable   flop 500 of chain 4 has its scan enable tied low
-
 import re
 import sys
 
@@ -28,6 +24,7 @@ def main():
     cells, drivers = read_netlist(netlist)
     with open(netlist) as source:
         text = source.read()
+    # Scan inputs of flop 100 of chains 1 and 2 exchanged
     if kind == "swap":
         first = trace(cells, drivers, 1)[1][100]
         second = trace(cells, drivers, 2)[1][100]
@@ -36,6 +33,7 @@ def main():
         text = set_pin(text, first, "SCD", second_net)
         text = set_pin(text, second, "SCD", first_net)
         print(f"scan inputs of {first} and {second} exchanged")
+    # Scan enable of flop 500 of chain 4 tied low
     elif kind == "enable":
         flop = trace(cells, drivers, 4)[1][500]
         text = set_pin(text, flop, "SCE", "1'b0")
