@@ -75,6 +75,12 @@ The crossing and advance figures are the flow's own, on its extraction.
 Sign-off gives for run 20 a clock latency of 2.144 ns, 0.214 ns of skew,
 0.112 ns of port skew and 71 ps of clock slew.
 
+The kit's decks ran on the GDS of run 20. LVS passed, with the macros as the
+kit's black boxes. Of the DRC deck, the main rules (front end, back end and
+wells) and five of the six parts of the extra rules gave no marker. The sixth
+part had run for 80 minutes without a result when this record was written,
+so DRC has no verdict yet.
+
 Open and unchecked
 ------------------
 
