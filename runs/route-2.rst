@@ -76,10 +76,8 @@ Sign-off gives for run 20 a clock latency of 2.144 ns, 0.214 ns of skew,
 0.112 ns of port skew and 71 ps of clock slew.
 
 The kit's decks ran on the GDS of run 20. LVS passed, with the macros as the
-kit's black boxes. Of the DRC deck, the main rules (front end, back end and
-wells) and five of the six parts of the extra rules gave no marker. The sixth
-part had run for 80 minutes without a result when this record was written,
-so DRC has no verdict yet.
+kit's black boxes, and DRC passed with no marker in the main and the extra
+rules (100 minutes). The density rules were not run.
 
 Open and unchecked
 ------------------
