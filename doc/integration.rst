@@ -105,10 +105,30 @@ between them at our pins takes from the 250 ps setup and 50 ps hold
 uncertainty of the paths between the domains. In scan shift both clocks run
 at 25 MHz.
 
-The insertion delay of each clock, from its pin to the registers, is to be
-measured after clock tree synthesis. Both trees are built to the same
-insertion delay at the registers that cross between the domains, and the
-figures will be stated here for each corner.
+The insertion delay of each clock is the mean arrival at its registers, from
+the sign-off timing of layout run 20 (runs/route-2.rst). Both trees are built
+to the same delay at the registers that cross between the domains. The flow's
+own extraction gave 1.909 ns (``clk_core``) and 1.968 ns (``clk_axi``) there
+at the slow corner, and 0.889 ns and 0.832 ns at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``
+     - 2.144
+     - 1.405
+     - 0.978
+   * - ``clk_axi``
+     - 1.982
+     - 1.237
+     - 0.828
+
+The SRAM macros are clocked 0.68 to 0.94 ns ahead of their own capture and
+staging flops at the slow corner, and 0.30 to 0.40 ns at the fast corner.
 
 Resets
 ------
