@@ -39,7 +39,7 @@ proc write_stage_output {} {
 # FLOORPLAN
 set core_width 4300.0
 set core_utilization 0.52
-set core_height ""                      ;# empty: sized from the netlist until the outline is frozen
+set core_height 967.68                  ;# frozen at RTL freeze: 256 rows, 52% of the depth-8 netlist with scan flops
 set core_margin 10.0                    ;# die edge to core edge, all sides
 set row_height 3.78
 set site_width 0.48

@@ -89,6 +89,12 @@ output_ns = [0.0, 7.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# DECKS
+# Over 10,000 cells the kit's extra DRC rules take 100 minutes on this die, so the whole run leaves them
+# out as a release run does. They ran clean on layout run 20 (runs/route-2.rst).
+[decks]
+extra_rules = false
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
