@@ -740,8 +740,24 @@ At 4.30 mm width that is 0.079 mm of height per step.
      - 1.18 mm
      - 3.6:1
 
-The area figures above are the plan's estimates. The outline is fixed at RTL
-freeze from the measured area.
+The area figures above are the plan's estimates.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit cac4ff8, with ``PREFETCH_DEPTH`` at 8, and the
+outline is fixed there from the measured area. The floorplan stage sums the
+synthesized cells with every flop counted as its scan twin and the eleven
+macros (2.156 mm2 in all) and sizes the core at 52% of that. The result, now
+fixed in the layout settings, is:
+
+- core 4,299.84 x 967.68 um (256 rows of 3.78 um), 4.161 mm2, aspect ratio
+  4.44:1, 51.8% used at the start;
+- die 4,320.00 x 990.36 um, 4,278,355 um2, with a 10 um margin on each side.
+
+The finished layout of run 20 holds 32,842 placed cells at 54.4% utilization
+(runs/route-2.rst). A later change of the RTL needs a reason from a report, a
+review or a failing test.
 
 Floorplan
 ---------
@@ -776,8 +792,8 @@ on 833 vertical tracks of Metal2 and Metal4.
 Middle band
 ~~~~~~~~~~~
 
-Between the strips the band is about 1,027 - 220 - 191 = 616 um high at depth
-16. With a 20 um halo along each strip, 576 um of rows are left. Both channels
+Between the strips the band is about 968 - 220 - 191 = 557 um high in the
+frozen outline. With a 20 um halo along each strip, about 517 um of rows are left. Both channels
 are kept free of cells, so that their mouths stay open for the buses.
 
 - A row of capture and staging flops lies under each context macro.
