@@ -57,7 +57,7 @@ and Metal4, so each layer holds 46 pins. The south channel is 200 um wide and
 lies below the north channel, between descriptor banks 1 and 2, with 180 pins.
 The north and south pins stand 0.96 um apart, centred on their channels, so
 they span 88 um and 173 um. The west pins stand 1.68 um apart on Metal3,
-centred on the middle band, whose 576 um hold about 340 pins at that pitch.
+centred on the middle band, whose 517 um of rows hold about 300 pins at that pitch.
 The FC-2 block and the DMA engine should place their own pins opposite these
 mouths, because the links cannot cross the macro strips elsewhere below
 Metal5.
