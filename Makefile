@@ -122,6 +122,33 @@ checks: stage-finish
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# HAND-OFF
+# Each corner's timing model is written in a session of its own, and old views are removed first,
+# so that a step that writes nothing fails the rule.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_LOGS = $(BUILD)/reports/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_VIEWS = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_scan_shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+
+.PHONY: handoff
+handoff: stage-finish
+	@test $(LAYOUT)/finish.gds -nt $(LAYOUT)/finish.def || { echo "handoff: the GDS is older than the layout, run make gds"; exit 1; }
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS) && cp $(LAYOUT)/finish.gds $(HANDOFF)/$(TOP).gds
+	@FLOW_IN=$(LAYOUT)/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF) FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/views.log 2>&1 || \
+	{ tail -20 $(HANDOFF_LOGS)/views.log; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	    FLOW_IN=$(LAYOUT)/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
+	    FLOW_REPORTS=$(HANDOFF_LOGS) FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) \
+	    $(PNR) flow/handoff_corner.tcl > $(HANDOFF_LOGS)/$$corner.log 2>&1 || \
+	    { tail -20 $(HANDOFF_LOGS)/$$corner.log; exit 1; }; \
+	done
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view missing or empty"; missing=$$((missing + 1)); }; \
+	done; \
+	test $$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
