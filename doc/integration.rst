@@ -211,7 +211,7 @@ views, built by make from the block's checkout:
    * - LEF abstract
      - outline, pins and obstructions for the chip's place and route
    * - Liberty
-     - timing model of the block at each corner (slow and fast)
+     - timing model of the block at each corner (slow, typical and fast)
    * - netlist
      - the final netlist with scan stitched
    * - SPEF
@@ -222,3 +222,47 @@ views, built by make from the block's checkout:
 The run records and the sign-off results come with the views. The tools
 that build each view, with their versions, are listed in the README of the
 tools folder.
+
+``make handoff`` writes the views from the finished layout into
+``build/twite_cce/handoff``, once ``make gds`` has merged the GDS. The rule
+fails if any file is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``twite_cce.gds``
+     - copy of the merged GDS
+   * - ``twite_cce.lef``
+     - abstract with antenna areas on the signal pins, the TopMetal1 supply
+       straps and obstructions on Metal1 to TopMetal1
+   * - ``twite_cce.v``
+     - netlist of the routed layout, without fill cells
+   * - ``twite_cce_func.sdc``, ``twite_cce_scan_shift.sdc``
+     - constraints of each mode as the timer read them
+   * - ``twite_cce_slow.lib``, ``twite_cce_typ.lib``, ``twite_cce_fast.lib``
+     - functional-mode timing model at 1.08 V and 125 C, 1.20 V and 25 C,
+       and 1.32 V and -40 C
+   * - ``twite_cce_slow.spef``, ``twite_cce_typ.spef``, ``twite_cce_fast.spef``
+     - parasitics at each corner
+
+Each timing model is written in a session that loads only its own corner,
+from the functional constraints without the input drivers. It holds the
+setup and hold checks of the inputs, the clock-to-output arcs and the
+insertion delay of both clocks. Scan shift has no model. The bounds on the
+wires into the crossing synchronizers are left out, so the model can be
+tighter than the block there. The chip should also read one model per
+session, because OpenSTA applied the slow insertion delay at every corner
+when all three were read into one session.
+
+The kit has one set of extraction rules. The typical SPEF is that extraction,
+and the slow and fast files scale every capacitance by 1.12 and 0.88 through
+their ``C_UNIT`` line, as sign-off does. Resistance is not scaled.
+
+In the mode constraints, each input and output budget carries a
+``-reference_pin`` at a register clock pin of the block, which is how the
+budgets count from the mean clock arrival. The drivers name
+``sg13g2_buf_4`` without a library, so they bind to the corner that is
+loaded.
