@@ -267,6 +267,15 @@ and macros.
      - 0
      - 2.262
      - route-2
+   * - 21, depth 8, clean clone of cac4ff8
+     - whole sign-off
+     - +0.242
+     - 0.000
+     - +0.101
+     - 2
+     - 0
+     - 2.262
+     - signoff-1
 
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
