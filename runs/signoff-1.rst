@@ -25,7 +25,16 @@ list still held its row for the first recording::
     SIGNOFF FAIL twite_cce (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
 The figures went to runs/signoff.csv, and the record row left the pending
-list.
+list. A second clean clone, of commit 5bb84e0, ran ``make signoff`` itself.
+Every layout stage was rebuilt from the committed files to the same layout
+(the same wire length, 3,487,587 um, and the same slacks), and the command
+ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS twite_cce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's checks after it gave the same result as below, so ``make
+signoff`` exits non-zero and the design is not signed off.
 
 .. list-table::
    :header-rows: 1
