@@ -445,6 +445,7 @@ module cce_chain_seq #(
   assign candidate = {issue_valid, port_valid, open_state == OPEN_OFFER};
   assign chain_load = ~chain_evt_valid | chain_evt_grant;
 
+  // Candidates are read at constant indices only, as in the pipeline's arbiter.
   always_comb begin
     logic [3:0] index;
     logic       found;
@@ -453,10 +454,12 @@ module cce_chain_seq #(
     found              = 1'b0;
     for (int i = 0; i < 6; i++) begin
       index = ({1'b0, chain_pointer} + 4'(i) >= 4'd6) ? {1'b0, chain_pointer} + 4'(i) - 4'd6 : {1'b0, chain_pointer} + 4'(i);
-      if (!found && candidate[index[2:0]]) begin
-        choice[index[2:0]] = 1'b1;
-        chain_pointer_next = (index == 4'd5) ? 3'd0 : index[2:0] + 3'd1;
-        found              = 1'b1;
+      for (int j = 0; j < 6; j++) begin
+        if (!found && index == 4'(j) && candidate[j]) begin
+          choice[j]          = 1'b1;
+          chain_pointer_next = (j == 5) ? 3'd0 : 3'(j + 1);
+          found              = 1'b1;
+        end
       end
     end
     if (!chain_load) begin

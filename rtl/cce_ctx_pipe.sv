@@ -143,6 +143,8 @@ module cce_ctx_pipe #(
   assign request = clear_active ? 5'd0 :
                    {close_evt_valid, chain_evt_valid, cpl_evt_valid, crd_evt_valid, hdr_evt_valid};
 
+  // The request is read at constant indices only, so the turn never reads
+  // past the five sources.
   always_comb begin
     logic [3:0] index;
     logic       found;
@@ -151,10 +153,12 @@ module cce_ctx_pipe #(
     found   = 1'b0;
     for (int i = 0; i < 5; i++) begin
       index = ({1'b0, rr_pointer} + 4'(i) >= 4'd5) ? {1'b0, rr_pointer} + 4'(i) - 4'd5 : {1'b0, rr_pointer} + 4'(i);
-      if (!found && request[index[2:0]]) begin
-        grant[index[2:0]] = 1'b1;
-        rr_next      = (index == 4'd4) ? 3'd0 : index[2:0] + 3'd1;
-        found        = 1'b1;
+      for (int j = 0; j < 5; j++) begin
+        if (!found && index == 4'(j) && request[j]) begin
+          grant[j] = 1'b1;
+          rr_next  = (j == 4) ? 3'd0 : 3'(j + 1);
+          found    = 1'b1;
+        end
       end
     end
   end
