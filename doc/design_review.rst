@@ -228,6 +228,20 @@ again in the same way. These cases failed.
      - ``+test=reset_sweep`` (each reset at its minimum length, alone and
        together, in each cycle of a transfer), ``+test=reset_core``,
        ``+test=reset_axi``, sign-off crossings check
+   * - 6
+     - Each reset was asserted asynchronously. When ``rst_core_n`` or
+       ``rst_axi_n`` fell between clock edges, the outputs toward running
+       neighbours (``dma_cmd_valid``, ``hdr_ready``, ``crd_ready``,
+       ``dma_cpl_ready``, the AXI4-Lite outputs and ``irq``) and the flops
+       that launch into the other domain changed in the middle of a cycle.
+     - Fixed. The two-stage synchronizer of each domain now asserts the
+       reset as well as releasing it, so every flop enters and leaves reset
+       just after an edge of its own clock, and the flops' reset pins are
+       timed for recovery and removal. The minimum lengths grow by the three
+       edges that assertion can take, to 11 ``clk_core`` and 7 ``clk_axi``
+       cycles. In test mode the reset pins still drive the domains directly.
+     - ``+test=reset_core`` and ``+test=reset_axi`` (reset assertion between
+       edges), sign-off crossings check
 
 Third review
 ------------

@@ -419,7 +419,15 @@ the reset pins reach the flops directly, without their synchronizers, and no
 macro is accessed while ``scan_en`` is high.
 
 ``rst_core_n`` and ``rst_axi_n`` are asynchronous. They may be asserted at
-any time, alone or together. Both clocks must run while a reset is asserted.
+any time, alone or together. Each is sampled on its own domain's clock by a
+two-stage synchronizer, when it falls as when it rises. The domain enters
+reset on the second edge of that clock after the pin falls (the third where
+the first stage goes metastable), and until then its outputs keep their
+values and its links go on. A transfer in those edges takes place and is lost
+with the reset. Every output changes only just after a rising edge of its own
+clock, ``clk_core`` for the streaming links and ``clk_axi`` for the AXI4-Lite
+outputs and ``irq``, so a neighbour never sees a reset change an output
+between edges. Both clocks must run while a reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -429,16 +437,22 @@ any time, alone or together. Both clocks must run while a reset is asserted.
      - minimum length
      - what it does
    * - ``rst_core_n``
-     - 8 ``clk_core`` cycles
-     - Clears the core. All four streaming links drop ready and
-       ``dma_cmd_valid``. After the release the block writes all 512
-       contexts CLOSED with generation 0 and only then raises a ready.
-       Waiting AXI accesses to core registers end with SLVERR. Descriptors
-       and queued status are lost.
+     - 11 ``clk_core`` cycles
+     - Clears the core two or three ``clk_core`` edges after the pin falls.
+       All four streaming links then drop ready and ``dma_cmd_valid``.
+       After the release the block writes all 512 contexts CLOSED with
+       generation 0 and only then raises a ready. Waiting AXI accesses to
+       core registers end with SLVERR. Descriptors and queued status are
+       lost.
    * - ``rst_axi_n``
-     - 4 ``clk_axi`` cycles
-     - Clears the register slave, CTRL and ``irq``. The contexts,
-       descriptors and status queue are kept, and the streaming links go on.
+     - 7 ``clk_axi`` cycles
+     - Clears the register slave, CTRL and ``irq`` two or three ``clk_axi``
+       edges after the pin falls. The contexts, descriptors and status queue
+       are kept, and the streaming links go on.
+
+Each minimum includes the three edges that the domain may take to enter
+reset, and it assumes that the domain's clock runs throughout. Both are
+derived in Twite-CCE specification, section Resets.
 
 The context clear ends 518 ``clk_core`` cycles after the release of
 ``rst_core_n`` has passed its two-stage synchronizer, and the streaming readies

@@ -541,20 +541,30 @@ the receiver acts once when the toggle differs from its own registered copy.
 Resets
 ~~~~~~
 
-``rst_core_n`` and ``rst_axi_n`` are active low, asserted asynchronously and
-released through a two-stage synchronizer in their own domain
-(``cce_reset_sync``). The reset pins are the block's only asynchronous
-inputs.
+``rst_core_n`` and ``rst_axi_n`` are active low and may change at any time.
+Each passes a two-stage synchronizer in its own domain (``cce_reset_sync``)
+when it is asserted as well as when it is released, so every flop of the
+domain enters and leaves reset just after an edge of its own clock. The
+synchronizer's first stage is the only flop that samples a reset pin in
+functional mode, and the reset pins of the other flops are timed for recovery
+and removal from its second stage. The reset pins are the block's only
+asynchronous inputs.
 
-The flops that launch into the other domain must not be cleared
-asynchronously, because that would change them inside the other domain's setup
-window. So each domain makes a copy of its reset that is asserted and released
-on its own clock. A flag flop (``axi_up`` in the register slave, ``alive`` in
-the core) is cleared by the domain's synchronized reset and set on the first
-edge after the release, and a two-stage synchronizer without reset
-(``cce_sync2``) turns it into the copy (``axi_copy_n``, ``core_copy_n``). The
-copy is sent to the other domain, and because the clocks are synchronous it
-crosses as an ordinary timed signal.
+A domain enters reset on the second edge of its own clock after the pin falls,
+or on the third where the first stage goes metastable, and it leaves reset on
+the second or third edge after the pin rises. Until it enters reset its
+outputs keep their values and its links go on, so a neighbour sees an output
+change only just after an edge of that output's own clock, and a transfer in
+those edges still takes place. The same holds for the flops that launch into
+the other domain, which therefore never change inside that domain's setup
+window.
+
+Each domain also sends the other a copy of its reset. A flag flop
+(``axi_up`` in the register slave, ``alive`` in the core) is cleared by the
+domain's synchronized reset and set on the first edge after the release, and
+a two-stage synchronizer without reset (``cce_sync2``) turns it into the copy
+(``axi_copy_n``, ``core_copy_n``). The copy is sent to the other domain, and
+because the clocks are synchronous it crosses as an ordinary timed signal.
 
 The request and acknowledge toggles and each side's copy of the incoming
 toggle have no reset. While either copy is asserted, a side acts on no toggle,
@@ -584,23 +594,28 @@ pipeline writes all 512 contexts CLOSED before any ready rises. What each
 reset does at the ports is given in Twite-CCE interface, section Clocks,
 resets and test.
 
-The copy is asserted two or three edges of its own clock after the pin falls
-(three where the first synchronizer flop goes metastable). It is released
-five or six edges after the pin rises: two through the reset synchronizer, one
-for the domain's flag flop and two through the copy's own synchronizer. The
-outgoing toggle is cleared on the edge after the copy asserts, so the other
-side sees the copy first. The minimum lengths follow from what the other
-domain must see:
+The copy is asserted four or five edges of its own clock after the pin falls,
+two or three through the reset synchronizer and two through the copy's own
+synchronizer. It is released five or six edges after the pin rises: two or
+three through the reset synchronizer, one for the domain's flag flop and two
+through the copy's own synchronizer. The outgoing toggle is cleared on the
+edge after the copy asserts, so the other side sees the copy first.
+
+A pin held low for n cycles of its domain's clock keeps the domain in reset
+for at least n - 1 cycles, because the fall can take one edge longer than the
+rise to pass the synchronizer. The minimum lengths follow from what the other domain must see, with
+the three edges of assertion added:
 
 - The core's copy must be seen by the register slave, cleared against and
-  reloaded, which takes 4 ``clk_core`` edges, so a reset of 2 ``clk_core``
-  cycles is enough. The minimum is 8 ``clk_core`` cycles (4 ``clk_axi``
-  cycles), which leaves margin for metastability in both synchronizers.
+  reloaded, which takes 4 ``clk_core`` edges, so 2 ``clk_core`` cycles in
+  reset are enough. We keep 8 cycles for metastability in both synchronizers
+  and add 3, so the minimum is 11 ``clk_core`` cycles.
 - The register slave's copy must cover 2 ``clk_core`` edges, which one
-  ``clk_axi`` cycle gives. The minimum is 4 ``clk_axi`` cycles, the same
-  66.7 ns as the core's.
+  ``clk_axi`` cycle gives. We keep 4 ``clk_axi`` cycles and add 3, so the
+  minimum is 7 ``clk_axi`` cycles (116.7 ns).
 
-Both clocks must run while a reset is asserted.
+Both clocks must run while a reset is asserted, since neither domain enters
+reset without edges of its own clock.
 
 Modes and scan
 ~~~~~~~~~~~~~~

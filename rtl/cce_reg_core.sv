@@ -148,8 +148,8 @@ module cce_reg_core (
   end
 
   // REQUEST DECODE
-  // The reset copy lags the core reset by two or three cycles, so a request
-  // is taken only while the core itself is out of reset.
+  // The reset copy lags the core reset by two cycles, so a request is taken
+  // only while the core itself is out of reset.
   assign accept     = (state == IDLE) & alive & axi_up_sync & ~handshake_down &
                       (req_toggle != req_seen);
   assign queue_full = (stat_reserved == 10'd512);
