@@ -23,24 +23,24 @@ KIT_MODELS = [
 ]
 
 
-def sources(pipe):
-    rtl = sorted(f for f in glob.glob(os.path.join(ROOT, "rtl", "*.sv"))
+def sources(pipe, source):
+    rtl = sorted(f for f in glob.glob(os.path.join(source, "rtl", "*.sv"))
                  if os.path.basename(f) != "cce_ctx_pipe.sv")
     models = [os.path.join(KIT, m) for m in KIT_MODELS]
     for f in models:
         if not os.path.exists(f):
             raise SystemExit("missing kit model %s" % f)
-    return [os.path.join(ROOT, "tests", "trace", "trace_tb.sv"), os.path.join(ROOT, "tb", "twite_cce_tb.sv"),
+    return [os.path.join(ROOT, "tests", "trace", "trace_tb.sv"), os.path.join(source, "tb", "twite_cce_tb.sv"),
             os.path.abspath(pipe)] + rtl + models
 
 
-def build_and_run(name, pipe, plusargs, threads):
+def build_and_run(name, pipe, source, plusargs, threads):
     folder = os.path.join(BUILD, "trace_" + name)
     trace = os.path.join(folder, "trace.txt")
     if os.path.exists(trace):
         os.remove(trace)
     cmd = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-           "-j", str(threads), "--top-module", "twite_cce_trace_tb", "-Mdir", folder] + sources(pipe)
+           "-j", str(threads), "--top-module", "twite_cce_trace_tb", "-Mdir", folder] + sources(pipe, source)
     log = os.path.join(BUILD, "trace_%s_build.log" % name)
     with open(log, "w") as f:
         if subprocess.call(cmd, stdout=f, stderr=subprocess.STDOUT, cwd=ROOT) != 0:
@@ -90,13 +90,17 @@ def compare(path_a, path_b):
 def main():
     parser = argparse.ArgumentParser(description="Compare the port trace of a context pipeline revision "
                                                  "with that of the reference revision on the sustained workload.")
-    parser.add_argument("--revision", default=os.path.join(ROOT, "rtl", "cce_ctx_pipe.sv"))
-    parser.add_argument("--reference", default=os.path.join(ROOT, "rtl", "reference", "cce_ctx_pipe.sv"))
+    parser.add_argument("--source", default=ROOT, help="folder holding rtl/ and tb/, such as a patched copy")
+    parser.add_argument("--revision", help="default: rtl/cce_ctx_pipe.sv of the source folder")
+    parser.add_argument("--reference", help="default: rtl/reference/cce_ctx_pipe.sv of the source folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--compare", nargs=2, metavar="TRACE", help="only compare two traces already written")
     args = parser.parse_args()
     if args.compare:
         return compare(*args.compare)
+    source = os.path.abspath(args.source)
+    args.revision = args.revision or os.path.join(source, "rtl", "cce_ctx_pipe.sv")
+    args.reference = args.reference or os.path.join(source, "rtl", "reference", "cce_ctx_pipe.sv")
     for f in (args.revision, args.reference):
         if not os.path.exists(f):
             print("TRACE FAIL: %s is missing" % f)
@@ -104,8 +108,8 @@ def main():
     os.makedirs(BUILD, exist_ok=True)
     plusargs = ["+test=workload", "+seed=%d" % args.seed, "+period_ns=8.333"]
     with ThreadPoolExecutor(max_workers=2) as pool:
-        jobs = [pool.submit(build_and_run, "revision", args.revision, plusargs, 2),
-                pool.submit(build_and_run, "reference", args.reference, plusargs, 2)]
+        jobs = [pool.submit(build_and_run, "revision", args.revision, source, plusargs, 2),
+                pool.submit(build_and_run, "reference", args.reference, source, plusargs, 2)]
         (trace_rev, note_rev), (trace_ref, note_ref) = [j.result() for j in jobs]
     print(note_rev)
     print(note_ref)
