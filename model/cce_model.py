@@ -17,6 +17,10 @@ CLOSED, OPEN, ENDED = range(3)
 OKAY, SLVERR = 0, 2
 CD, CC, SLI = 1, 2, 4
 
+# A credit and a header that cross the ports in the same cycle reach the send decision at most this
+# many cycles apart: two skid entries at five-source round robin, and the pipeline to P3.
+CREDIT_SKEW = 32
+
 
 class ModelError(Exception):
     pass
@@ -51,7 +55,11 @@ class Exchange:
         self.cancel = False
         self.resp_cmd = (0, 0)
         self.expected = []
-        self.held = False
+        self.ack_since = None            # cycle of the ACKREQ that the acknowledgment has been outstanding since
+        self.data_cycle = None           # cycle of the waiting DATA request's header
+        self.credit_cycle = None         # cycle of the last credit that changed the count
+        self.capped = False              # a credit saturated the count, so the port view no longer gives it
+        self.hold_maybe = False          # the waiting DATA request met an outstanding acknowledgment
 
 
 # Events are applied in the order in which they cross the ports. Where the order is free, only
@@ -73,7 +81,9 @@ class Model:
         self.drop_cpl = 0
         self.drop_evt = 0
         self.proto = 0
-        self.held_count = 0
+        self.held_maybe = 0
+        self.held_read = 0
+        self.cycle = 0
         self.desc_idx = 0
         self.desc_lo = 0
         self.split_xid = None
@@ -153,12 +163,20 @@ class Model:
             e.cur[0] += res
             e.cur[1] = 0
         e.data_wait = bool(e.expected)
+        e.data_cycle = self.cycle
+        e.hold_maybe = e.data_wait and e.ack
+        self.held_maybe += e.hold_maybe
 
-    def send_allowed(self, e, kind):
-        pacing = e.credits - e.ius
-        if pacing <= 0:
-            return False
-        return not (self.revised and kind == T_DATA and e.ack and pacing == 1)
+    # A DATA IU breaks the revised rule only where the port view leaves no doubt: the acknowledgment
+    # was outstanding from the request's header on, and no credit came near the request's wait.
+    def check_revised_send(self, x, e):
+        if not self.revised or e.capped or e.credits - e.ius != 1:
+            return
+        if e.ack_since is None or e.ack_since > e.data_cycle:
+            return
+        if e.credit_cycle is not None and e.credit_cycle >= e.data_cycle - CREDIT_SKEW:
+            return
+        raise ModelError("exchange %d sent a DATA IU at pacing 1 with an acknowledgment outstanding" % x)
 
     # EVENTS
     def header(self, h):
@@ -187,9 +205,15 @@ class Model:
             else:
                 e.resp_exp = 1
         elif kind == T_ACKREQ:
+            if not e.ack:
+                e.ack_since = self.cycle
             e.ack = True
+            if e.data_wait and not e.hold_maybe:
+                e.hold_maybe = True
+                self.held_maybe += 1
         elif kind == T_ACK:
             e.ack = False
+            e.ack_since = None
         else:
             e.park = True
             e.stbyte = field(h, 35, 28)
@@ -201,6 +225,10 @@ class Model:
         if e.state != OPEN:
             self.drop_evt += 1
             return
+        if n:
+            e.credit_cycle = self.cycle
+        if e.credits + n > e.ius + 255:
+            e.capped = True
         e.credits = min(e.credits + n, e.ius + 255)
 
     def completion(self, c):
@@ -249,6 +277,8 @@ class Model:
             want = e.expected.pop(0)
             if want != seen:
                 raise ModelError("DATA command mismatch: expected %s, seen %s" % (want, seen))
+            if seen["offset"] == 0:
+                self.check_revised_send(x, e)
             if not e.expected:
                 e.data_wait = False
             if not seen["last"]:
@@ -340,6 +370,7 @@ class TraceChecker:
     def step(self, p):
         m = self.m
         cyc = p["cycle"]
+        m.cycle = cyc
         if not p["rst_core_n"] or p["test_mode"]:
             if self.core_up or not self.core_was_down:
                 m.core_reset()
@@ -449,6 +480,12 @@ class TraceChecker:
             raise ModelError("STAT_CNT shows %d reserved, expected %d" % (field(d, 25, 16), m.reserved))
         elif a == A_HELD and not m.revised and d != 0:
             raise ModelError("HELD reads %08x in the base" % d)
+        elif a == A_HELD:
+            # Each request counts once at most, and only one that met an outstanding acknowledgment.
+            if d < m.held_read or d > min(m.held_maybe, 255):
+                raise ModelError("HELD reads %d, after %d, with %d requests that may have been held"
+                                 % (d, m.held_read, m.held_maybe))
+            m.held_read = d
 
 
 def check_trace(path, revised=False):
@@ -476,7 +513,7 @@ def check_trace(path, revised=False):
 def main():
     parser = argparse.ArgumentParser(description="Check a Twite-CCE port trace against the model.")
     parser.add_argument("trace", help="port trace written by the trace testbench")
-    parser.add_argument("--credit-rule", choices=["base", "revised"], default="base")
+    parser.add_argument("--credit-rule", "--credit_rule", choices=["base", "revised"], default="base")
     args = parser.parse_args()
     ok, verdict = check_trace(args.trace, args.credit_rule == "revised")
     print(verdict)
