@@ -148,7 +148,9 @@ held, the exchange's held flag is set and HELD_COUNT increments, saturating at
 the ACK, so a second hold of the same request is not counted again. It clears
 when the request is sent, dropped or cancelled, and by OPEN and CLOSE. An ACK
 header re-evaluates the decision, so a held request is sent by the ACK's own
-event when the other conditions hold.
+event when the other conditions hold. The pacing count is taken after the
+event's own update, so a credit that raises it from 0 to 1 holds a waiting
+request while the acknowledgment is outstanding. A CMDRESP is never held.
 
 When a request could be sent but a queue lacks space, the exchange is marked
 pending. The chain sequencer later offers an issue event for it, which
@@ -350,6 +352,14 @@ generation. A read of a write-only register (OPEN, CLOSE, DESC_HI) returns 0 and
 to a read-only one is ignored, both with OKAY, except that an access to a
 core register gets SLVERR while the core is in reset or clearing. An address
 with bits [1:0] not 0 is an address that is not listed.
+
+In the ECO revision HELD reads HELD_COUNT in bits [7:0] and 0 in bits
+[31:8]. The count is 0 after ``rst_core_n`` and nothing else clears it. A read
+leaves it as it is, and a write is ignored as at every read-only register. It
+increments once for each request, at the first event that holds it (see Send
+rule). A read returns the count as it stood at the ``clk_core`` edge at which
+the core took the read, so an increment at that same edge shows only in the
+next read.
 
 ``irq`` is high while CTRL bit 0 is set and at least one status entry waits.
 It is registered on ``clk_axi``.

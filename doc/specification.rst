@@ -926,6 +926,23 @@ result must be proved equivalent to the base RTL with the ECO patch applied.
 The base database stays unchanged, and each revision has its own sign-off with
 the same targets.
 
+The ECO patch is kept in the ``eco`` folder and applied to a copy of the RTL
+and testbench, so the committed RTL stays the base. It changes only this:
+
+- the send decision gains the held term (check 4 in Twite-CCE interface,
+  section Send rule), one AND-OR level after the in-flight check,
+- context bit 180 is set at the first hold and cleared at a send, drop or
+  cancel of the DATA request and by CLOSE, and an OPEN writes it 0 as before,
+- HELD_COUNT and its registered increment are nine new flops on ``clk_core``.
+  They take an enable rather than a clock gate, so the tree gains sinks on
+  existing leaves and no cell,
+- the register read mux gains the HELD input (0x0034), whose accesses already
+  reach the core.
+
+The same change goes into the reference revision of the context pipeline, so
+the patched pair is compared by the port trace check like any other
+restructured revision.
+
 Known limits
 ------------
 
