@@ -54,14 +54,8 @@ set_input_delay {*}$west -min 0 $west_in
 set_output_delay {*}$west -max 7.5 $west_out
 set_output_delay {*}$west -min 0 $west_out
 
-# RESETS
-# Both resets assert asynchronously, and each lasts at least eight core cycles.
-# Their assertion is bounded to one core cycle without clock latency, and the release is timed from the synchronizers.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
-
 # IN-RESET STATE
-# Each domain's out-of-reset flag drops asynchronously with its reset and reaches the other domain through a two-stage synchronizer.
+# Each domain's out-of-reset flag changes just after an edge of its own clock and reaches the other domain through a two-stage synchronizer.
 # The wire to the first stage is bounded without clock latency. A hold miss there only moves the capture by a cycle, which the synchronizer allows.
 set first_stages [get_pins {u_reg_core.u_axi_up.meta*/D u_axi_regs.u_core_up.meta*/D}]
 set_max_delay 8.0 -ignore_clock_latency -to $first_stages

@@ -27,3 +27,11 @@ set_input_delay {*}$core_chain -max 2.0 $core_scan_in
 set_input_delay {*}$core_chain -min 0 $core_scan_in
 set_output_delay {*}$core_chain -max 2.0 $core_scan_out
 set_output_delay {*}$core_chain -min 0 $core_scan_out
+
+# RESETS
+# Each reset pin reaches only the first stage of its domain's synchronizer, which asserts and releases the
+# domain on its own clock, so the reset pins of all other flops are timed for recovery and removal.
+# The pin to the first stage is bounded to one core cycle without clock latency. A hold miss there only
+# moves the reset by one edge, which the minimum reset lengths allow.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]

@@ -25,3 +25,11 @@ set_input_delay {*}$core_chain -max 16.0 $core_scan_in
 set_input_delay {*}$core_chain -min 0 $core_scan_in
 set_output_delay {*}$core_chain -max 16.0 $core_scan_out
 set_output_delay {*}$core_chain -min 0 $core_scan_out
+
+# RESETS
+# test_mode takes each reset pin straight to its domain's reset pins. The tester drives it on its own
+# domain's clock with the scan ports' budget, so these are recovery and removal paths too.
+set_input_delay {*}$core_chain -max 16.0 [get_ports rst_core_n]
+set_input_delay {*}$core_chain -min 0 [get_ports rst_core_n]
+set_input_delay {*}$axi_chain -max 16.0 [get_ports rst_axi_n]
+set_input_delay {*}$axi_chain -min 0 [get_ports rst_axi_n]

@@ -139,7 +139,7 @@ reason = "the register slave ignores protection and byte strobes, and every writ
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain"
+reason = "each reset is asserted and released through a two-stage synchronizer on its own domain's clock"
 
 [[crossing]]
 scheme = "other"
