@@ -12,6 +12,73 @@ foreach {layer adjustment} $layer_adjustments {
 # REPAIR
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+
+# TIES OF MACRO PINS
+# The memories' fixed inputs (bit masks, BIST and delay pins) leave the repair with a tie cell for each pin,
+# over 2,000 cells. Neighbouring pins of one value share a tie up to the fanout limit, and the shared nets
+# are kept whole by later repairs.
+proc share_macro_ties {fanout reach} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set removed 0
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set driver [$other getInst]
+        if {$driver ne $inst && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+          lassign [$iterm getAvgXY] -> x y
+          lappend tied [list [[$driver getMaster] getName] $x $iterm $driver $net]
+        }
+      }
+    }
+    set tied [lsort -index 0 [lsort -integer -index 1 $tied]]
+    set groups {}
+    set group {}
+    foreach entry $tied {
+      lassign $entry master x
+      if {[llength $group] > 0} {
+        lassign [lindex $group 0] first_master first_x
+        if {$master ne $first_master || [llength $group] >= $fanout || $x - $first_x > $reach * $dbu} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $entry
+    }
+    if {[llength $group] > 0} {
+      lappend groups $group
+    }
+    foreach group $groups {
+      set keeper [lindex $group [expr {[llength $group] / 2}]]
+      set keep_net [lindex $keeper 4]
+      foreach entry $group {
+        lassign $entry master x iterm driver net
+        if {$net eq $keep_net} {
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $keep_net
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      set_dont_touch [get_nets [$keep_net getName]]
+    }
+  }
+  return $removed
+}
+set block [ord::get_db_block]
+puts "macro ties shared: [share_macro_ties $tie_fanout $tie_reach] tie cells removed"
 detailed_placement
 
 # Setup is repaired on wires priced from the global routes, by layer. On the placement estimate's one

@@ -8,6 +8,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_placement -density $place_density -timing_driven -routability_driven
+# The placer's own buffering, done while the cells are still spread out, added over 7,000 buffers and
+# inverters (10% of the cell area) that the repair after placement did not need, so it is left to that repair.
+global_placement -density $place_density -timing_driven -routability_driven -keep_resize_below_overflow 0
 
 write_stage_output

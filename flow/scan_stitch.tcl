@@ -165,7 +165,7 @@ while {[llength [set loads [loads_of $enable_net]]] > $scan_en_fanout} {
     lappend keyed [list $iterm $strip [expr {$strip % 2 ? -$x : $x}] $x $y]
   }
   set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -integer -stable -index 1 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]  ;# lsort is a stable merge sort
   set n 0
   for {set i 0} {$i < [llength $keyed]} {incr i $scan_en_fanout} {
     set group [lrange $keyed $i [expr {$i + $scan_en_fanout - 1}]]
