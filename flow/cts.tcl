@@ -103,70 +103,145 @@ proc near_registers {iterm forward depth} {
   return $found
 }
 
-# The macro's clock pins leave their leaf for a buffer of their own on the nearest net of the tree that is early
-# enough and has a fanout slot free. Delay cells then bring them to the target.
-proc move_up_tree {inst clock_pins target} {
-  set dbu [$::block getDbUnitsPerMicron]
-  lassign [[$inst findITerm [get_property [lindex $clock_pins 0] lib_pin_name]] getAvgXY] -> x y
+# Tree buffers of clk_core with room for one more load. Buffers behind a clock gate carry a gated clock
+# and are never taken, and a net keeps two of its eight fanout slots free for the credit rule's flops.
+proc tap_candidates {} {
   set candidates {}
   foreach driver [$::block getInsts] {
-    # Buffers behind a clock gate carry a gated clock and are never taken.
     if {![string match clkbuf_*_clk_core [$driver getName]]} {
       continue
     }
-    set output [get_pins [$driver getName]/X]
+    set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
     set net [get_nets -of_objects $output]
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] >= 8} {
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] > $::clock_leaf_fanout - 1} {
       continue
     }
-    lassign [$driver getLocation] dx dy
-    lappend candidates [list [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}] $driver $net $output]
-  }
-  # Room for the tap buffer and its wire, narrowed where no net nearby is that early
-  set best ""
-  foreach room {0.3 0.2 0.1} {
-    foreach candidate [lsort -real -index 0 $candidates] {
-      lassign $candidate distance driver net output
-      if {$distance > $::macro_tap_reach} {
-        break
-      }
-      if {[clock_arrival $output] <= $target - $room} {
-        set best $net
-        set best_driver $driver
-        break
-      }
+    # A net behind an odd number of inverters has no rising arrival and is skipped.
+    if {[catch {clock_arrival $output} arrival]} {
+      continue
     }
-    if {$best ne ""} {
-      break
-    }
+    lappend candidates [list $driver [$::block findNet [get_full_name $net]] $arrival]
   }
-  if {$best eq ""} {
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 9] {
-      lassign $candidate distance driver net output
-      puts [format "candidate %s at %.0f um, %.3f ns" [$driver getName] $distance [clock_arrival $output]]
-    }
-    error "no tree net early enough within $::macro_tap_reach um of [$inst getName], target [format %.3f $target] ns"
-  }
-  set tap_net [$::block findNet [get_full_name $best]]
+  return $candidates
+}
+
+proc move_pins {inst clock_pins net} {
   foreach pin $clock_pins {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     $iterm disconnect
-    $iterm connect $tap_net
+    $iterm connect $net
   }
-  lassign [$best_driver getLocation] tap_x tap_y
-  set cell [insert_buffer -buffer_cell $::macro_tap_cell -load_pins $clock_pins \
-    -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] -buffer_name macro_tap -net_name macro_tap]
-  set_dont_touch [get_cells [$cell getName]]
+}
+
+# A chain of tap buffers from a tree net to the macro, one every macro_tap_span along the way
+proc build_tap {inst clock_pins driver net} {
+  set dbu [$::block getDbUnitsPerMicron]
+  lassign [$driver getLocation] x0 y0
+  lassign [[$inst findITerm [get_property [lindex $clock_pins 0] lib_pin_name]] getAvgXY] -> x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($distance / $::macro_tap_span)))}]
+  move_pins $inst $clock_pins $net
+  set cells {}
+  set loads $clock_pins
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set share [expr {($stage - 1) / double($stages)}]
+    set x [expr {($x0 + $share * ($x1 - $x0)) / double($dbu)}]
+    set y [expr {($y0 + $share * ($y1 - $y0)) / double($dbu)}]
+    set cell [insert_buffer -buffer_cell $::macro_tap_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name macro_tap -net_name macro_tap]
+    lappend cells [$cell getName]
+    set loads [get_pins [$cell getName]/A]
+  }
   estimate_parasitics -global_routing
+  return $cells
+}
+
+proc remove_tap {inst clock_pins cells leaf} {
+  remove_buffers [get_cells $cells]
+  move_pins $inst $clock_pins $leaf
+}
+
+# A leaf left without loads goes, and so does each buffer above it that drives nothing after that.
+proc remove_dead_tree {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set iterm [lindex [$net getITerms] 0]
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match clkbuf_* [$driver getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    lappend ::removed_tree_cells [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# The macro's clock pins leave their leaf for tap buffers on the tree net that brings them nearest the target
+# without passing it. Each of the nearest early nets is tried, and then the earliest nets of the whole tree,
+# whose chains reach the ends of the strips. Delay cells then bring the pins to the target.
+proc tap_macro {inst clock_pins target} {
+  set dbu [$::block getDbUnitsPerMicron]
+  lassign [[$inst findITerm [get_property [lindex $clock_pins 0] lib_pin_name]] getAvgXY] -> x y
+  set leaf [$::block findNet [get_full_name [get_nets -of_objects [lindex $clock_pins 0]]]]
+  set near {}
+  set early {}
+  foreach candidate [tap_candidates] {
+    lassign $candidate driver net arrival
+    if {$arrival > $target - $::macro_tap_delay} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    if {$distance <= $::macro_tap_reach} {
+      lappend near [list $distance $driver $net $arrival]
+    }
+    lappend early [list $arrival $driver $net $distance]
+  }
+  set trials {}
+  foreach entry [lrange [lsort -real -index 0 $near] 0 [expr {$::macro_tap_trials - 1}]] {
+    lappend trials [lrange $entry 1 2]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $early] 0 [expr {$::macro_tap_trials - 1}]] {
+    lappend trials [lrange $entry 1 2]
+  }
+  set best ""
+  set best_error ""
+  foreach trial [lsort -unique $trials] {
+    lassign $trial driver net
+    set cells [build_tap $inst $clock_pins $driver $net]
+    set arrival [mean_arrival $clock_pins]
+    remove_tap $inst $clock_pins $cells $leaf
+    puts [format "tap trial %s from %s: %.3f ns, target %.3f" [$inst getName] [$driver getName] $arrival $target]
+    # Short of the target costs delay cells only, past it costs advance that nothing gives back.
+    set error [expr {$arrival <= $target ? $target - $arrival : 10.0 * ($arrival - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $trial
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net early enough for [$inst getName], target [format %.3f $target] ns"
+  }
+  lassign $best driver net
+  foreach cell [build_tap $inst $clock_pins $driver $net] {
+    set_dont_touch [get_cells $cell]
+  }
+  remove_dead_tree $leaf
 }
 
 set advanced {}
-set advance_report [open $reports/macro_advance.rpt w]
-puts $advance_report [format "%-34s %9s %9s %9s %7s %6s" macro "macro ns" "flops ns" "advance" flops delays]
+set removed_tree_cells {}
+set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
   }
+}
+set advance_report [open $reports/macro_advance.rpt w]
+puts $advance_report "tapped"
+puts $advance_report [format "%-34s %9s %9s %9s %7s" macro "macro ns" "flops ns" "advance" flops]
+foreach inst $macros {
   set own {}
   set clock_pins {}
   foreach iterm [$inst getITerms] {
@@ -187,20 +262,18 @@ foreach inst [$block getInsts] {
     error "no registers found beside [$inst getName]"
   }
   set target [expr {[mean_arrival $own_pins] - $macro_advance}]
-  set delays 0
   if {[mean_arrival $clock_pins] > $target} {
-    move_up_tree $inst $clock_pins $target
-  }
-  foreach {cell_type coarse} [list $delay_cell 1 $trim_cell 0] {
-    if {[mean_arrival $clock_pins] < $target} {
-      incr delays [delay_loads $clock_pins $clock_pins $target macro_clock $cell_type $coarse]
-    }
+    tap_macro $inst $clock_pins $target
   }
   lappend advanced [list [$inst getName] $clock_pins $own_pins]
   set macro_at [mean_arrival $clock_pins]
   set flops_at [mean_arrival $own_pins]
-  puts $advance_report [format "%-34s %9.3f %9.3f %9.3f %7d %6d" [$inst getName] $macro_at $flops_at \
-    [expr {$flops_at - $macro_at}] [llength $own_pins] $delays]
+  puts $advance_report [format "%-34s %9.3f %9.3f %9.3f %7d" [$inst getName] $macro_at $flops_at \
+    [expr {$flops_at - $macro_at}] [llength $own_pins]]
+}
+puts $advance_report "\nclock buffers left without loads and removed: [llength $removed_tree_cells]"
+foreach name $removed_tree_cells {
+  puts $advance_report "  $name"
 }
 close $advance_report
 
@@ -262,13 +335,85 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# MACRO TRIM
+# The taps were timed on routes that their own new nets did not have yet. On fresh global routes after the
+# repair, delay cells bring each macro to its target, which only a later macro clock can reach.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set advance_report [open $reports/macro_advance.rpt a]
+puts $advance_report "\ntrimmed after repair"
+puts $advance_report [format "%-34s %9s %9s %9s %6s" macro "macro ns" "flops ns" "advance" delays]
+foreach entry $advanced {
+  lassign $entry name clock_pins own_pins
+  set target [expr {[mean_arrival $own_pins] - $macro_advance}]
+  set delays 0
+  foreach {cell_type coarse} [list $delay_cell 1 $medium_delay_cell 1 {*}[concat {*}[lmap cell $trim_cells {list $cell 0}]]] {
+    if {[mean_arrival $clock_pins] < $target} {
+      incr delays [delay_loads $clock_pins $clock_pins $target macro_clock $cell_type $coarse]
+    }
+  }
+  puts $advance_report [format "%-34s %9.3f %9.3f %9.3f %6d" $name [mean_arrival $clock_pins] [mean_arrival $own_pins] \
+    [expr {[mean_arrival $own_pins] - [mean_arrival $clock_pins]}] $delays]
+}
+close $advance_report
+detailed_placement
+check_placement -verbose
+
 # CLOCK TREE TIMING
 estimate_parasitics -placement
 report_clock_latency > $reports/clock_latency.rpt
 report_clock_skew > $reports/clock_skew.rpt
 report_stage_timing $reports/cts_timing.rpt
+
+# FREE FANOUT SLOTS
+# The credit rule's flops join the clk_core leaves in the loop's guide and beside the register read mux.
+set guide_box ""
+foreach region [$block getRegions] {
+  if {[$region getName] eq "update_loop"} {
+    set guide_box [lindex [$region getBoundaries] 0]
+  }
+}
+set read_flops [get_cells u_reg_core.rsp_rdata*]
+set read_x 0.0
+set read_y 0.0
+foreach cell $read_flops {
+  lassign [[$block findInst [get_full_name $cell]] getLocation] cx cy
+  set read_x [expr {$read_x + $cx / double([llength $read_flops])}]
+  set read_y [expr {$read_y + $cy / double([llength $read_flops])}]
+}
+set slots_report [open $reports/free_fanout_slots.rpt w]
+puts $slots_report [format "%-30s %-10s %8s %8s %6s %5s" leaf place "x um" "y um" loads free]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_core [$inst getName]]} {
+    continue
+  }
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set in_guide 0
+  set at_mux 0
+  foreach sink $sinks {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $sink]]] getLocation] sx sy
+    if {$guide_box ne "" && $sx >= [$guide_box xMin] && $sx <= [$guide_box xMax] && $sy >= [$guide_box yMin] && $sy <= [$guide_box yMax]} {
+      incr in_guide
+    } elseif {hypot($sx - $read_x, $sy - $read_y) <= $free_slot_reach * [$block getDbUnitsPerMicron]} {
+      incr at_mux
+    }
+  }
+  if {$in_guide == 0 && $at_mux == 0} {
+    continue
+  }
+  lassign [$inst getLocation] lx ly
+  set dbu [$block getDbUnitsPerMicron]
+  puts $slots_report [format "%-30s %-10s %8.1f %8.1f %6d %5d" [$inst getName] [expr {$in_guide >= $at_mux ? "guide" : "read_mux"}] \
+    [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] [llength $sinks] [expr {8 - [llength $sinks]}]]
+}
+close $slots_report
+
+# The advance is read on global routes, as it was set.
+global_route -allow_congestion
+estimate_parasitics -global_routing
 set advance_report [open $reports/macro_advance.rpt a]
-puts $advance_report "\nafter repair"
+puts $advance_report "\nlegalized"
 foreach entry $advanced {
   lassign $entry name clock_pins own_pins
   puts $advance_report [format "%-34s %9.3f %9.3f %9.3f" $name [mean_arrival $clock_pins] [mean_arrival $own_pins] \

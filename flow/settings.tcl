@@ -104,6 +104,8 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # PLACEMENT
 set place_density 0.45                   ;# cells fill 0.29 of the band; 0.60 packed them into its middle 2 mm
 set max_wire_length 1000.0
+set tie_fanout 8                         ;# macro pins of one value on a shared tie cell
+set tie_reach 100.0                     ;# um along the macro's pin edge that one tie serves
 set setup_margin 0.0
 
 # PLACED TIMING
@@ -164,9 +166,15 @@ set port_buffer_cell sg13g2_buf_4
 set clock_leaf_fanout 6                 ;# of the eight that Liberty allows, two stay free for the credit rule's flops
 set delay_cell sg13g2_dlygate4sd3_1
 set trim_cell sg13g2_buf_1
+set trim_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_16}  ;# finer steps for the macro trim, each at least a buffer's own delay
+set free_slot_reach 200.0               ;# um around the register read mux
 set macro_advance 0.8                   ;# macros ahead of their own capture and staging flops, slow corner
-set macro_tap_cell sg13g2_buf_8
+set macro_tap_cell sg13g2_buf_16
 set macro_tap_reach 1500.0              ;# um from a macro's clock pin to the tree net that feeds it early
+set macro_tap_span 1500.0               ;# um of clock wire a tap buffer drives
+set macro_tap_delay 0.1                 ;# ns that the least tap adds to its tree net's arrival
+set macro_tap_trials 3                  ;# nearest early nets tried, and as many of the earliest
+set medium_delay_cell sg13g2_dlygate4sd1_1
 set hold_margin 0.1
 set clock_tree_options {}
 
