@@ -84,3 +84,21 @@ the residual update. On these figures revision 1 leaves about 1.3 ns in the
 loop at 8.333 ns before wires, which covers the 0.8 ns that the revised credit
 rule needs only if placement adds less than 0.5 ns. The margin through the
 send decision itself has to be measured on placed timing, and it is not yet.
+
+ECO revision
+------------
+
+The ECO patch puts the revised credit rule into both revisions, so the pair
+is compared again with the rule in force. The restructured revision forms the
+test for a pacing count of exactly 1 from the loaded count, the credit count
+and the open value, beside its non-zero test, and the reference tests the
+updated count. The patched bench runs the revised rule, and the seed-1
+workload held 31 requests. On the patched copy of commit 6530afc (the base of
+ae2631c), ``make eco-trace`` reported::
+
+    revision: FIGURE event_rate_pct 100; FIGURE header_to_dma_cycles 5; FIGURE cycles 73776; BENCH PASS
+    reference: FIGURE event_rate_pct 100; FIGURE header_to_dma_cycles 5; FIGURE cycles 73776; BENCH PASS
+    TRACE PASS: 73796 cycles identical at every port
+    MODEL PASS build/twite_cce_eco/trace/trace_revision/trace.txt: 73796 cycles, 8847 headers, 7327 credits, 6467 completions, 6467 DMA commands, 390 status entries, 3610 writes, 530 reads
+
+The loop delay of the patched revision has not been measured.
