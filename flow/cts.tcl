@@ -19,6 +19,26 @@ foreach name {test_mode scan_en} {
 detailed_placement
 
 # TREES
+# The macros' clock pins leave clk_core while the tree is built, so that it balances the flops alone and
+# leaves no branch behind when the macros are hung on earlier nets below.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne "clk_core"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not clocked by clk_core directly"
+    }
+    $iterm disconnect
+    lappend macro_clock_pins $iterm
+  }
+}
 clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options
 set ::clock_tree_built 1
 # The tree is timed on global routes while macros and clk_axi are adjusted. On the placement estimate
@@ -156,9 +176,11 @@ proc build_tap {inst clock_pins driver net} {
   return $cells
 }
 
-proc remove_tap {inst clock_pins cells leaf} {
+proc remove_tap {inst clock_pins cells} {
   remove_buffers [get_cells $cells]
-  move_pins $inst $clock_pins $leaf
+  foreach pin $clock_pins {
+    [$inst findITerm [get_property $pin lib_pin_name]] disconnect
+  }
 }
 
 # A leaf left without loads goes, and so does each buffer above it that drives nothing after that.
@@ -183,7 +205,6 @@ proc remove_dead_tree {net} {
 proc tap_macro {inst clock_pins target} {
   set dbu [$::block getDbUnitsPerMicron]
   lassign [[$inst findITerm [get_property [lindex $clock_pins 0] lib_pin_name]] getAvgXY] -> x y
-  set leaf [$::block findNet [get_full_name [get_nets -of_objects [lindex $clock_pins 0]]]]
   set near {}
   set early {}
   foreach candidate [tap_candidates] {
@@ -211,7 +232,7 @@ proc tap_macro {inst clock_pins target} {
     lassign $trial driver net
     set cells [build_tap $inst $clock_pins $driver $net]
     set arrival [mean_arrival $clock_pins]
-    remove_tap $inst $clock_pins $cells $leaf
+    remove_tap $inst $clock_pins $cells
     puts [format "tap trial %s from %s: %.3f ns, target %.3f" [$inst getName] [$driver getName] $arrival $target]
     # Short of the target costs delay cells only, past it costs advance that nothing gives back.
     set error [expr {$arrival <= $target ? $target - $arrival : 10.0 * ($arrival - $target)}]
@@ -227,7 +248,6 @@ proc tap_macro {inst clock_pins target} {
   foreach cell [build_tap $inst $clock_pins $driver $net] {
     set_dont_touch [get_cells $cell]
   }
-  remove_dead_tree $leaf
 }
 
 set advanced {}
@@ -262,14 +282,17 @@ foreach inst $macros {
     error "no registers found beside [$inst getName]"
   }
   set target [expr {[mean_arrival $own_pins] - $macro_advance}]
-  if {[mean_arrival $clock_pins] > $target} {
-    tap_macro $inst $clock_pins $target
-  }
+  tap_macro $inst $clock_pins $target
   lappend advanced [list [$inst getName] $clock_pins $own_pins]
   set macro_at [mean_arrival $clock_pins]
   set flops_at [mean_arrival $own_pins]
   puts $advance_report [format "%-34s %9.3f %9.3f %9.3f %7d" [$inst getName] $macro_at $flops_at \
     [expr {$flops_at - $macro_at}] [llength $own_pins]]
+}
+foreach name [lmap net [$block getNets] {$net getName}] {
+  if {[string match clknet_* $name]} {
+    remove_dead_tree [$block findNet $name]
+  }
 }
 puts $advance_report "\nclock buffers left without loads and removed: [llength $removed_tree_cells]"
 foreach name $removed_tree_cells {
@@ -336,6 +359,36 @@ detailed_placement
 check_placement -verbose
 
 # MACRO TRIM
+# The cell that drives the macro's clock pins takes the size of its kind that brings them nearest the target.
+proc size_driver {clock_pins target} {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $clock_pins 0]] -filter "direction == output"]]
+  set master [get_property $driver ref_name]
+  set sizes {}
+  foreach kind $::trim_sizes {
+    if {$master in $kind} {
+      set sizes $kind
+    }
+  }
+  if {![llength $sizes]} {
+    return
+  }
+  unset_dont_touch $driver
+  set best $master
+  set best_error [expr {abs([mean_arrival $clock_pins] - $target)}]
+  foreach size $sizes {
+    replace_cell $driver $size
+    estimate_parasitics -global_routing
+    set error [expr {abs([mean_arrival $clock_pins] - $target)}]
+    if {$error < $best_error} {
+      set best $size
+      set best_error $error
+    }
+  }
+  replace_cell $driver $best
+  set_dont_touch $driver
+  estimate_parasitics -global_routing
+}
+
 # The taps were timed on routes that their own new nets did not have yet. On fresh global routes after the
 # repair, delay cells bring each macro to its target, which only a later macro clock can reach.
 global_route -allow_congestion
@@ -352,8 +405,10 @@ foreach entry $advanced {
       incr delays [delay_loads $clock_pins $clock_pins $target macro_clock $cell_type $coarse]
     }
   }
-  puts $advance_report [format "%-34s %9.3f %9.3f %9.3f %6d" $name [mean_arrival $clock_pins] [mean_arrival $own_pins] \
-    [expr {[mean_arrival $own_pins] - [mean_arrival $clock_pins]}] $delays]
+  size_driver $clock_pins $target
+  puts $advance_report [format "%-34s %9.3f %9.3f %9.3f %6d %s" $name [mean_arrival $clock_pins] [mean_arrival $own_pins] \
+    [expr {[mean_arrival $own_pins] - [mean_arrival $clock_pins]}] $delays \
+    [get_property [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $clock_pins 0]] -filter "direction == output"]] ref_name]]
 }
 close $advance_report
 detailed_placement
@@ -384,7 +439,7 @@ foreach cell $read_flops {
 set slots_report [open $reports/free_fanout_slots.rpt w]
 puts $slots_report [format "%-30s %-10s %8s %8s %6s %5s" leaf place "x um" "y um" loads free]
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_clk_core [$inst getName]]} {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
     continue
   }
   set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]

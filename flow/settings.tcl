@@ -168,6 +168,10 @@ set delay_cell sg13g2_dlygate4sd3_1
 set trim_cell sg13g2_buf_1
 set trim_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_16}  ;# finer steps for the macro trim, each at least a buffer's own delay
 set free_slot_reach 200.0               ;# um around the register read mux
+set trim_sizes {
+  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}
 set macro_advance 0.8                   ;# macros ahead of their own capture and staging flops, slow corner
 set macro_tap_cell sg13g2_buf_16
 set macro_tap_reach 1500.0              ;# um from a macro's clock pin to the tree net that feeds it early
@@ -213,6 +217,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set max_fanout 8                        ;# Liberty's limit, which the new flops' clock leaves keep
 
 # ECO FIX
 set eco_setup_margin 0.0
