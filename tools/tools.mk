@@ -10,6 +10,8 @@ SYNTH_SCRIPTS = tools/synth.tcl
 # PLACE AND ROUTE
 PNR = laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
 PNR_OPTIONS = tools/layout_options.tcl
+# The ECO stage takes the patched netlist through this hook.
+ECO_HOOK = tools/eco_netlist.tcl
 
 # SIMULATION
 SIM = poppy
