@@ -105,6 +105,7 @@ gds: stage-finish
 signoff: gds
 	@status=0; signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Scan shift, four-state after reset and layout targets: every check runs even after one fails.
@@ -121,6 +122,90 @@ checks: stage-finish
 	echo "checks: layout targets"; \
 	if PNR="$(PNR)" tests/targets/check.sh $(LAYOUT) $(CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ECO REVISION LAYOUT
+# The ECO starts from the base's routed and fixed database, reads the patched netlist's difference and
+# writes only into its own build folder. The base's files are hashed before and compared after.
+ECO_LAYOUT = $(ECO_BUILD)/layout
+ECO_NETLIST = $(ECO_BUILD)/synth/$(TOP).v
+ECO_REPORTS = $(ECO_BUILD)/reports
+ECO_LIMIT = 300
+BASE_FILES = $(NETLIST) $(LAYOUT)/eco_fix.odb $(LAYOUT)/eco_fix.def $(LAYOUT)/finish.odb $(LAYOUT)/finish.def $(LAYOUT)/finish.gds
+
+define eco_unchanged
+mkdir -p $(ECO_BUILD)/$1 && \
+{ sha256sum $2 && echo "settings $3"; } > $(ECO_BUILD)/$1/inputs.new && \
+ls $4 > /dev/null 2>&1 && \
+cmp -s $(ECO_BUILD)/$1/inputs.new $(ECO_BUILD)/$1/inputs.sha256 && \
+rm $(ECO_BUILD)/$1/inputs.new && echo "eco $1: inputs unchanged"
+endef
+
+define eco_stamp
+mv $(ECO_BUILD)/$1/inputs.new $(ECO_BUILD)/$1/inputs.sha256
+endef
+
+# $(call eco_stage,STAGE,PREVIOUS): the base's fix and finish scripts on the ECO's database
+define eco_stage
+@$(call eco_unchanged,$1,$(ECO_LAYOUT)/$2.def flow/$1.tcl $(SDC) $(FLOW_SHARED),$(FLOW_THREADS),$(ECO_LAYOUT)/$1.odb) || { \
+    rm -f $(ECO_BUILD)/$1/inputs.sha256 && mkdir -p $(ECO_REPORTS)/$1 && \
+    FLOW_IN=$(ECO_LAYOUT)/$2.odb FLOW_OUT=$(ECO_LAYOUT)/$1 FLOW_SDC=constraints/func.sdc FLOW_REPORTS=$(ECO_REPORTS)/$1 \
+    FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/$1.tcl > $(ECO_BUILD)/$1/$1.log 2>&1 && \
+    test -s $(ECO_LAYOUT)/$1.odb && test -s $(ECO_LAYOUT)/$1.def && $(call eco_stamp,$1) && echo "eco $1: done"; } || \
+{ tail -20 $(ECO_BUILD)/$1/$1.log; exit 1; }
+endef
+
+.PHONY: eco-synth eco-layout eco-gds eco-signoff eco-checks
+
+eco-synth: eco-rtl
+	@$(call eco_unchanged,synth,$$(ls $(ECO_SRC)/rtl/*.sv) $(SDC) $(SYNTH_SCRIPTS) tools/tools.mk,,$(ECO_NETLIST)) || { \
+	    rm -f $(ECO_BUILD)/synth/inputs.sha256 && \
+	    SYNTH_OUT=$(ECO_BUILD)/synth SYNTH_SDC=constraints/func.sdc SYNTH_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" \
+	    SYNTH_PARAMETERS= SYNTH_UNITS= $(SYNTH) > $(ECO_BUILD)/synth/synth.log 2>&1 && \
+	    $(call eco_stamp,synth) && grep FLOW-040 $(ECO_BUILD)/synth/synth.log; } || \
+	{ tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+
+eco-layout: eco-synth stage-eco_fix
+	@mkdir -p $(ECO_LAYOUT) && sha256sum $(BASE_FILES) > $(ECO_BUILD)/base_before.sha256
+	@$(call eco_unchanged,eco,$(ECO_NETLIST) $(LAYOUT)/eco_fix.def flow/eco.tcl flow/netlist.tcl flow/eco_netlist.py $(ECO_HOOK) $(SDC) $(FLOW_SHARED),$(FLOW_THREADS),$(ECO_LAYOUT)/eco.odb) || { \
+	    rm -f $(ECO_BUILD)/eco/inputs.sha256 && mkdir -p $(ECO_REPORTS)/eco && \
+	    FLOW_IN=$(LAYOUT)/eco_fix.odb FLOW_OUT=$(ECO_LAYOUT)/base.v $(PNR) flow/netlist.tcl > $(ECO_BUILD)/eco/base_netlist.log 2>&1 && \
+	    python3 flow/eco_netlist.py $(ECO_LAYOUT)/base.v $(ECO_NETLIST) $(ECO_LAYOUT)/target.v > $(ECO_BUILD)/eco/target.log 2>&1 && \
+	    FLOW_IN=$(LAYOUT)/eco_fix.odb FLOW_OUT=$(ECO_LAYOUT)/eco FLOW_SDC=constraints/func.sdc FLOW_REPORTS=$(ECO_REPORTS)/eco \
+	    FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) FLOW_ECO_HOOK=$(ECO_HOOK) ECO_NETLIST=$(ECO_LAYOUT)/target.v \
+	    $(PNR) flow/eco.tcl > $(ECO_BUILD)/eco/eco.log 2>&1 && \
+	    test -s $(ECO_LAYOUT)/eco.odb && $(call eco_stamp,eco) && echo "eco: done"; } || \
+	{ cat $(ECO_BUILD)/eco/target.log; tail -20 $(ECO_BUILD)/eco/eco.log; exit 1; }
+	$(call eco_stage,eco_fix,eco)
+	$(call eco_stage,finish,eco_fix)
+
+eco-gds: eco-layout
+	python3 flow/gds.py $(ECO_LAYOUT)/finish.def $(ECO_LAYOUT)/finish.gds > $(ECO_BUILD)/finish/gds.log 2>&1 || \
+	{ tail -20 $(ECO_BUILD)/finish/gds.log; exit 1; }
+
+eco-signoff: eco-gds
+	@status=0; signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# Scan shift, four-state after reset, layout targets, the ECO's instance count and the base left unchanged
+ECO_CHECKS = $(ECO_BUILD)/verify
+
+eco-checks: eco-layout
+	@mkdir -p $(ECO_CHECKS); passed=0; failed=0; \
+	echo "eco checks: scan shift"; \
+	if FLOW_IN=$(ECO_LAYOUT)/finish.odb FLOW_OUT=$(ECO_CHECKS)/finish.v $(PNR) flow/netlist.tcl > $(ECO_CHECKS)/netlist.log 2>&1 && \
+	    tests/scan/check.sh $(ECO_CHECKS)/finish.v $(ECO_CHECKS)/scan; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "eco checks: four-state after reset"; \
+	if XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_OUT=$(ECO_CHECKS)/xcheck tests/xcheck/run.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "eco checks: layout targets"; \
+	if PNR="$(PNR)" TARGET_START=$(LAYOUT)/scan_swap.def tests/targets/check.sh $(ECO_LAYOUT) $(ECO_CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "eco checks: instances added, moved or resized"; \
+	if python3 flow/eco_count.py $(LAYOUT)/eco_fix.def $(ECO_LAYOUT)/finish.def $(ECO_LIMIT) > $(ECO_CHECKS)/eco_count.txt; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/eco_count.txt; \
+	echo "eco checks: base files unchanged by the ECO"; \
+	if sha256sum --quiet -c $(ECO_BUILD)/base_before.sha256; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "eco checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # HAND-OFF

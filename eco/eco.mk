@@ -10,9 +10,8 @@ ECO_INPUTS = $(sort $(wildcard rtl/*.sv rtl/reference/*.sv tb/*)) $(ECO_PATCHES)
 .PHONY: eco-rtl eco-bench eco-trace
 
 # A hunk that fails or needs fuzz fails the rule, so the patch must be made again on a changed base.
-eco-rtl: BUILD = $(ECO_BUILD)
 eco-rtl:
-	@$(call unchanged,src,$(ECO_INPUTS),,$(ECO_BUILD)/design.json) || { \
+	@$(call eco_unchanged,src,$(ECO_INPUTS),,$(ECO_BUILD)/design.json) || { \
 	    rm -f $(ECO_SRC)/inputs.sha256 $(ECO_BUILD)/design.json && rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && \
 	    cp -r rtl tb $(ECO_SRC)/ && \
 	    for patch in $(ECO_PATCHES); do \
@@ -20,7 +19,7 @@ eco-rtl:
 	        { echo "eco-rtl: $$patch does not apply to this base"; exit 1; }; \
 	    done && \
 	    sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' design.json > $(ECO_BUILD)/design.json && \
-	    $(call stamp,src) && echo "eco-rtl: patched copy in $(ECO_SRC)"; }
+	    $(call eco_stamp,src) && echo "eco-rtl: patched copy in $(ECO_SRC)"; }
 
 eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) --only lock,design,bench --out $(ECO_BUILD)/signoff/bench

@@ -6,11 +6,28 @@ related_clocks = [["clk_core", "clk_axi"]]
 # which writes the design file beside the copy.
 [vars]
 build = "build/twite_cce_eco"
+base = "build/twite_cce"
 
 [files]
 synth = "$build/synth/twite_cce.v"
 def = "$build/layout/finish.def"
 gds = "$build/layout/finish.gds"
+
+# FROZEN
+# The ECO is judged against the base layout it was built on: its clock tree, cells and their places, pins
+# and outline stay. Fill is placed again after the patch's cells, and the patch's flops join existing leaves.
+[frozen]
+start = "$base/layout/finish.def"
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+
+# ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 300
 
 # The layout is made with the kit's own LEF, whose via rules the platform's copy names otherwise.
 [platform]

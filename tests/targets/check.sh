@@ -5,7 +5,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 layout=$1
 out=$2
 mkdir -p "$out"
-export TARGET_DEF=$layout/finish.def TARGET_SPEF=$layout/finish.spef TARGET_START_DEF=$layout/scan_swap.def
+# TARGET_START names the start of another folder's layout, such as the base's for the ECO.
+export TARGET_DEF=$layout/finish.def TARGET_SPEF=$layout/finish.spef TARGET_START_DEF=${TARGET_START:-$layout/scan_swap.def}
 export TARGET_SDC=constraints/func.sdc
 sdc_files=$(ls constraints/*.sdc)
 

@@ -1,0 +1,232 @@
+source [file join [file dirname [info script]] settings.tcl]
+read_stage_input_modes
+source $rc_file
+set reports $::env(FLOW_REPORTS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# BASE CELLS
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [$inst getPlacementStatus]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Port that a clock pin is fed from, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+          set input [$inst findITerm A]
+        }
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+        }
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+global_route -start_incremental
+
+# NETLIST
+# The routed layout takes the patched netlist. Cells that still serve stay where they are, and the
+# patch's cells are placed beside the pins they join.
+source $::env(FLOW_ECO_HOOK)
+take_netlist $::env(ECO_NETLIST)
+
+set new_cells {}
+set new_flops {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]]} {
+    continue
+  }
+  lappend new_cells [$inst getName]
+  if {[dict exists $scan_twins [[$inst getMaster] getName]]} {
+    lappend new_flops [$inst getName]
+  }
+}
+set removed_cells {}
+foreach name [dict keys $base_cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed_cells $name
+  }
+}
+set report [open $reports/eco.rpt w]
+puts $report "cells added by the patch: [llength $new_cells], of them flops: [llength $new_flops]"
+puts $report "cells removed by the patch: [llength $removed_cells]"
+foreach name [lsort $removed_cells] {
+  puts $report "  removed $name"
+}
+
+# CLOCK LEAVES
+# Each new flop joins the nearest leaf of its own clock's tree that has a fanout slot left, which the
+# tree stage kept free, and never a macro's early tap.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [dict exists $base_cells [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+puts $report "\nclock leaves of the new flops"
+foreach name $new_flops {
+  set flop [$block findInst $name]
+  set clock_pin [$flop findITerm CLK]
+  set source [clock_source $clock_pin]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set net [output_net $leaf]
+    if {$net eq "NULL" || ![string match *_$source [$net getName]] || [input_count $net] >= $max_fanout} {
+      continue
+    }
+    set gap [distance $flop $leaf]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $source with a free fanout slot for $name"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts $report [format "  %-40s %-28s %6.1f um, %d loads" $name [$best getName] [expr {$best_distance / double($dbu)}] [input_count $best]]
+}
+
+# SCAN
+# Each new flop becomes its scan twin and joins the chain in front of the nearest scan flop of its clock.
+set scan_masters [dict values $scan_twins]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters && [dict exists $base_cells [$inst getName]]} {
+    lappend scan_flops $inst
+  }
+}
+puts $report "\nscan insertion"
+foreach name $new_flops {
+  set flop [$block findInst $name]
+  set connections {}
+  foreach iterm [$flop getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set location [$flop getLocation]
+  set master [dict get $scan_twins [[$flop getMaster] getName]]
+  odb::dbInst_destroy $flop
+  set flop [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach {pin net} $connections {
+    [$flop findITerm $pin] connect $net
+  }
+  $flop setLocation {*}$location
+  $flop setPlacementStatus PLACED
+
+  set source [clock_source [$flop findITerm CLK]]
+  set next ""
+  set next_distance 0
+  foreach other $scan_flops {
+    if {[clock_source [$other findITerm CLK]] ne $source} {
+      continue
+    }
+    set gap [distance $flop $other]
+    if {$next eq "" || $gap < $next_distance} {
+      set next $other
+      set next_distance $gap
+    }
+  }
+  if {$next eq ""} {
+    error "no scan flop of $source for $name"
+  }
+  set chain_net [[$next findITerm SCD] getNet]
+  set output [[$flop findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block ${name}_scan]
+    [$flop findITerm Q] connect $output
+  }
+  [$flop findITerm SCD] connect $chain_net
+  [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+  [$next findITerm SCD] disconnect
+  [$next findITerm SCD] connect $output
+  puts $report [format "  %-40s ahead of %s, %.1f um" $name [$next getName] [expr {$next_distance / double($dbu)}]]
+}
+close $report
+global_connect
+
+# LEGALIZE
+# The base cells are locked, so only the patch's cells move to legal sites.
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name] && [dict get $base_cells $name] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# ROUTE
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -droute_end_iter $route_iterations -verbose 1
+check_placement -verbose
+
+# The database is written before extraction, which drops the router's patches.
+write_stage_output
+
+# ROUTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(FLOW_OUT).spef
+read_spef $::env(FLOW_OUT).spef
+report_stage_timing $reports/eco_timing.rpt

@@ -1,0 +1,46 @@
+import re
+import sys
+
+# Run as: python3 flow/eco_count.py BASE.def ECO.def LIMIT
+# Counts the instances that the ECO added, removed, resized or moved against the routed base. Fill cells
+# are left out, since both layouts are filled anew after routing.
+base_path, eco_path, limit = sys.argv[1], sys.argv[2], int(sys.argv[3])
+FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(.*?);", re.M | re.S)
+PLACE = re.compile(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+
+
+def components(path):
+    text = open(path).read()
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS")
+    if start < 0 or end < 0:
+        sys.exit(f"{path}: no COMPONENTS section")
+    found = {}
+    for name, master, rest in COMPONENT.findall(text[start:end]):
+        if FILL.match(master):
+            continue
+        place = PLACE.search(rest)
+        found[name] = (master, place.groups() if place else None)
+    if not found:
+        sys.exit(f"{path}: no placed cells")
+    return found
+
+
+base = components(base_path)
+eco = components(eco_path)
+added = sorted(name for name in eco if name not in base)
+removed = sorted(name for name in base if name not in eco)
+resized = sorted(name for name in eco if name in base and eco[name][0] != base[name][0])
+moved = sorted(name for name in eco if name in base and eco[name][1] != base[name][1])
+
+for title, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+    print(f"{title}: {len(names)}")
+    for name in names:
+        master = eco[name][0] if name in eco else base[name][0]
+        print(f"  {name} {master}")
+# A cell resized in place is counted with the added and moved ones.
+changed = len(added) + len(moved) + len(set(resized) - set(moved))
+verdict = "PASS" if changed <= limit else "FAIL"
+print(f"{verdict}: {changed} instances added, moved or resized, limit {limit} ({len(removed)} removed)")
+sys.exit(0 if changed <= limit else 1)
