@@ -129,7 +129,9 @@ this order:
 4. the credit rule below allows it (otherwise the request is held),
 5. the DMA command queue has at least two free entries at the start of the
    cycle, and the prefetch request queue has one (otherwise the exchange is
-   marked pending).
+   marked pending). While any exchange is pending or an issue event is on
+   its way, an event other than an issue event needs six and three, so that
+   space is kept for the issue events.
 
 Every send needs this queue space, CMDRESP and IUs of one command included.
 A request that fails an earlier check is not tested against the later ones,
@@ -154,8 +156,12 @@ request while the acknowledgment is outstanding. A CMDRESP is never held.
 
 When a request could be sent but a queue lacks space, the exchange is marked
 pending. The chain sequencer later offers an issue event for it, which
-evaluates the decision again. A pending exchange is therefore never lost while
-``dma_cmd_ready`` is low, and completions and credits are still taken.
+evaluates the decision again with the space kept for it. A pending exchange is
+therefore never lost while ``dma_cmd_ready`` is low, and completions and
+credits are still taken. Once ``dma_cmd_ready`` is high again, the issue event
+of a pending exchange is evaluated within 32,808 ``clk_core`` cycles of the
+marking, counting only the cycles with ``dma_cmd_ready`` high, whatever the
+load (Twite-CCE specification, section Queues).
 
 When a request waits for a credit it is simply left in the context. The credit
 event that raises the pacing count sends it.

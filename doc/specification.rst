@@ -197,8 +197,9 @@ header with a bad type or length.
   exchange pending, in the ``pend`` context bit and in a 512-bit pending map
   in the chain sequencer. The chain sequencer offers an issue event for the
   exchange once entries free. That event clears ``pend`` and evaluates the
-  decision again, which sets it again if space is still short. Other events
-  leave ``pend`` as it is, so the map bit is set only when ``pend`` was clear.
+  decision again with queue space kept for it, so it is not marked again
+  (see Queues). Other events leave ``pend`` as it is, so the map bit is set
+  only when ``pend`` was clear.
 - A DATA request whose next CCW is still being fetched waits for the chain
   advance event that brings it.
 
@@ -286,19 +287,80 @@ Queues
      - set at P3, cleared when the scanner takes the bit for an issue event
 
 P3 writes a queue only while it has a free entry, which it knows from a count
-at the start of the cycle. Every send and chain move needs the same space
-(Twite-CCE interface, section Send rule), so the check is one flag
-(``queues_free``) computed in the cycle before. The free
-counts are taken at P3 and returned when an entry is read, so they already
-include requests that sit in P3's output register. With the reservation at P3
-and 8 entries, the queue does not limit the event rate. The sustained
-workload run reports the rate as ``event_rate_pct``, which must be 100.
+at the start of the cycle. Every send and chain move needs at most one send's
+worth of space, two DMA command entries and one prefetch request (Twite-CCE
+interface, section Send rule), so the check is one flag (``room_q``) computed
+in the cycle before from the counts, the kind of the event in P2 and the
+pending state. The send decision reads that flop and has no more logic than
+with a single threshold. The free counts are taken at P3 and returned when an
+entry is read, so they already include requests that sit in P3's output
+register. With the reservation at P3 and 8 entries, the queue does not limit
+the event rate. The sustained workload run reports the rate as
+``event_rate_pct``, which must be 100.
 
 The pending map is 16 groups of 32 bits. The scanner copies one group a cycle
-and searches the copy in the next, so every bit is visited once in 16 cycles.
-It takes at most one bit a visit, the lowest, and only while both queues have
-room and the previous issue event has been taken. A set and a clear of one bit
-in the same cycle leave it set, so the exchange is offered again.
+and searches the copy in the next. It stays on a group that holds a bit until
+it takes one and then moves on, so every group that holds a bit gives one
+issue event in each round. Inside a group it takes the first bit above the
+one it took last there, or the lowest bit when none lies above. A set and a
+clear of one bit in the same cycle leave it set, so the exchange is offered
+again.
+
+The scanner takes a bit only while both queues have room for one send
+(``queues_free``) and no other issue event is on its way. An issue event is on
+its way from the take until it has been evaluated at P3 (``issue_done``).
+While a bit is pending or an issue event is on its way (``issue_reserve``),
+every other event sees room only beyond two sends' worth, that is six free
+DMA command entries and three free prefetch requests. One send's worth is for
+the issue event on its way and one for the next take. So an issue event
+always finds room at P3, and the next take never waits for space that other
+events took after the previous one.
+
+An exchange that P3 marks pending is evaluated by its issue event within
+32,808 ``clk_core`` cycles of that marking, counting only the cycles in which
+``dma_cmd_ready`` is high. A DMA engine that keeps ``dma_cmd_ready`` low bounds
+nothing, since the DMA command queue then never drains. The bound holds at the
+worst legal load, which is:
+
+- all 512 exchanges pending at once, each with a split IU that needs two DMA
+  commands and a prefetch,
+- the header, credit and completion links and the close requests each
+  offering an event in every cycle, so that the chain sequencer's events are
+  granted only in every fifth cycle,
+- every port prefetch store full, an open waiting and an issue event ready,
+  so that the chain sequencer always has six candidates,
+- firmware writing OPEN back to back, each open reading the descriptor bank
+  that the head of the prefetch request queue is waiting for.
+
+It is derived as follows:
+
+- Takes. The bits between the group's last take and the exchange's own bit
+  are at most 31, and each is taken at most once before it, because a bit
+  that is set again lies behind the take. Before each take from its group,
+  each of the 15 other groups gives at most one. So at most 15 + 31 x 16 =
+  511 takes come before the exchange's own, which is the 512th.
+- Issue event. The arbiter grants the chain sequencer at least once in 5
+  cycles, and the chain sequencer's output loads a candidate at each grant
+  and takes each of its six candidates at least once in six loads. An issue
+  event is therefore loaded within 6 loads (30 cycles) of its take and
+  granted at the next load, 5 cycles later. It is evaluated at P3 3 cycles
+  after the grant, and the next take can follow in the cycle after that, 39
+  cycles after the previous take.
+- Prefetch space. Other events cannot take the last two free prefetch
+  requests, so the next take finds one unless none was read since the
+  previous take. The head of the prefetch request queue waits at most 6
+  loads (30 cycles) for its port's store to free an entry, and then at most
+  30 cycles for an open that holds its bank to be taken. The read follows
+  within 2 cycles once the bank is free, one of them for a descriptor write
+  that has waited, and reaches ``queues_free`` 2 cycles later. So the next
+  take follows within 30 + 30 + 4 = 64 cycles of the previous one.
+- DMA space. While ``dma_cmd_ready`` is high one DMA command entry returns in
+  every cycle, so the two entries for the next take return within 4 counted
+  cycles, well inside the 64.
+- Total. Takes therefore follow one another within 64 cycles. The map bit is
+  set 2 cycles after the marking, the exchange's take is at most the 512th
+  after that, and its issue event is evaluated within 38 cycles of its take,
+  which gives 2 + 512 x 64 + 38 = 32,808 cycles.
 
 Protocol models
 ---------------
@@ -397,11 +459,16 @@ interface now states these readings:
 - posting that does not wait for an outstanding prefetch,
 - a completion of another generation dropped and counted in every state.
 
-Two readings of the pipeline model differ from the RTL. In the model every
+Three readings of the models differ from the RTL. In the pipeline model every
 event clears the pending flag and sets it again if space is still short, and
 the issue event is offered once the DMA request queue is empty. In the RTL
 only the issue event clears ``pend``, and the scanner offers it once both
-queues have room (see Queues). The model keeps firmware from reopening an
+queues have room and no other issue event is on its way (see Queues). In both
+models every event needs one send's worth of queue space, while in the RTL an
+event other than the issue event needs two sends' worth whenever an exchange
+is pending. The reserve only turns some sends into pending marks, which the
+issue events then serve within the bound given under Queues, so the models
+were not changed. The model keeps firmware from reopening an
 exchange while a command or prefetch of the generation it would take is
 outstanding, which is the first obligation under Generations. It lets the
 FC-2 block send DATA at any time.

@@ -38,6 +38,8 @@ module cce_chain_seq #(
   input  logic         pend_set_valid,
   input  logic [8:0]   pend_set_xid,
   input  logic         queues_free,
+  output logic         issue_reserve,  // a bit is pending or an issue event is out
+  input  logic         issue_done,     // an issue event has passed P3
 
   // DMA LINKS
   output logic         dma_cmd_valid,
@@ -342,57 +344,80 @@ module cce_chain_seq #(
   // PENDING MAP
   // ---------------------------------------------------------------
   logic [15:0][31:0] pending;
-  logic [3:0]        scan_group;
-  logic [31:0]       scan_word;
+  logic [15:0][4:0]  start;          // bit after the last one taken, per group
+  logic [3:0]        copy_group;
   logic [3:0]        word_group;
+  logic [31:0]       scan_word;
+  logic [4:0]        scan_start;
   logic              scan_found;
   logic [4:0]        scan_bit;
   logic              scan_take;
+  logic              scan_hold;
   logic              issue_valid;
+  logic              issue_busy;     // from the take to the evaluation at P3
   logic [8:0]        issue_xid;
   logic              issue_taken;
 
-  // One group a cycle is copied into scan_word and searched in the next, so
-  // every bit is visited once in 16 cycles and the search never sees a clear of its own group.
+  // One group a cycle is copied into scan_word and searched in the next. The
+  // scanner stays on a group that holds a bit until it takes one, and then
+  // moves on, so the search never sees a clear of its own group and every
+  // group with a bit gets one issue event in each round.
+  assign scan_hold  = scan_found & ~scan_take;
+  assign copy_group = scan_hold ? word_group : word_group + 4'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_group <= 4'd0;
       word_group <= 4'd0;
       scan_word  <= 32'd0;
+      scan_start <= 5'd0;
     end else begin
-      scan_group <= scan_group + 4'd1;
-      word_group <= scan_group;
-      scan_word  <= pending[scan_group];
+      word_group <= copy_group;
+      scan_word  <= pending[copy_group];
+      scan_start <= start[copy_group];
     end
   end
 
+  // Round robin inside the group, from the bit after the last one taken
   always_comb begin
-    scan_found = 1'b0;
-    scan_bit   = 5'd0;
+    logic [31:0] upper;
+    logic [4:0]  upper_bit;
+    logic [4:0]  lowest_bit;
+    upper      = scan_word & (~32'd0 << scan_start);
+    upper_bit  = 5'd0;
+    lowest_bit = 5'd0;
     for (int i = 31; i >= 0; i--) begin
+      if (upper[i]) begin
+        upper_bit = 5'(i);
+      end
       if (scan_word[i]) begin
-        scan_found = 1'b1;
-        scan_bit   = 5'(i);
+        lowest_bit = 5'(i);
       end
     end
+    scan_found = |scan_word;
+    scan_bit   = (|upper) ? upper_bit : lowest_bit;
   end
 
-  // Offer an issue event only while both request queues have room for it.
-  assign scan_take = scan_found & queues_free & (~issue_valid | issue_taken);
+  // Only one issue event is out at a time, and the pipeline keeps queue space
+  // back from other events meanwhile, so the issue event always finds room at P3.
+  assign scan_take     = scan_found & queues_free & (~issue_busy | issue_done);
+  assign issue_reserve = issue_busy | (|pending);
 
   generate
     for (g = 0; g < 16; g++) begin : gen_pending
       logic        group_clock;
       logic [31:0] group_word;
+      logic [4:0]  group_start;
+      logic        taken_here;
       logic [31:0] set_bits;
       logic [31:0] clear_bits;
 
+      assign taken_here = scan_take && word_group == 4'(g);
       assign set_bits   = (pend_set_valid && pend_set_xid[8:5] == 4'(g)) ? (32'd1 << pend_set_xid[4:0]) : 32'd0;
-      assign clear_bits = (scan_take && word_group == 4'(g)) ? (32'd1 << scan_bit) : 32'd0;
+      assign clear_bits = taken_here ? (32'd1 << scan_bit) : 32'd0;
 
       cce_clock_gate u_gate (
         .clk_in  (clk),
-        .enable  (|set_bits | |clear_bits),
+        .enable  (|set_bits | taken_here),
         .scan_en (scan_en),
         .clk_out (group_clock)
       );
@@ -400,24 +425,35 @@ module cce_chain_seq #(
       // A set and a clear of one bit in one cycle leave it set, so the exchange is offered again.
       always_ff @(posedge group_clock or negedge rst_n) begin
         if (!rst_n) begin
-          group_word <= 32'd0;
+          group_word  <= 32'd0;
+          group_start <= 5'd0;
         end else begin
           group_word <= (group_word & ~clear_bits) | set_bits;
+          if (taken_here) begin
+            group_start <= scan_bit + 5'd1;
+          end
         end
       end
 
       assign pending[g] = group_word;
+      assign start[g]   = group_start;
     end
   endgenerate
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+      issue_busy  <= 1'b0;
     end else begin
       if (scan_take) begin
         issue_valid <= 1'b1;
       end else if (issue_taken) begin
         issue_valid <= 1'b0;
+      end
+      if (scan_take) begin
+        issue_busy <= 1'b1;
+      end else if (issue_done) begin
+        issue_busy <= 1'b0;
       end
     end
   end

@@ -41,6 +41,8 @@ module cce_ctx_pipe #(
   output logic         pend_set_valid,
   output logic [8:0]   pend_set_xid,
   output logic         queues_free,
+  input  logic         issue_reserve,
+  output logic         issue_done,
 
   // STATUS UNIT
   output logic         stat_reserve,
@@ -501,6 +503,7 @@ module cce_ctx_pipe #(
   // ---------------------------------------------------------------
   logic [3:0] dma_free;
   logic [3:0] pf_free;
+  logic       room_q;
 
   // Context fields
   logic [1:0]  state;
@@ -756,7 +759,7 @@ module cce_ctx_pipe #(
     end
 
     evaluate = (state == ST_OPEN) & flags[0];
-    room     = queues_free;
+    room     = room_q;
 
     // SHALLOW DECISION TERMS
     move_wanted  = evaluate & (cur_res == 16'd0) & cur_flag[0] & nxt_vld;
@@ -892,6 +895,7 @@ module cce_ctx_pipe #(
       open_done       <= 1'b0;
       open_ok         <= 1'b0;
       close_done      <= 1'b0;
+      issue_done      <= 1'b0;
     end else begin
       result_valid    <= e3_valid;
       dma_req0_valid  <= e3_valid & send;
@@ -904,6 +908,7 @@ module cce_ctx_pipe #(
       open_done       <= e3_valid & open_done_next;
       open_ok         <= e3_valid & open_ok_next;
       close_done      <= e3_valid & close_done_next;
+      issue_done      <= e3_valid & kind[K_ISSUE];
     end
   end
 
@@ -930,16 +935,23 @@ module cce_ctx_pipe #(
   assign dma_free_next = dma_free - dma_taken + {3'd0, dma_credit};
   assign pf_free_next  = pf_free - pf_taken + {3'd0, pf_credit};
 
-  // The send decision reads the space flag straight from its flop, so the count compare stays out of the loop.
+  // The send decision reads its room straight from a flop, so the count
+  // compares stay out of the loop. While an exchange is pending or an issue
+  // event is on its way, every other event sees room only beyond two sends'
+  // worth (four commands and two prefetches), one for the issue event on its
+  // way and one for the next.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dma_free    <= 4'd8;
       pf_free     <= 4'(PF_REQ_DEPTH);
       queues_free <= 1'b1;
+      room_q      <= 1'b1;
     end else begin
       dma_free    <= dma_free_next;
       pf_free     <= pf_free_next;
       queues_free <= (dma_free_next >= 4'd2) & (pf_free_next >= 4'd1);
+      room_q      <= (e2_kind[K_ISSUE] | ~issue_reserve) ? (dma_free_next >= 4'd2) & (pf_free_next >= 4'd1)
+                                                          : (dma_free_next >= 4'd6) & (pf_free_next >= 4'd3);
     end
   end
 

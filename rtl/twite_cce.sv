@@ -80,6 +80,8 @@ module twite_cce #(
   logic         pend_set_valid;
   logic [8:0]   pend_set_xid;
   logic         queues_free;
+  logic         issue_reserve;
+  logic         issue_done;
   logic         core_ready;
 
   // STATUS QUEUE
@@ -215,6 +217,8 @@ module twite_cce #(
     .pend_set_valid  (pend_set_valid),
     .pend_set_xid    (pend_set_xid),
     .queues_free     (queues_free),
+    .issue_reserve   (issue_reserve),
+    .issue_done      (issue_done),
     .stat_reserve    (stat_reserve),
     .stat_release    (stat_release),
     .stat_post_valid (stat_post_valid),
@@ -259,6 +263,8 @@ module twite_cce #(
     .pend_set_valid  (pend_set_valid),
     .pend_set_xid    (pend_set_xid),
     .queues_free     (queues_free),
+    .issue_reserve   (issue_reserve),
+    .issue_done      (issue_done),
     .dma_cmd_valid   (dma_cmd_valid),
     .dma_cmd_ready   (dma_cmd_ready),
     .dma_cmd_data    (dma_cmd_data),

@@ -41,6 +41,8 @@ module cce_ctx_pipe #(
   output logic         pend_set_valid,
   output logic [8:0]   pend_set_xid,
   output logic         queues_free,
+  input  logic         issue_reserve,
+  output logic         issue_done,
 
   // STATUS UNIT
   output logic         stat_reserve,
@@ -449,6 +451,7 @@ module cce_ctx_pipe #(
   // ---------------------------------------------------------------
   logic [3:0] dma_free;
   logic [3:0] pf_free;
+  logic       reserve_q;             // queue space is kept for issue events
 
   // Context fields
   logic [1:0]  state;
@@ -676,7 +679,8 @@ module cce_ctx_pipe #(
     end
 
     evaluate = (state == ST_OPEN) & ~kind[K_CLEAR] & ~kind[K_CLOSE] & ~(kind[K_HDR] & hdr_malformed);
-    room     = (dma_free >= 4'd2) & (pf_free >= 4'd1);
+    room     = (kind[K_ISSUE] | ~reserve_q) ? (dma_free >= 4'd2) & (pf_free >= 4'd1)
+                                                : (dma_free >= 4'd6) & (pf_free >= 4'd3);
 
     // CHAIN MOVE
     move_wanted = evaluate & (cur_res == 16'd0) & cur_flag[0] & nxt_vld;
@@ -792,6 +796,7 @@ module cce_ctx_pipe #(
       open_done       <= 1'b0;
       open_ok         <= 1'b0;
       close_done      <= 1'b0;
+      issue_done      <= 1'b0;
     end else begin
       result_valid    <= e3_valid;
       dma_req0_valid  <= e3_valid & send;
@@ -804,6 +809,7 @@ module cce_ctx_pipe #(
       open_done       <= e3_valid & open_done_next;
       open_ok         <= e3_valid & open_ok_next;
       close_done      <= e3_valid & close_done_next;
+      issue_done      <= e3_valid & kind[K_ISSUE];
     end
   end
 
@@ -829,11 +835,13 @@ module cce_ctx_pipe #(
       dma_free    <= 4'd8;
       pf_free     <= 4'(PF_REQ_DEPTH);
       queues_free <= 1'b0;
+      reserve_q   <= 1'b0;
     end else begin
       dma_free    <= dma_free - dma_taken + {3'd0, dma_credit};
       pf_free     <= pf_free - pf_taken + {3'd0, pf_credit};
       queues_free <= (dma_free - dma_taken + {3'd0, dma_credit} >= 4'd2)
                    & (pf_free - pf_taken + {3'd0, pf_credit} >= 4'd1);
+      reserve_q   <= issue_reserve;
     end
   end
 
