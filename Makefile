@@ -108,7 +108,7 @@ signoff: gds
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
-# Scan shift, four-state after reset and layout targets: every check runs even after one fails.
+# Scan shift, four-state after reset, launch flops, layout targets: every check runs even after one fails.
 CHECKS = build/verify/checks
 
 .PHONY: checks
@@ -119,6 +119,8 @@ checks: stage-finish
 	    tests/scan/check.sh $(CHECKS)/finish.v $(CHECKS)/scan; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "checks: four-state after reset"; \
 	if tests/xcheck/run.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "checks: launch flops between clock edges"; \
+	if tools/launch_check.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "checks: layout targets"; \
 	if PNR="$(PNR)" tests/targets/check.sh $(LAYOUT) $(CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "checks: $$passed passed, $$failed failed"; \
@@ -188,7 +190,7 @@ eco-signoff: eco-gds
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-# Scan shift, four-state after reset, layout targets, the ECO's instance count and the base left unchanged
+# The same for the ECO, with its equivalence to the patched RTL, its instance count and the base left unchanged
 ECO_CHECKS = $(ECO_BUILD)/verify
 
 eco-checks: eco-layout
@@ -198,8 +200,17 @@ eco-checks: eco-layout
 	    tests/scan/check.sh $(ECO_CHECKS)/finish.v $(ECO_CHECKS)/scan; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "eco checks: four-state after reset"; \
 	if XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_OUT=$(ECO_CHECKS)/xcheck tests/xcheck/run.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "eco checks: launch flops between clock edges"; \
+	if LAUNCH_RTL=$(ECO_SRC)/rtl LAUNCH_TB=$(ECO_SRC)/tb LAUNCH_OUT=$(ECO_CHECKS)/launch tools/launch_check.sh; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "eco checks: layout targets"; \
 	if PNR="$(PNR)" TARGET_START=$(LAYOUT)/scan_swap.def tests/targets/check.sh $(ECO_LAYOUT) $(ECO_CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "eco checks: equivalence with the patched RTL"; \
+	mkdir -p $(ECO_CHECKS)/equivalence; \
+	if EQUIV_DEF=$(ECO_LAYOUT)/finish.def EQUIV_NETLIST=$(ECO_CHECKS)/equivalence/finish.v $(EQUIV_NETLIST_OF) \
+	    > $(ECO_CHECKS)/equivalence/netlist.log 2>&1 && \
+	    EQUIV_RTL=$(ECO_SRC)/rtl $(EQUIV) $(ECO_CHECKS)/equivalence/finish.v $(ECO_BUILD)/synth/stages $(ECO_CHECKS)/equivalence/work; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "eco checks: instances added, moved or resized"; \
 	if python3 flow/eco_count.py $(LAYOUT)/eco_fix.def $(ECO_LAYOUT)/finish.def $(ECO_LIMIT) > $(ECO_CHECKS)/eco_count.txt; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/eco_count.txt; \
@@ -217,23 +228,30 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_VIEWS = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_scan_shift.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
 
-.PHONY: handoff
-handoff: stage-finish
-	@test $(LAYOUT)/finish.gds -nt $(LAYOUT)/finish.def || { echo "handoff: the GDS is older than the layout, run make gds"; exit 1; }
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS) && cp $(LAYOUT)/finish.gds $(HANDOFF)/$(TOP).gds
-	@FLOW_IN=$(LAYOUT)/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF) FLOW_THREADS=$(FLOW_THREADS) \
-	    FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/views.log 2>&1 || \
-	{ tail -20 $(HANDOFF_LOGS)/views.log; exit 1; }
-	@for corner in $(HANDOFF_CORNERS); do \
-	    FLOW_IN=$(LAYOUT)/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
-	    FLOW_REPORTS=$(HANDOFF_LOGS) FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) \
-	    $(PNR) flow/handoff_corner.tcl > $(HANDOFF_LOGS)/$$corner.log 2>&1 || \
-	    { tail -20 $(HANDOFF_LOGS)/$$corner.log; exit 1; }; \
-	done
-	@missing=0; for view in $(HANDOFF_VIEWS); do \
-	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view missing or empty"; missing=$$((missing + 1)); }; \
-	done; \
-	test $$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+# $(call write_handoff,LAYOUT,HANDOFF,LOGS)
+define write_handoff
+@test $1/finish.gds -nt $1/finish.def || { echo "handoff: the GDS in $1 is older than the layout, run make gds"; exit 1; }
+@rm -rf $2 && mkdir -p $2 $3 && cp $1/finish.gds $2/$(TOP).gds
+@FLOW_IN=$1/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$2 FLOW_THREADS=$(FLOW_THREADS) \
+    FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/handoff.tcl > $3/views.log 2>&1 || \
+{ tail -20 $3/views.log; exit 1; }
+@for corner in $(HANDOFF_CORNERS); do \
+    FLOW_IN=$1/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$2 HANDOFF_CORNER=$$$$corner \
+    FLOW_REPORTS=$3 FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) \
+    $(PNR) flow/handoff_corner.tcl > $3/$$$$corner.log 2>&1 || \
+    { tail -20 $3/$$$$corner.log; exit 1; }; \
+done
+@missing=0; for view in $(HANDOFF_VIEWS); do \
+    test -s $2/$$$$view || { echo "handoff: $$$$view missing or empty in $2"; missing=$$$$((missing + 1)); }; \
+done; \
+test $$$$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $2"
+endef
+
+# Both revisions' views, each in its own folder
+.PHONY: handoff eco-handoff
+handoff: gds eco-gds
+	$(call write_handoff,$(LAYOUT),$(HANDOFF),$(HANDOFF_LOGS))
+	$(call write_handoff,$(ECO_LAYOUT),$(ECO_BUILD)/handoff,$(ECO_REPORTS)/handoff)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -63,6 +63,17 @@ proc output_net {inst} {
   return "NULL"
 }
 
+# A leaf that also feeds a buffer, such as a macro's early tap, or a clock gate is not a register leaf.
+proc drives_flops_only {net} {
+  set flops [concat [dict keys $::scan_twins] [dict values $::scan_twins]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $flops} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc input_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -107,7 +118,7 @@ foreach name [lsort $removed_cells] {
 
 # CLOCK LEAVES
 # Each new flop joins the nearest leaf of its own clock's tree that has a fanout slot left, which the
-# tree stage kept free, and never a macro's early tap.
+# tree stage kept free, and that drives flops alone, never a macro's early tap.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]] && [dict exists $base_cells [$inst getName]]} {
@@ -123,7 +134,8 @@ foreach name $new_flops {
   set best_distance 0
   foreach leaf $leaves {
     set net [output_net $leaf]
-    if {$net eq "NULL" || ![string match *_$source [$net getName]] || [input_count $net] >= $max_fanout} {
+    if {$net eq "NULL" || ![string match *_$source [$net getName]] || [input_count $net] >= $max_fanout ||
+        ![drives_flops_only $net]} {
       continue
     }
     set gap [distance $flop $leaf]
