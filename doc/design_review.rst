@@ -405,3 +405,118 @@ Checks that held
   old or the new word.
 - Resets, area and pins. The reset lengths, the area and the pin figures
   agree with the specification.
+
+Review of the reset assertion and the pending bound
+---------------------------------------------------
+
+Two late changes were reviewed by working cases through them: the reset
+assertion through the synchronizers (Twite-CCE specification, section Resets,
+and Twite-CCE interface, section Clocks, resets and test) and the bound on the
+wait of a pending exchange (Twite-CCE specification, section Queues, and
+Twite-CCE interface, section Send rule). These cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The Twite-CCE integration notes, section Resets, still give 8
+       ``clk_core`` and 4 ``clk_axi`` cycles and say that only the release
+       is synchronized. An integrator who holds ``rst_core_n`` for 8 cycles
+       is below the interface's 11. One who stops ``clk_core`` while the pin
+       is low expects the core to be cleared, but the domain now enters
+       reset only on edges of its own clock.
+     - medium
+     - Give 11 ``clk_core`` and 7 ``clk_axi`` cycles in the integration
+       notes, and state that assertion and release both pass the
+       synchronizers and that both clocks must run for the whole minimum
+       length.
+     - ``+test=reset_sweep`` holds the new lengths. The notes themselves
+       are checked by no run.
+   * - 2
+     - Power-up with ``rst_core_n`` low before ``clk_core`` runs. The flops
+       come up at random, and ``dma_cmd_valid`` (with random
+       ``dma_cmd_data``), ``hdr_ready``, ``crd_ready`` and
+       ``dma_cpl_ready`` can be high at the first two ``clk_core`` edges.
+       ``axi_bvalid``, ``axi_rvalid``, the AXI readies and ``irq`` behave
+       the same way on ``clk_axi``. The asynchronous assertion had cleared
+       them as soon as the pin fell, and no document says that they are now
+       undefined until the second edge.
+     - low
+     - State in the interface and the integration notes that these outputs
+       are undefined until the second edge of their own clock with the pin
+       low, so the FC-2 block, the DMA engine and the AXI4-Lite master must
+       be in reset or ignore them until then. The RTL stays as it is,
+       because clearing the outputs from the pin would bring back the
+       mid-cycle change of the second review, case 6.
+     - four-state simulation started with both clocks stopped and both
+       pins low, with every control output known after the second edge of
+       its clock
+   * - 3
+     - The chip drives the AXI4-Lite interconnect's ARESETn and
+       ``rst_axi_n`` from one net while a read response waits. After the
+       fall, ``axi_rvalid`` stays high at the first two ``clk_axi`` edges
+       (three if the first stage goes metastable), although a slave must
+       hold RVALID and BVALID low during reset (AMBA AXI and ACE Protocol
+       Specification, section Reset).
+     - low
+     - None needed in the RTL. A master in reset takes no response, and the
+       valids are low after the third edge at the latest, long before a
+       7-cycle pulse ends. The interface and the integration notes should state this
+       exception, so that a protocol checker on the interconnect can allow
+       for it.
+     - ``+test=reset_axi`` (readies, valids and ``irq`` idle two edges
+       after the fall)
+   * - 4
+     - The reserve does not start and end where the documents put it. In
+       cycle m, with no other exchange pending, exchange A meets 1 free DMA
+       command entry at P3 and is marked pending. In cycle m + 1 exchange B, with one command to send,
+       finds 2 free entries. The interface asks for six because an exchange
+       is pending, but ``room_q`` was set in cycle m, before A's map bit
+       (set in m + 2), so B is sent. At the other end, the events at P3 one
+       and two cycles after the last issue event's P3 still need six and
+       three, because ``issue_busy`` clears after ``issue_done`` and
+       ``room_q`` is a flop. A model built from the interface keeps B
+       waiting for an issue event, up to 32,808 cycles, while the RTL
+       sends it at once.
+     - medium
+     - State the window as the RTL has it. An event at P3 needs six and
+       three when, in the cycle before, a map bit was set or an issue event
+       was out. That runs from the third cycle after a marking to the
+       second cycle after the last issue event's P3. The specification's
+       "until it has been evaluated at P3" needs the same correction.
+     - ``+test=backpressure`` needs a directed case that sends on a second
+       exchange one and two cycles after a marking and after an issue
+       event's P3
+   * - 5
+     - In the specification's derivation of the 32,808 cycles, the
+       prefetch step does not add up to its 64 cycles. The port's reserved
+       count falls only on the edge after ``taken_q``, so a port head taken
+       at the sixth load (cycle 30) frees its store for a read at cycle 32
+       at the earliest. The step's "within 2 cycles once the bank is free"
+       also holds only because the core takes one register access at a
+       time. Otherwise a forced descriptor write could take the bank's one
+       free cycle, and the next OPEN could reserve the bank again in the
+       cycle after.
+     - low
+     - Text only. Add the two cycles and the reason for the 2. The bound
+       still holds, because the port head and the open are candidates of
+       one round robin. After the port head is taken, an open that holds
+       the bank is taken within four loads (the issue event has already
+       gone). The longest take interval we found under the stated load is
+       about 54 cycles.
+     - ``+test=pending_bound``
+
+We also worked pulses of exactly 11 and 7 cycles and of 10 and 6, a fall one
+setup time before an edge, a reset of each domain during a register access, a
+STAT_POP removal and a DMA command handshake, test_mode entry and exit, all 512
+exchanges pending, STATUS and CLOSE while an issue event is in flight, a reopen
+while the map bit is set, ``dma_cmd_ready`` held low, the 7-cycle latency and
+the one-event-per-cycle rate with the reserve in force, and the bound's
+arithmetic (511 takes ahead, 39 cycles per issue event, 2 + 512 x 64 + 38), and
+these held.
