@@ -19,6 +19,8 @@ gds = "$build/layout/finish.gds"
 [frozen]
 start = "$base/layout/finish.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["u_ctx_pipe.held_count*", "u_ctx_pipe.held_pulse*", "_18017_", "_18029_", "_18905_", "_18920_", "_19051_", "remap46617", "remap46618"]
+reason = "the patch's nine flops (the held count and its pulse) join existing clk_core leaves, and the seven gates that the patched netlist replaces leave the base logic; the ECO stage's report (eco.rpt) lists both"
 
 # ECO TARGETS
 [[goal]]
