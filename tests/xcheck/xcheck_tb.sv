@@ -8,7 +8,11 @@ module tb;
   logic rst_core_n = 1'b0;
   logic rst_axi_n = 1'b0;
 
+  // Both clocks stay stopped with both reset pins low until CLOCK_START, as at power-up.
+  localparam real CLOCK_START = 40.0;
+
   initial begin
+    #(CLOCK_START);
     forever begin
       #(period_ns / 2.0);
       clk_core = 1'b1;
@@ -78,6 +82,50 @@ module tb;
                  axi_bresp, axi_arready, axi_rvalid, axi_rresp, irq);
       end
     end
+  end
+
+  // POWER-UP WITH THE PINS LOW
+  // The flops come up unknown and each reset reaches its domain through the two-stage synchronizer,
+  // so an output is defined only from the second edge of its own clock. Outputs sampled at an edge
+  // hold what the edge before set, hence the count of edges already seen.
+  localparam int ASSERT_EDGES = 2;
+  int core_edges = 0;
+  int axi_edges = 0;
+  int early_core = 0;
+  int early_axi = 0;
+  int unknown_before = 0;
+
+  always @(posedge clk_core) begin
+    if (!judge && core_edges >= ASSERT_EDGES) begin
+      early_core++;
+      if ($isunknown({hdr_ready, crd_ready, dma_cmd_valid, dma_cpl_ready}) ||
+          (dma_cmd_valid === 1'b1 && $isunknown(dma_cmd_data))) begin
+        bad++;
+        if (bad <= 10)
+          $error("unknown core output %0d clk_core edges into reset at %0t: hdr_ready %b crd_ready %b dma_cmd_valid %b dma_cpl_ready %b",
+                 core_edges, $time, hdr_ready, crd_ready, dma_cmd_valid, dma_cpl_ready);
+      end
+    end else if (!judge && $isunknown({hdr_ready, crd_ready, dma_cmd_valid, dma_cpl_ready})) begin
+      unknown_before++;
+    end
+    core_edges++;
+  end
+
+  always @(posedge clk_axi) begin
+    if (!judge && axi_edges >= ASSERT_EDGES) begin
+      early_axi++;
+      if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp, irq}) ||
+          (axi_rvalid === 1'b1 && $isunknown(axi_rdata))) begin
+        bad++;
+        if (bad <= 10)
+          $error("unknown AXI output %0d clk_axi edges into reset at %0t: aw %b w %b b %b/%b ar %b r %b/%b irq %b",
+                 axi_edges, $time, axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid,
+                 axi_rresp, irq);
+      end
+    end else if (!judge && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp, irq})) begin
+      unknown_before++;
+    end
+    axi_edges++;
   end
 
   // STIMULUS
@@ -162,6 +210,12 @@ module tb;
     axi_read(16'h0024);
     axi_write(16'h0014, 32'd3);
     repeat (100) @(posedge clk_core);
+    $display("power-up: %0d clk_core and %0d clk_axi edges checked with reset low, %0d edges before the second with an unknown output",
+             early_core, early_axi, unknown_before);
+    if (!$test$plusargs("no_reset") && (early_core == 0 || early_axi == 0)) begin
+      bad++;
+      $error("XCHECK FAIL: no edge with reset low was checked");
+    end
     if (bad == 0) $display("XCHECK PASS: %0d cycles with every control output known", cycles);
     else $error("XCHECK FAIL: %0d cycles with an unknown control output", bad);
     $finish;
