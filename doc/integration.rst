@@ -141,17 +141,50 @@ Resets
      - minimum length
      - note
    * - ``rst_core_n``
-     - 8 ``clk_core`` cycles
+     - 11 ``clk_core`` cycles
      - the block writes all 512 contexts CLOSED after release and raises no
        ready before that
    * - ``rst_axi_n``
-     - 4 ``clk_axi`` cycles
+     - 7 ``clk_axi`` cycles
      - clears the register slave, CTRL and ``irq``, and the streaming links
        go on
 
-Both resets are active low and asynchronous. They may be asserted at any time,
-alone or together, and both clocks must run while either is asserted. The
-block synchronizes their release itself, so no synchronizer is needed outside.
+Both resets are active low. They may be asserted and released at any time,
+alone or together. The block passes each pin through a two-stage synchronizer
+on its own domain's clock, for the assertion as well as the release, so no
+synchronizer is needed outside. Both clocks must run throughout a reset of
+either domain, because a domain enters and leaves reset only on edges of its
+own clock, and the other domain must see a copy of that reset on edges of its
+clock. A domain whose clock is stopped while its pin is low is not cleared.
+
+A domain enters reset just after the second edge of its clock after the pin
+falls, or the third where the synchronizer's first stage goes metastable.
+Until then its outputs keep their values and its links go on. A neighbor
+therefore sees an output change only just after an edge of that output's own
+clock (``clk_core`` for the streaming links, ``clk_axi`` for the AXI4-Lite
+outputs and ``irq``). A transfer at the two or three edges before the domain
+is in reset still completes, and what it carried into the block is lost with
+the reset.
+
+At power-up the flops come up in random states, and a domain whose pin is low
+is not in reset until its clock has run. So ``dma_cmd_valid`` (with random
+``dma_cmd_data``), ``hdr_ready``, ``crd_ready`` and ``dma_cpl_ready`` can be
+high at the first two or three ``clk_core`` edges, and the AXI4-Lite readies
+and valids and ``irq`` at the first two or three ``clk_axi`` edges. The FC-2
+block, the DMA engine, the AXI4-Lite master and the receiver of ``irq`` must
+ignore these outputs until the block's clocks have run for three edges each
+with the reset pins low, or hold their own side in reset at least as long. The
+pins must then stay low for the minimum lengths above, counted in cycles of
+running clocks. We accept this at power-up to keep every output change on an
+edge of its own clock (Twite-CCE specification, section Resets).
+
+If the AXI4-Lite interconnect's ARESETn and ``rst_axi_n`` are one net,
+``axi_bvalid`` or ``axi_rvalid`` of a waiting response stays high for two or
+three ``clk_axi`` edges into the reset (Twite-CCE interface, section Clocks,
+resets and test). A protocol checker on that link must allow it, and the
+master must drop any response that it sees while it is itself in reset. Where
+that cannot be allowed, ``rst_axi_n`` must fall at least three ``clk_axi``
+edges before ARESETn.
 
 The DMA engine must be reset or drained together with ``rst_core_n``.
 Generations restart at 0 after the core reset, so a completion of the previous

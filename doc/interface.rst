@@ -129,9 +129,8 @@ this order:
 4. the credit rule below allows it (otherwise the request is held),
 5. the DMA command queue has at least two free entries at the start of the
    cycle, and the prefetch request queue has one (otherwise the exchange is
-   marked pending). While any exchange is pending or an issue event is on
-   its way, an event other than an issue event needs six and three, so that
-   space is kept for the issue events.
+   marked pending). While the reserve for issue events is in force (see
+   below), an event other than an issue event needs six and three.
 
 Every send needs this queue space, CMDRESP and IUs of one command included.
 A request that fails an earlier check is not tested against the later ones,
@@ -162,6 +161,18 @@ credits are still taken. Once ``dma_cmd_ready`` is high again, the issue event
 of a pending exchange is evaluated within 32,808 ``clk_core`` cycles of the
 marking, counting only the cycles with ``dma_cmd_ready`` high, whatever the
 load (Twite-CCE specification, section Queues).
+
+The reserve is timed by P3, the cycle in which an event evaluates
+the decision (Twite-CCE specification, section Stages). Each marked exchange
+holds it from the second cycle after the P3 of the event that marked it
+through the cycle after the P3 of its issue event. An event other than an
+issue event needs six and three exactly when some exchange held the reserve
+in the cycle before its own P3. The larger reserve therefore begins with the
+third cycle after the marking event's P3, and events one and two cycles after
+that P3 still need only two and one unless another exchange holds the
+reserve. It ends with the second cycle after the P3 of the last issue event,
+so events one and two cycles after that P3 still need six and three. The
+issue event itself always needs two and one.
 
 When a request waits for a credit it is simply left in the context. The credit
 event that raises the pacing count sends it.
@@ -482,6 +493,15 @@ an access, the core finishes it, sends no answer for it, and takes no new
 request until it has finished. After ``rst_axi_n`` alone, the first AXI access
 may start in the first cycle after the release. It is answered once the core
 has seen the release and finished any abandoned access.
+
+A response that waits when ``rst_axi_n`` falls keeps ``axi_bvalid`` or
+``axi_rvalid`` high at the first two ``clk_axi`` edges after the fall, and at
+the third where the first stage goes metastable. This is an exception to the
+AMBA AXI and ACE Protocol Specification, section Reset, which asks a slave to
+hold its valids low during reset. It is seen only where the interconnect's
+ARESETn and ``rst_axi_n`` are one net. A master in reset takes no response,
+and the valids are low long before a reset of the minimum length ends. The
+integration rule is given in Twite-CCE integration notes, section Resets.
 
 Because the generations restart at 0 after ``rst_core_n``, the DMA engine must
 be reset or drained with the core. A completion that still arrives for a

@@ -308,13 +308,31 @@ again.
 
 The scanner takes a bit only while both queues have room for one send
 (``queues_free``) and no other issue event is on its way. An issue event is on
-its way from the take until it has been evaluated at P3 (``issue_done``).
-While a bit is pending or an issue event is on its way (``issue_reserve``),
+its way (``issue_busy``) from the cycle after its take through the cycle after
+its P3, in which ``issue_done`` is high and the next take may already follow.
+While the map holds a bit or an issue event is on its way (``issue_reserve``),
 every other event sees room only beyond two sends' worth, that is six free
 DMA command entries and three free prefetch requests. One send's worth is for
 the issue event on its way and one for the next take. So an issue event
 always finds room at P3, and the next take never waits for space that other
 events took after the previous one.
+
+``room_q`` is formed in the cycle before P3 from ``issue_reserve`` and the
+kind of the event in P2. An event at P3 therefore needs six and three when the
+map held a bit or an issue event was on its way in the cycle before, and the
+reserve lags the pending state at both ends:
+
+- The P3 that marks an exchange pending raises ``pend_set_valid`` in the next
+  cycle, and the map bit is set in the second cycle after that P3. Events at
+  P3 one and two cycles after the marking still need only two and one, unless
+  the map already held a bit or an issue event was on its way. The reserve
+  begins with the third cycle.
+- ``issue_done`` is high in the cycle after the P3 of an issue event, and
+  ``issue_busy`` clears at the end of that cycle. Events at P3 one and two
+  cycles after the P3 of the last issue event therefore still need six and
+  three, and the reserve ends with the second cycle.
+- The issue event itself needs two and one, since ``room_q`` sees its kind
+  at P2.
 
 An exchange that P3 marks pending is evaluated by its issue event within
 32,808 ``clk_core`` cycles of that marking, counting only the cycles in which
@@ -347,13 +365,30 @@ It is derived as follows:
   after the grant, and the next take can follow in the cycle after that, 39
   cycles after the previous take.
 - Prefetch space. Other events cannot take the last two free prefetch
-  requests, so the next take finds one unless none was read since the
-  previous take. The head of the prefetch request queue waits at most 6
-  loads (30 cycles) for its port's store to free an entry, and then at most
-  30 cycles for an open that holds its bank to be taken. The read follows
-  within 2 cycles once the bank is free, one of them for a descriptor write
-  that has waited, and reaches ``queues_free`` 2 cycles later. So the next
-  take follows within 30 + 30 + 4 = 64 cycles of the previous one.
+  requests, so the next take finds one unless none was read since the previous
+  take. Counting from the previous take, the chain sequencer is granted in
+  every fifth cycle, so its n-th load is at cycle 5n at the latest. The head
+  of the prefetch request queue waits for its port's store to free an entry.
+  The chain output takes that port's head by the sixth load (cycle 30), and
+  the port's reserved count falls only on the edge after ``taken_q`` is set,
+  so the store has room for the read 2 cycles later (cycle 32). An open holds
+  its banks from its read until the chain output takes it. If one holds the
+  head's bank when the room returns, it is in OFFER 2 cycles later, before the
+  next load. The port head and the open are candidates of one round robin. A
+  port head taken at the sixth load comes after the five other candidates, the
+  issue event included, so only the three other port heads can come before the
+  open. A port head taken earlier leaves the issue event as a fourth. Either
+  way the open is taken by the tenth load (cycle 50), and the bank is free
+  from the next cycle. The read follows within 2 cycles once the bank is free,
+  one of them for a descriptor write that has waited two cycles. This holds
+  because the core takes one register access at a time and holds an OPEN until
+  its open event has passed P3. No OPEN can follow the write into the bank in
+  the next cycle, and no write can wait while an open holds the bank. The read
+  reaches ``queues_free`` 2 cycles later, so the next take follows within
+  50 + 2 + 2 = 54 cycles of the previous one. We keep 64 cycles for this step,
+  as before. The margin covers a chain sequencer granted at shorter intervals,
+  where an open that has not reached OFFER can be passed over once and is
+  taken one round later, at most 62 cycles after the previous take.
 - DMA space. While ``dma_cmd_ready`` is high one DMA command entry returns in
   every cycle, so the two entries for the next take return within 4 counted
   cycles, well inside the 64.
@@ -670,8 +705,8 @@ edge after the copy asserts, so the other side sees the copy first.
 
 A pin held low for n cycles of its domain's clock keeps the domain in reset
 for at least n - 1 cycles, because the fall can take one edge longer than the
-rise to pass the synchronizer. The minimum lengths follow from what the other domain must see, with
-the three edges of assertion added:
+rise to pass the synchronizer. The minimum lengths follow from what the other
+domain must see, with the three edges of assertion added:
 
 - The core's copy must be seen by the register slave, cleared against and
   reloaded, which takes 4 ``clk_core`` edges, so 2 ``clk_core`` cycles in
@@ -683,6 +718,21 @@ the three edges of assertion added:
 
 Both clocks must run while a reset is asserted, since neither domain enters
 reset without edges of its own clock.
+
+At power-up the flops come up in random states, the synchronizer's included,
+and a domain whose pin is low enters reset only once its clock runs. Its
+second stage is low after the second edge, or after the third where the first
+stage goes metastable at the first edge. Until then the control outputs can
+be high: ``dma_cmd_valid`` (with random ``dma_cmd_data``), ``hdr_ready``,
+``crd_ready`` and ``dma_cpl_ready`` at the first two or three ``clk_core``
+edges, and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+``axi_rvalid`` and ``irq`` at the first two or three ``clk_axi`` edges. This
+follows from synchronizing the assertion, and we keep it. Clearing these
+outputs from the pin would change them between edges again, as in case 6 of
+Twite-CCE design review, section Second review. The neighbours must ignore
+the outputs until the block's clocks have run for three edges with the pins
+low, or hold their own side in reset as long (Twite-CCE integration notes,
+section Resets).
 
 Modes and scan
 ~~~~~~~~~~~~~~
