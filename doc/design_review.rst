@@ -432,10 +432,12 @@ Twite-CCE interface, section Send rule). These cases failed.
        is low expects the core to be cleared, but the domain now enters
        reset only on edges of its own clock.
      - medium
-     - Give 11 ``clk_core`` and 7 ``clk_axi`` cycles in the integration
-       notes, and state that assertion and release both pass the
-       synchronizers and that both clocks must run for the whole minimum
-       length.
+     - Fixed in Twite-CCE integration notes, section Resets. It gives 11
+       ``clk_core`` and 7 ``clk_axi`` cycles, assertion and release both
+       synchronized on the domain's own clock, and both clocks running
+       throughout a reset. It also says what a neighbour sees: an output
+       changes only just after an edge of its own clock, and a transfer at
+       the two or three edges before the domain is in reset still completes.
      - ``+test=reset_sweep`` holds the new lengths. The notes themselves
        are checked by no run.
    * - 2
@@ -448,12 +450,13 @@ Twite-CCE interface, section Send rule). These cases failed.
        them as soon as the pin fell, and no document says that they are now
        undefined until the second edge.
      - low
-     - State in the interface and the integration notes that these outputs
-       are undefined until the second edge of their own clock with the pin
-       low, so the FC-2 block, the DMA engine and the AXI4-Lite master must
-       be in reset or ignore them until then. The RTL stays as it is,
-       because clearing the outputs from the pin would bring back the
-       mid-cycle change of the second review, case 6.
+     - Stated in Twite-CCE specification, section Resets, and Twite-CCE
+       integration notes, section Resets. The outputs can be high at the
+       first two or three edges of their clock, and the neighbours ignore
+       them until the clocks have run three edges with the pins low, or hold
+       their own side in reset as long. The RTL stays as it is, because
+       clearing the outputs from the pin would bring back the mid-cycle
+       change of the second review, case 6.
      - four-state simulation started with both clocks stopped and both
        pins low, with every control output known after the second edge of
        its clock
@@ -465,11 +468,13 @@ Twite-CCE interface, section Send rule). These cases failed.
        hold RVALID and BVALID low during reset (AMBA AXI and ACE Protocol
        Specification, section Reset).
      - low
-     - None needed in the RTL. A master in reset takes no response, and the
-       valids are low after the third edge at the latest, long before a
-       7-cycle pulse ends. The interface and the integration notes should state this
-       exception, so that a protocol checker on the interconnect can allow
-       for it.
+     - None in the RTL. Twite-CCE interface, section Clocks, resets and
+       test, states the exception (a master in reset takes no response, and
+       the valids are low long before a 7-cycle pulse ends). Twite-CCE
+       integration notes, section Resets, give the rule for one net: a
+       protocol checker allows the valids at the first three ``clk_axi``
+       edges of the reset, or ``rst_axi_n`` falls at least three ``clk_axi``
+       edges before ARESETn.
      - ``+test=reset_axi`` (readies, valids and ``irq`` idle two edges
        after the fall)
    * - 4
@@ -485,11 +490,13 @@ Twite-CCE interface, section Send rule). These cases failed.
        waiting for an issue event, up to 32,808 cycles, while the RTL
        sends it at once.
      - medium
-     - State the window as the RTL has it. An event at P3 needs six and
-       three when, in the cycle before, a map bit was set or an issue event
-       was out. That runs from the third cycle after a marking to the
-       second cycle after the last issue event's P3. The specification's
-       "until it has been evaluated at P3" needs the same correction.
+     - Twite-CCE interface, section Send rule, and Twite-CCE
+       specification, section Queues, now state the window as the RTL has
+       it. An event at P3 needs six and three when, in the cycle before, a
+       map bit was set or an issue event was out, which runs from the third
+       cycle after the marking event's P3 through the second cycle after the
+       last issue event's P3. A directed bench case is being added to
+       ``+test=backpressure``.
      - ``+test=backpressure`` needs a directed case that sends on a second
        exchange one and two cycles after a marking and after an issue
        event's P3
@@ -504,12 +511,13 @@ Twite-CCE interface, section Send rule). These cases failed.
        free cycle, and the next OPEN could reserve the bank again in the
        cycle after.
      - low
-     - Text only. Add the two cycles and the reason for the 2. The bound
-       still holds, because the port head and the open are candidates of
-       one round robin. After the port head is taken, an open that holds
-       the bank is taken within four loads (the issue event has already
-       gone). The longest take interval we found under the stated load is
-       about 54 cycles.
+     - Fixed in Twite-CCE specification, section Queues. The prefetch step
+       now has the store's room at cycle 32, the open taken through the
+       shared round robin by the tenth load (cycle 50), and the read within
+       2 cycles because the core takes one register access at a time. The
+       step comes to 54 cycles under the stated load. The 64 cycles kept
+       for it cover shorter grant intervals (at most 62), so the 32,808-cycle
+       bound is unchanged.
      - ``+test=pending_bound``
 
 We also worked pulses of exactly 11 and 7 cycles and of 10 and 6, a fall one
