@@ -315,11 +315,7 @@ every other event sees room only beyond two sends' worth, that is six free
 DMA command entries and three free prefetch requests. One send's worth is for
 the issue event on its way and one for the next take. So an issue event
 always finds room at P3, and the next take never waits for space that other
-events took after the previous one. Because the map bit is set 2 cycles after
-the marking and the flag is registered, the reserve applies to events
-evaluated at P3 from the third cycle after the evaluation that marks an
-exchange pending, up to the second cycle after the evaluation of the last
-issue event.
+events took after the previous one.
 
 ``room_q`` is formed in the cycle before P3 from ``issue_reserve`` and the
 kind of the event in P2. An event at P3 therefore needs six and three when the
