@@ -161,10 +161,10 @@ The survivor of ``~pend`` stuck at 1 in ``pend_set_next`` was there before.
 Not checked
 -----------
 
-- The constraints and the sign-off crossing entries still describe an
-  asynchronous assertion. The reset pins should now be timed only into the
-  first stages, and the reset nets of the domains kept as recovery and
-  removal paths. The integration notes still give the old minimum lengths.
+- Hold into the first stages of the two out-of-reset flags' synchronizers
+  (``u_reg_core.u_axi_up``, ``u_axi_regs.u_core_up``) is still excluded in
+  the constraints, although both flags now change only just after an edge of
+  their own clock.
 - The worst load of the bound was not built in full. The bench's pending case
   has no OPEN that holds the bank wanted by the head of the prefetch request
   queue, so the 64-cycle step between issue events rests on the derivation.
