@@ -50,6 +50,12 @@ driver = "sg13g2_buf_4"
 name = "rst_*"
 driver = "sg13g2_buf_4"
 
+# In shift the tester drives the resets on each domain's clock with the scan ports' budget.
+[[timing.port]]
+name = "rst_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 16.0]
+
 [[timing.port]]
 name = "hdr_*"
 modes = ["scan_shift"]
