@@ -204,7 +204,7 @@ eco-checks: eco-layout
 	if LAUNCH_RTL=$(ECO_SRC)/rtl LAUNCH_TB=$(ECO_SRC)/tb LAUNCH_OUT=$(ECO_CHECKS)/launch tools/launch_check.sh; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "eco checks: layout targets"; \
-	if PNR="$(PNR)" TARGET_START=$(LAYOUT)/scan_swap.def tests/targets/check.sh $(ECO_LAYOUT) $(ECO_CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if PNR="$(PNR)" TARGET_START=$(LAYOUT)/scan_swap.def TARGET_SEND_RESERVE=0.0 tests/targets/check.sh $(ECO_LAYOUT) $(ECO_CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "eco checks: equivalence with the patched RTL"; \
 	mkdir -p $(ECO_CHECKS)/equivalence; \
 	if EQUIV_DEF=$(ECO_LAYOUT)/finish.def EQUIV_NETLIST=$(ECO_CHECKS)/equivalence/finish.v $(EQUIV_NETLIST_OF) \

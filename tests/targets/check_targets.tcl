@@ -393,6 +393,21 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK SLEW LIMIT
+# SEND DECISION RESERVE
+# Every path into the registers that the send decision loads keeps the reserve that the credit rule's
+# revision will spend, at the slow corner in functional mode. The ECO revision's own run asks for 0 ns.
+set send_reserve [expr {[info exists ::env(TARGET_SEND_RESERVE)] ? $::env(TARGET_SEND_RESERVE) : 0.8}]
+set send_pins [get_pins -of_objects [get_cells $send_decision_endpoints] -filter "direction == input && is_clock == 0"]
+set send_pins [lmap pin $send_pins {expr {[get_property $pin lib_pin_name] eq "D" ? $pin : [continue]}}]
+if {![llength $send_pins]} {
+  result "send decision reserve" slow "no registers match $send_decision_endpoints" "found" 0
+} else {
+  set path [lindex [find_timing_paths -path_delay max -scene slow -to $send_pins -sort_by_slack] 0]
+  set slack [get_property $path slack]
+  result "send decision reserve, [llength $send_pins] ends" slow [format "%+.3f ns" $slack] \
+    [format ">= %.2f ns" $send_reserve] [expr {$slack >= $send_reserve}]
+}
+
 # No max transition in the constraints reaches a clock pin. A limit on the design or on clock paths would
 # need the slew at every clock-tree pin, at every corner and in both modes, which this script does not measure.
 set limits {}
