@@ -500,8 +500,8 @@ the issue event is offered once the DMA request queue is empty. In the RTL
 only the issue event clears ``pend``, and the scanner offers it once both
 queues have room and no other issue event is on its way (see Queues). In both
 models every event needs one send's worth of queue space, while in the RTL an
-event other than the issue event needs two sends' worth whenever an exchange
-is pending. The reserve only turns some sends into pending marks, which the
+event other than the issue event needs two sends' worth in the window that
+Queues gives, which follows the pending state by up to two cycles at each end. The reserve only turns some sends into pending marks, which the
 issue events then serve within the bound given under Queues, so the models
 were not changed. The model keeps firmware from reopening an
 exchange while a command or prefetch of the generation it would take is
@@ -804,7 +804,7 @@ placement. Each unit's count includes its macros.
      - 406
    * - clock tree, scan and repair
      - 9,000
-     - not yet built
+     - 8,732 added in the layout (run 30)
    * - total
      - 30,000
      - 21,532
@@ -819,9 +819,17 @@ Synthesis trials and the prefetch depth (sections Depth sweep and Choice), the
 placed count was 38% above synthesis at every depth, mostly buffers for the
 fanout limit and tie cells, against the 20 to 30% assumed. After detailed
 placement depth 8 came to 29,522 cells, depth 12 to 33,188 and depth 16 to
-36,196, and the clock tree and hold repair are expected to add about 1,500
-more at depth 8. So depth 8 lands nearest 30,000. Under the assumed growth
-depth 12 would have been nearest.
+36,196. So depth 8 lands nearest 30,000. Under the assumed growth depth 12
+would have been nearest.
+
+The frozen RTL synthesizes to 21,835 cells with its macros and 6,968
+registers, and its finished layout (run 30) holds 30,567 cells with the
+macros, 40% more. Of the 8,732 cells that the layout adds, 3,355 are fanout,
+wire length, slew and capacitance repair (mostly the reset and enable nets),
+1,794 the clock trees with the macros' taps, 1,079 tie cells, 1,003 the scan
+enable tree and scan port buffers, 839 hold repair, 423 setup repair and 237
+port buffers (runs/cells-1.rst). The measured total is therefore 30,556
+placed standard cells against the 30,000 planned.
 
 The planned area was derived as follows.
 
@@ -877,19 +885,24 @@ The area figures above are the plan's estimates.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit cac4ff8, with ``PREFETCH_DEPTH`` at 8, and the
-outline is fixed there from the measured area. The floorplan stage sums the
-synthesized cells with every flop counted as its scan twin and the eleven
-macros (2.156 mm2 in all) and sizes the core at 52% of that. The result, now
-fixed in the layout settings, is:
+The RTL was first frozen at commit cac4ff8, with ``PREFETCH_DEPTH`` at 8, and
+the outline was fixed there from the measured area. The floorplan stage sums
+the synthesized cells with every flop counted as its scan twin and the eleven
+macros (2.156 mm2 in all) and sizes the core at 52% of that. The result, fixed
+in the layout settings, is:
 
 - core 4,299.84 x 967.68 um (256 rows of 3.78 um), 4.161 mm2, aspect ratio
   4.44:1, 51.8% used at the start;
 - die 4,320.00 x 990.36 um, 4,278,355 um2, with a 10 um margin on each side.
 
-The finished layout of run 20 holds 32,842 placed cells at 54.4% utilization
-(runs/route-2.rst). A later change of the RTL needs a reason from a report, a
-review or a failing test.
+Three changes followed, each with its reason (runs/rtl-freeze-2.rst): exact
+indices in the two round-robin reads, which synthesis warned of; reset
+assertion on each domain's own clock (second review, case 6); and a bound on
+the wait of an exchange pending on queue space. The RTL of the base revision
+is frozen again at commit 4b2ca7d, with the same outline, which the new
+netlist fills to 52.1% at the start. The ECO revision is that RTL with the
+patch in ``eco/`` applied. A later change of the RTL needs a reason from a
+report, a review or a failing test.
 
 Floorplan
 ---------
