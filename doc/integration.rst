@@ -105,30 +105,46 @@ between them at our pins takes from the 250 ps setup and 50 ps hold
 uncertainty of the paths between the domains. In scan shift both clocks run
 at 25 MHz.
 
-The insertion delay of each clock is the mean arrival at its registers, from
-the sign-off timing of layout run 20 (runs/route-2.rst). Both trees are built
-to the same delay at the registers that cross between the domains. The flow's
-own extraction gave 1.909 ns (``clk_core``) and 1.968 ns (``clk_axi``) there
-at the slow corner, and 0.889 ns and 0.832 ns at the fast corner.
+The insertion delay of each clock is the mean arrival at its registers in the
+finished layout of run 30, the frozen base (runs/signoff-2.rst), read by the
+project's target check at the slow and fast corners on the flow's extraction
+and from the typical timing model. Both trees are built to about the same
+delay at the registers that cross between the domains: 1.647 ns
+(``clk_core``) and 1.818 ns (``clk_axi``) there at the slow corner, 0.749 ns
+and 0.764 ns at the fast corner. The ECO revision keeps both trees and adds
+nine flops to existing ``clk_core`` leaves, and its figures equal the base's
+to the picosecond.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - slow (ns)
-     - typical (ns)
      - fast (ns)
-   * - ``clk_core``
-     - 2.144
-     - 1.405
-     - 0.978
-   * - ``clk_axi``
-     - 1.982
-     - 1.237
-     - 0.828
+   * - ``clk_core``, earliest / mean / latest flop
+     - 1.581 / 1.666 / 1.752
+     - 0.724 / 0.753 / 0.790
+   * - ``clk_axi``, earliest / mean / latest flop
+     - 1.799 / 1.815 / 1.835
+     - 0.752 / 0.763 / 0.772
 
-The SRAM macros are clocked 0.68 to 0.94 ns ahead of their own capture and
-staging flops at the slow corner, and 0.30 to 0.40 ns at the fast corner.
+The SRAM macros are clocked 0.72 to 0.88 ns ahead of their own capture and
+staging flops at the slow corner, and 0.30 to 0.39 ns at the fast corner. The
+tree is built for the flops alone, and each macro hangs on a chain of tap
+buffers from an earlier tree net.
+
+Free fanout slots
+~~~~~~~~~~~~~~~~~
+
+Every ``clk_core`` leaf drives at most six of the eight loads that Liberty
+allows, so that a later change can add flops without touching the tree. The
+clock tree stage lists the leaves in the loop's guide and by the register read
+mux with their free slots (``free_fanout_slots.rpt``). The loop's registers
+are on gated clocks, so in the guide (around x = 1,950 to 2,400 um,
+y = 330 to 650 um) three ungated ``clk_core`` leaves have two slots each. By
+the register read mux (x = 180 to 570 um, y = 220 to 460 um) ten ungated
+leaves have one or two. The ECO revision took nine of the slots by the read
+mux.
 
 Resets
 ------
@@ -223,15 +239,61 @@ The block has full scan in eight chains, each with its own ``scan_in`` and
 ``scan_out`` pin. Chain 0 holds the ``clk_axi`` flops, and chains 1 to 7 the
 ``clk_core`` flops. Shifting needs ``test_mode`` and ``scan_en`` high and both
 clocks at 25 MHz. The reset synchronizers are bypassed in test mode, and no
-macro is accessed while ``scan_en`` is high. The chain lengths are to be
-measured after stitching and will be stated here. Tie ``test_mode`` and
+macro is accessed while ``scan_en`` is high. In the base revision chain 0 holds 93
+flops and chains 1 to 7 hold 968 or 969 each. The ECO revision adds its nine
+flops to chains 1 to 7, each ahead of its nearest scan flop, and the shift
+check gives every chain's length for each revision (runs/release-1.0.rst). Tie ``test_mode`` and
 ``scan_en`` low in functional mode.
+
+Revisions
+---------
+
+The block comes in two revisions with one outline, one pin placement, one
+power grid and the same clocks, resets and scan ports. The base revision
+sends a data IU while its exchange's pacing count is above zero. The ECO
+revision holds the last credit for the command-response IU while a
+device-level acknowledgment is outstanding, and counts the data IUs it held
+back in an 8-bit saturating HELD_COUNT. What differs at the ports and
+registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base revision
+     - ECO revision
+   * - credit rule
+     - send while the pacing count is above 0
+     - at a pacing count of 1 with an acknowledgment outstanding, hold a
+       DATA request for the command response
+   * - HELD register (0x0034)
+     - reads 0
+     - bits [7:0] read HELD_COUNT, cleared only by ``rst_core_n``
+   * - DMA commands on the south link
+     - in the base's order
+     - a held DATA IU is sent by the ACK that clears the acknowledgment, or
+       by the next credit, so the order and timing of commands can differ
+   * - scan chains 1 to 7
+     - base lengths
+     - one or two flops longer each (nine in all)
+   * - timing models, netlist, GDS, SPEF
+     - the base's views
+     - the ECO's own views; the LEF abstract is the same outline and pins
+
+Firmware cannot tell the revisions apart from the registers until a request
+has been held, since both read HELD as 0 before that. The chip team picks one
+revision for a tape-out and takes every view from that revision's folder
+(``build/twite_cce/handoff`` or ``build/twite_cce_eco/handoff``), never
+mixing the two, because the netlists, timing models and parasitics belong
+together. The ECO revision waits on the host vendor's interoperability
+qualification, so the base revision stays the default.
 
 Hand-off views
 --------------
 
-Both revisions, the base and the ECO revision, are handed over with these
-views, built by make from the block's checkout:
+Both revisions are handed over with these views, built by make from the
+block's checkout, each revision into its own folder:
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +318,10 @@ The run records and the sign-off results come with the views. The tools
 that build each view, with their versions, are listed in the README of the
 tools folder.
 
-``make handoff`` writes the views from the finished layout into
-``build/twite_cce/handoff``, once ``make gds`` has merged the GDS. The rule
-fails if any file is missing or empty.
+``make handoff`` writes the base's views from its finished layout into
+``build/twite_cce/handoff`` and the ECO revision's into
+``build/twite_cce_eco/handoff``, building both layouts and GDS first. The
+rule fails if any file of either revision is missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +352,12 @@ wires into the crossing synchronizers are left out, so the model can be
 tighter than the block there. The chip should also read one model per
 session, because OpenSTA applied the slow insertion delay at every corner
 when all three were read into one session.
+
+The kit gives the SRAM macros slow, typical and fast Liberty views, so no
+figure of either revision rests on a typical-only macro view, and the block is
+timed flat, not from an abstract. The macros' fast view is characterized at
+-55 C where the standard cells' is at -40 C, so the fast corner pairs the two
+as the kit gives them.
 
 The kit has one set of extraction rules. The typical SPEF is that extraction,
 and the slow and fast files scale every capacitance by 1.12 and 0.88 through
