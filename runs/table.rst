@@ -276,6 +276,105 @@ and macros.
      - 0
      - 2.262
      - signoff-1
+   * - 22, no placement buffering, shared ties
+     - global route
+     - +0.710 [#]_
+     - 0.000
+     - +0.077
+     - 6
+     - not run
+     - -
+     - route-3
+   * - 23, no rail vias by the south mouth
+     - global route
+     - +0.503
+     - 0.000
+     - +0.077
+     - 3
+     - not run
+     - -
+     - route-3
+   * - 24, straps 100 um apart
+     - global route
+     - +0.519
+     - 0.000
+     - +0.088
+     - 34
+     - not run
+     - -
+     - route-3
+   * - 25, rail vias at cut width
+     - global route
+     - +0.796
+     - 0.000
+     - +0.077
+     - 12
+     - not run
+     - -
+     - route-3
+   * - 26, cells at 50% above the south strip
+     - global route
+     - +0.556
+     - 0.000
+     - +0.007
+     - 43
+     - not run
+     - -
+     - route-3
+   * - 27, 4 um straps centred in gcells
+     - global route
+     - +1.070
+     - 0.000
+     - +0.084
+     - 29
+     - not run
+     - -
+     - route-3
+   * - 28, macro taps after the tree
+     - GDS
+     - +1.043
+     - 0.000
+     - +0.085
+     - -
+     - 0
+     - -
+     - clock-tree-1
+   * - 29, tree without the macros
+     - GDS
+     - +0.631
+     - 0.000
+     - +0.079
+     - 3
+     - 0
+     - -
+     - clock-tree-1
+   * - 30, frozen RTL 4b2ca7d, whole sign-off
+     - GDS
+     - +0.102
+     - 0.000
+     - +0.059
+     - 3
+     - 0
+     - 2.249
+     - signoff-2
+   * - E1, ECO on run 29
+     - GDS
+     - +0.604
+     - 0.000
+     - +0.085
+     - -
+     - 0
+     - -
+     - eco-1
+   * - E2, ECO on run 29, register leaves
+     - GDS
+     - +0.605
+     - 0.000
+     - +0.079
+     - -
+     - 0
+     - -
+     - eco-1
 
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
@@ -283,3 +382,6 @@ and macros.
    corners.
 .. [#] From run 17 on, DRC is the router's own count after the last stage. The kit's decks are named in the
    records where they ran.
+.. [#] Runs 22 to 29 and E1 and E2 give the stages' own figures on the flow's extraction at the slow corner in the
+   functional mode (global routes for runs 22 to 27) and hold at the fast corner; run 30 gives sign-off's worst over
+   both modes and all corners. The RTL changed between runs 22 and 29 as its last changes landed (runs/rtl-freeze-2.rst).
