@@ -1,6 +1,6 @@
 --- a/rtl/cce_ctx_pipe.sv
 +++ b/rtl/cce_ctx_pipe.sv
-@@ -51,7 +51,8 @@
+@@ -53,7 +53,8 @@
    // COUNTERS
    output logic [15:0]  drop_cpl_count,
    output logic [15:0]  drop_evt_count,
@@ -10,7 +10,7 @@
  );
  
    // Event kinds, one-hot through the pipeline
-@@ -561,6 +562,7 @@
+@@ -564,6 +565,7 @@
    logic        credited;
    logic        completed;
    logic        pacing_in_nz;
@@ -18,7 +18,7 @@
    logic [3:0]  inflight_in;
    logic        short_next;
    logic [31:0] sum_cur_len;
-@@ -590,6 +592,8 @@
+@@ -593,6 +595,8 @@
    logic        drop_request;
    logic        placeable;
    logic [4:0]  commands;
@@ -27,7 +27,7 @@
    logic        may_send;
    logic        room;
    logic        send;
-@@ -607,6 +611,7 @@
+@@ -610,6 +614,7 @@
    logic        count_drop_evt;
    logic        count_drop_cpl;
    logic        count_proto;
@@ -35,7 +35,7 @@
    logic        open_done_next;
    logic        open_ok_next;
    logic        close_done_next;
-@@ -631,6 +636,7 @@
+@@ -634,6 +639,7 @@
      count_drop_evt  = 1'b0;
      count_drop_cpl  = 1'b0;
      count_proto     = 1'b0;
@@ -43,7 +43,7 @@
      open_done_next  = 1'b0;
      open_ok_next    = 1'b0;
      close_done_next = 1'b0;
-@@ -685,6 +691,7 @@
+@@ -688,6 +694,7 @@
                accum[3] = accum[3] | req_vld | rsp_wait;
                req_vld  = 1'b0;
                rsp_wait = 1'b0;
@@ -51,7 +51,7 @@
              end
            end
            default: begin
-@@ -753,6 +760,7 @@
+@@ -756,6 +763,7 @@
        close_done_next = 1'b1;
        release_next    = (state == ST_OPEN);
        state           = ST_CLOSED;
@@ -59,7 +59,7 @@
      end
  
      evaluate = (state == ST_OPEN) & flags[0];
-@@ -765,6 +773,8 @@
+@@ -768,6 +776,8 @@
      fits_next    = {4'd0, req_len} < nxt_cnt;
      residual_nz  = move ? (nxt_cnt != 16'd0) : (cur_res != 16'd0);
      credit_nz    = opened ? flags[2] : (pacing_in_nz | (credited & flags[1]));
@@ -68,7 +68,7 @@
      below14      = opened | (completed ? (inflight_in != 4'd0) : (inflight_in != 4'd15));
      below13      = opened | (completed ? ((inflight_in != 4'd0) & (inflight_in != 4'd15)) : (inflight_in < 4'd14));
  
-@@ -808,8 +818,11 @@
+@@ -811,8 +821,11 @@
      drop_request = evaluate & serve_data & shorten & ~residual_nz;
      placeable    = fits | split | (shorten & residual_nz);
      commands     = (serve_data & split & (nxt_cnt != 16'd0)) ? 5'd2 : 5'd1;
@@ -81,7 +81,7 @@
      send         = may_send & room;
      blocked      = (move_wanted & ~room) | (may_send & ~room);
  
-@@ -819,6 +832,13 @@
+@@ -822,6 +835,13 @@
      if (drop_request) begin
        req_vld  = 1'b0;
        accum[1] = accum[1] | ~cur_flag[2];
@@ -95,7 +95,7 @@
      end
  
      if (send) begin
-@@ -829,6 +849,7 @@
+@@ -832,6 +852,7 @@
          command0 = {cur_cmd, 1'b1, 1'b1, port, gen, xid, 12'd0, 12'd0, 32'd0};
        end else begin
          req_vld = 1'b0;
@@ -103,7 +103,7 @@
          if (fits) begin
            cur_addr = move ? sum_nxt_len : sum_cur_len;
            cur_res  = move ? res_nxt_len : res_cur_len;
-@@ -949,6 +970,7 @@
+@@ -961,6 +982,7 @@
    logic drop_evt_pulse;
    logic drop_cpl_pulse;
    logic proto_pulse;
@@ -111,7 +111,7 @@
    logic drop_evt_clock;
    logic drop_cpl_clock;
    logic proto_clock;
-@@ -958,10 +980,12 @@
+@@ -970,10 +992,12 @@
        drop_evt_pulse <= 1'b0;
        drop_cpl_pulse <= 1'b0;
        proto_pulse    <= 1'b0;
@@ -124,7 +124,7 @@
      end
    end
  
-@@ -993,4 +1017,13 @@
+@@ -1005,4 +1029,13 @@
      end
    end
  
@@ -168,7 +168,7 @@
        end
 --- a/rtl/reference/cce_ctx_pipe.sv
 +++ b/rtl/reference/cce_ctx_pipe.sv
-@@ -51,7 +51,8 @@
+@@ -53,7 +53,8 @@
    // COUNTERS
    output logic [15:0]  drop_cpl_count,
    output logic [15:0]  drop_evt_count,
@@ -178,7 +178,7 @@
  );
  
    // Event kinds, one-hot through the pipeline
-@@ -517,6 +518,8 @@
+@@ -520,6 +521,8 @@
    logic        drop_request;
    logic        placeable;
    logic [4:0]  commands;
@@ -187,7 +187,7 @@
    logic        may_send;
    logic        room;
    logic        send;
-@@ -534,6 +537,7 @@
+@@ -537,6 +540,7 @@
    logic        count_drop_evt;
    logic        count_drop_cpl;
    logic        count_proto;
@@ -195,7 +195,7 @@
    logic        open_done_next;
    logic        open_ok_next;
    logic        close_done_next;
-@@ -551,6 +555,7 @@
+@@ -554,6 +558,7 @@
      count_drop_evt  = 1'b0;
      count_drop_cpl  = 1'b0;
      count_proto     = 1'b0;
@@ -203,7 +203,7 @@
      open_done_next  = 1'b0;
      open_ok_next    = 1'b0;
      close_done_next = 1'b0;
-@@ -605,6 +610,7 @@
+@@ -608,6 +613,7 @@
                accum[3] = accum[3] | req_vld | rsp_wait;
                req_vld  = 1'b0;
                rsp_wait = 1'b0;
@@ -211,7 +211,7 @@
              end
            end
            default: begin
-@@ -673,6 +679,7 @@
+@@ -676,6 +682,7 @@
        close_done_next = 1'b1;
        release_next    = (state == ST_OPEN);
        state           = ST_CLOSED;
@@ -219,7 +219,7 @@
      end
  
      evaluate = (state == ST_OPEN) & ~kind[K_CLEAR] & ~kind[K_CLOSE] & ~(kind[K_HDR] & hdr_malformed);
-@@ -704,8 +711,11 @@
+@@ -708,8 +715,11 @@
      drop_request = evaluate & serve_data & shorten & (cur_res == 16'd0);
      placeable    = fits | split | (shorten & (cur_res != 16'd0));
      commands     = (serve_data & split & (nxt_cnt != 16'd0)) ? 5'd2 : 5'd1;
@@ -232,7 +232,7 @@
      send         = may_send & room;
      blocked      = (move_wanted & ~room) | (may_send & ~room);
  
-@@ -719,6 +729,13 @@
+@@ -723,6 +733,13 @@
      if (drop_request) begin
        req_vld  = 1'b0;
        accum[1] = accum[1] | ~cur_flag[2];
@@ -246,7 +246,7 @@
      end
  
      if (send) begin
-@@ -729,6 +746,7 @@
+@@ -733,6 +750,7 @@
          command0 = {cur_cmd, 1'b1, 1'b1, port, gen, xid, 12'd0, 12'd0, 32'd0};
        end else begin
          req_vld = 1'b0;
@@ -254,7 +254,7 @@
          if (fits) begin
            cur_addr = cur_addr + {19'd0, length};
            cur_res  = cur_res - {3'd0, length};
-@@ -843,6 +861,7 @@
+@@ -851,6 +869,7 @@
    logic drop_evt_pulse;
    logic drop_cpl_pulse;
    logic proto_pulse;
@@ -262,7 +262,7 @@
    logic drop_evt_clock;
    logic drop_cpl_clock;
    logic proto_clock;
-@@ -852,10 +871,12 @@
+@@ -860,10 +879,12 @@
        drop_evt_pulse <= 1'b0;
        drop_cpl_pulse <= 1'b0;
        proto_pulse    <= 1'b0;
@@ -275,7 +275,7 @@
      end
    end
  
-@@ -887,4 +908,13 @@
+@@ -895,4 +916,13 @@
      end
    end
  
@@ -291,7 +291,7 @@
  endmodule
 --- a/rtl/twite_cce.sv
 +++ b/rtl/twite_cce.sv
-@@ -115,6 +115,7 @@
+@@ -117,6 +117,7 @@
    logic [15:0]  drop_cpl_count;
    logic [15:0]  drop_evt_count;
    logic [15:0]  proto_count;
@@ -299,7 +299,7 @@
  
    // REGISTER CROSSING
    logic         axi_up;
-@@ -221,7 +222,8 @@
+@@ -225,7 +226,8 @@
      .stat_post_data  (stat_post_data),
      .drop_cpl_count  (drop_cpl_count),
      .drop_evt_count  (drop_evt_count),
@@ -309,7 +309,7 @@
    );
  
    // CHAIN SEQUENCER
-@@ -365,7 +367,8 @@
+@@ -371,7 +373,8 @@
      .core_ready     (core_ready),
      .drop_cpl_count (drop_cpl_count),
      .drop_evt_count (drop_evt_count),
