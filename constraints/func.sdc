@@ -33,5 +33,12 @@ set_output_delay {*}$core_chain -min 0 $core_scan_out
 # domain on its own clock, so the reset pins of all other flops are timed for recovery and removal.
 # The pin to the first stage is bounded to one core cycle without clock latency. A hold miss there only
 # moves the reset by one edge, which the minimum reset lengths allow.
+# Each pin takes its own domain's clock, so that the first stage is a constrained endpoint.
+set core_reset [at_mean_arrival clk_core]
+set_input_delay {*}$core_reset -max 0 [get_ports rst_core_n]
+set_input_delay {*}$core_reset -min 0 [get_ports rst_core_n]
+set axi_reset [at_mean_arrival clk_axi]
+set_input_delay {*}$axi_reset -max 0 [get_ports rst_axi_n]
+set_input_delay {*}$axi_reset -min 0 [get_ports rst_axi_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]

@@ -56,6 +56,13 @@ name = "rst_*"
 modes = ["scan_shift"]
 input_ns = [0.0, 16.0]
 
+# In functional mode each reset pin is clocked by its own domain only so that the synchronizer's first
+# stage is constrained; the path is bounded to one core cycle by an exception.
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = "hdr_*"
 modes = ["scan_shift"]
