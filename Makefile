@@ -102,8 +102,9 @@ gds: stage-finish
 
 # SIGN-OFF
 # The sign-off command's own verdict stands as printed, and the project's checks run after it either way.
+# SIGNOFF_ARGS=--record has the command write its figures to runs/signoff.csv, as a release run does.
 signoff: gds
-	@status=0; signoff run $(CONFIG) || status=1; \
+	@status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
@@ -186,7 +187,7 @@ eco-gds: eco-layout
 	{ tail -20 $(ECO_BUILD)/finish/gds.log; exit 1; }
 
 eco-signoff: eco-gds
-	@status=0; signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) || status=1; \
+	@status=0; signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
