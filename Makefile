@@ -237,15 +237,15 @@ define write_handoff
     FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/handoff.tcl > $3/views.log 2>&1 || \
 { tail -20 $3/views.log; exit 1; }
 @for corner in $(HANDOFF_CORNERS); do \
-    FLOW_IN=$1/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$2 HANDOFF_CORNER=$$$$corner \
+    FLOW_IN=$1/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$2 HANDOFF_CORNER=$$corner \
     FLOW_REPORTS=$3 FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) \
-    $(PNR) flow/handoff_corner.tcl > $3/$$$$corner.log 2>&1 || \
-    { tail -20 $3/$$$$corner.log; exit 1; }; \
+    $(PNR) flow/handoff_corner.tcl > $3/$$corner.log 2>&1 || \
+    { tail -20 $3/$$corner.log; exit 1; }; \
 done
 @missing=0; for view in $(HANDOFF_VIEWS); do \
-    test -s $2/$$$$view || { echo "handoff: $$$$view missing or empty in $2"; missing=$$$$((missing + 1)); }; \
+    test -s $2/$$view || { echo "handoff: $$view missing or empty in $2"; missing=$$((missing + 1)); }; \
 done; \
-test $$$$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $2"
+test $$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $2"
 endef
 
 # Both revisions' views, each in its own folder
