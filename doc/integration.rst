@@ -106,14 +106,14 @@ uncertainty of the paths between the domains. In scan shift both clocks run
 at 25 MHz.
 
 The insertion delay of each clock is the mean arrival at its registers in the
-finished layout of run 30, the frozen base (runs/signoff-2.rst), read by the
+finished layout of run 32, the base of release 1.0 (runs/release-1.0.rst), read by the
 project's target check at the slow and fast corners on the flow's extraction
 and from the typical timing model. Both trees are built to about the same
-delay at the registers that cross between the domains: 1.647 ns
-(``clk_core``) and 1.818 ns (``clk_axi``) there at the slow corner, 0.749 ns
-and 0.764 ns at the fast corner. The ECO revision keeps both trees and adds
-nine flops to existing ``clk_core`` leaves, and its figures equal the base's
-to the picosecond.
+delay at the registers that cross between the domains: 1.634 ns
+(``clk_core``) and 1.812 ns (``clk_axi``) there at the slow corner, 0.742 ns
+and 0.762 ns at the fast corner. The ECO revision keeps both trees and adds
+nine flops to existing ``clk_core`` leaves, and its figures differ from the
+base's by a few picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +122,15 @@ to the picosecond.
      - slow (ns)
      - fast (ns)
    * - ``clk_core``, earliest / mean / latest flop
-     - 1.581 / 1.666 / 1.752
-     - 0.724 / 0.753 / 0.790
+     - 1.574 / 1.658 / 1.751
+     - 0.718 / 0.749 / 0.785
    * - ``clk_axi``, earliest / mean / latest flop
-     - 1.799 / 1.815 / 1.835
-     - 0.752 / 0.763 / 0.772
+     - 1.791 / 1.809 / 1.829
+     - 0.749 / 0.760 / 0.770
 
-The SRAM macros are clocked 0.72 to 0.88 ns ahead of their own capture and
-staging flops at the slow corner, and 0.30 to 0.39 ns at the fast corner. The
+The SRAM macros are clocked 0.708 to 0.837 ns ahead of their own capture and
+staging flops at the slow corner, and 0.30 to 0.39 ns at the fast corner.
+One of them (``u_ram_desc2``, 0.708 ns) is 2 ps under the planned band. The
 tree is built for the flops alone, and each macro hangs on a chain of tap
 buffers from an earlier tree net.
 
@@ -222,8 +223,8 @@ The 3% static IR-drop limit on each rail is shared between the chip and the
 block, because the drop of the chip's grid to our pins and the drop of our
 grid from the pins to the cells add. The block is checked with ideal sources
 at its TopMetal1 pins, and its measured drop is its share of the 3%. The chip
-must hold its own drop at our pins within the rest. The block's figure is to
-be measured.
+must hold its own drop at our pins within the rest. The block's own drop is
+0.19% of VDD and 0.10% of VSS in both revisions (release 1.0).
 
 Routing
 -------
@@ -240,7 +241,7 @@ The block has full scan in eight chains, each with its own ``scan_in`` and
 ``clk_core`` flops. Shifting needs ``test_mode`` and ``scan_en`` high and both
 clocks at 25 MHz. The reset synchronizers are bypassed in test mode, and no
 macro is accessed while ``scan_en`` is high. In the base revision chain 0 holds 93
-flops and chains 1 to 7 hold 968 or 969 each. The ECO revision adds its nine
+flops and chains 1 to 7 hold 980 or 981 each. The ECO revision adds its nine
 flops to chains 1 to 7, each ahead of its nearest scan flop, and the shift
 check gives every chain's length for each revision (runs/release-1.0.rst). Tie ``test_mode`` and
 ``scan_en`` low in functional mode.

@@ -84,6 +84,27 @@ read mux with their free slots. The loop's registers are clock-gated, so in
 the guide three ungated clk_core leaves have slots for the credit rule's
 flops (two each), and by the read mux ten.
 
-Not checked here: the advance after the last fix stage moves cells (it is
-read again by the target check on every finished layout), and a macro whose
-own flops move far in repair after the tree.
+Later runs
+----------
+
+The reset input constraint of a61eeaa changed the placement, and in its
+layout (run 32, the release) the tree stage's own figures were all within
+0.745 to 0.834 ns after trimming, but the target check on the routed and
+extracted layout read one macro 2 ps under the band::
+
+    advance u_ram_desc2, 59 flops      slow  0.708 ns     0.71 to 0.89 ns      FAIL
+
+Run 31 tried two more steps: trim cells placed in the rows outside the
+macro's pin edge, since left to the loads' centre they were legalized up to
+0.13 ns away, and a second sizing of each macro's driver after legalizing.
+The stage's figures tightened to 0.688 to 0.822 ns, but on the extracted
+layout three macros fell out (0.607, 0.696 and 0.704 ns). The difference
+between the stage's estimate and the extraction is up to 0.2 ns on the long
+tap wires, larger than the band's half width of 0.09 ns, so trimming on
+global-route estimates cannot hold the band. Run 31's steps were not kept.
+The fix that remains is to trim on the extracted layout, in the fix stage
+after routing, by resizing the drivers in place. It was not built, and the
+miss stays in signoff/pending with run 32's figure. Sign-off's setup and
+hold pass at every corner with these advances.
+
+Not checked here: a macro whose own flops move far in repair after the tree.

@@ -42,14 +42,15 @@ Attempts
   as blocked for the whole gcell, wherever in it the plate sits. 29 tracks.
 
 None of these changes stayed in the flow. The last global route of run 29
-(the layout of runs/clock-tree-1.rst) ends with 3 tracks over on 3 edges, and
-every one of them has free tracks under the adjusted capacity::
+(the layout of runs/clock-tree-1.rst) ended with 3 tracks over on 3 edges,
+and that of run 32, the release, with 6 on 6, every one of them with free
+tracks under the adjusted capacity::
 
-    [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+    [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
 
 Detailed routing then ends with no violation, as in every routed run since
 run 17. The miss stays open in signoff/pending as ``route-global-overflow``
-with this figure and cause.
+with run 32's figure and this cause.
 
 .. list-table::
    :header-rows: 1

@@ -375,6 +375,42 @@ and macros.
      - 0
      - -
      - eco-1
+   * - 31, trim cells beside the pins, second sizing
+     - GDS
+     - +1.079
+     - 0.000
+     - +0.078
+     - 7
+     - 0
+     - -
+     - clock-tree-1
+   * - 32, release 1.0 (d820860 and c12f555), whole sign-off
+     - GDS
+     - +1.106
+     - 0.000
+     - +0.098
+     - 6
+     - 0
+     - 2.249
+     - release-1.0
+   * - E3, ECO on run 30, whole sign-off
+     - GDS
+     - +0.102
+     - 0.000
+     - +0.058
+     - -
+     - 0
+     - 2.250
+     - signoff-2
+   * - E4, ECO on run 32, release 1.0
+     - GDS
+     - +0.244
+     - 0.000
+     - +0.098
+     - -
+     - 0
+     - 2.250
+     - release-1.0
 
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
