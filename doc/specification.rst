@@ -401,9 +401,10 @@ Protocol models
 ---------------
 
 We check the exchange protocol and the context pipeline with two small Murphi
-models in ``model/murphi``, run by ``make model``. Each model runs on two
-threads with a limit of 300 s, and the whole set, with the broken variants
-below, takes about five and a half minutes. The models are not part of CI.
+models in ``model/murphi``, run by ``make model``. Each case runs on two
+threads with a limit of 300 s, and the run fails when a case ends otherwise
+than listed under Results, a time-out or a build failure included. The models
+are not part of CI.
 
 - The message model holds firmware, the FC-2 block, the device, the DMA
   engine and one context for each exchange. Every event is applied to the
@@ -479,6 +480,87 @@ acknowledgment, and the status queue. The revised rule runs with 1-byte IUs
 only, because with 2-byte IUs it passes 6 million states and does not end in
 300 s.
 
+Results
+~~~~~~~
+
+The last run was made with the RTL frozen at commit 4b2ca7d, and every case
+ended as listed. The whole run took 7 min 51 s on the shared machine,
+generation and compilation included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 14 8 24
+
+   * - case
+     - constants
+     - states
+     - rules fired
+     - time
+     - end
+   * - exchange_base
+     -
+     - 1,364,598
+     - 23,298,054
+     - 104 s
+     - no error
+   * - exchange_revised
+     - ``REVISED`` true, ``LEN_MAX`` 1
+     - 2,783,960
+     - 41,154,059
+     - 203 s
+     - no error
+   * - exchange_gen_wrap
+     - ``GEN_GUARD`` false
+     - 20,308
+     - 144,957
+     - 1 s
+     - old open's completion taken by a new open
+   * - exchange_ack_silent
+     - ``REVISED`` true, ``ACK_SENDS`` false
+     - 561
+     - 2,196
+     - 0 s
+     - no event left undone
+   * - exchange_early_status
+     - ``STATUS_WAITS`` false
+     - 94
+     - 353
+     - 0 s
+     - status posted with data in flight
+   * - pipeline
+     -
+     - 1,039,518
+     - 2,967,367
+     - 80 s
+     - no error
+   * - pipeline_bypass4
+     - ``BYPASS_DEPTH`` 4
+     - 164,587
+     - 258,977
+     - 4 s
+     - undefined macro data reached the update loop
+
+The models read no RTL, and the three passing cases explore the same number
+of states as before the pending scanner changed. The broken variants stop at
+the first error either thread finds, so their counts vary from run to run, and
+the times vary with the load on the machine.
+
+The pending scanner of commit 4b2ca7d lies outside both models, so this run
+says nothing about it. The message model has no scanner. Its issue event is a
+free step for any pending exchange at any time, whatever room the queues have,
+so it covers every order in which the scanner can take exchanges, but not the
+reserve, and nothing in it bounds the wait. The pipeline model offers the
+issue event of the lowest pending exchange once the DMA request queue is
+empty, and holds back no offer while an issue event is on its way. Only
+exchange 0 can be marked pending there, so neither the order of the groups
+nor the round robin inside one can show, and no event sees the reserve. That
+an issue event always finds room at P3, and the bound of 32,808 cycles, rest
+on the derivation under Queues and on the testbench's pending load
+(``+test=pending_bound``, also run at the end of ``+test=chain``). A model of
+the scanner would need two exchanges that send and can be pending at once, a
+DMA request queue deep enough for the reserve, and the prefetch request queue,
+none of which the pipeline model has.
+
 Readings taken by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -501,12 +583,13 @@ only the issue event clears ``pend``, and the scanner offers it once both
 queues have room and no other issue event is on its way (see Queues). In both
 models every event needs one send's worth of queue space, while in the RTL an
 event other than the issue event needs two sends' worth in the window that
-Queues gives, which follows the pending state by up to two cycles at each end. The reserve only turns some sends into pending marks, which the
-issue events then serve within the bound given under Queues, so the models
-were not changed. The model keeps firmware from reopening an
-exchange while a command or prefetch of the generation it would take is
-outstanding, which is the first obligation under Generations. It lets the
-FC-2 block send DATA at any time.
+Queues gives, which follows the pending state by up to two cycles at each
+end. The reserve only turns some sends into pending marks, which the issue
+events then serve within the bound given under Queues, so the models were not
+changed. The models keep firmware from reopening an exchange while a command
+or prefetch of the generation it would take is outstanding, which is the
+first obligation under Generations. They let the FC-2 block send DATA at any
+time.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
