@@ -61,7 +61,7 @@ units:
 # LAYOUT
 # Each stage reads the database of the one before and writes its own as STAGE.odb and STAGE.def.
 LAYOUT = $(BUILD)/layout
-FLOW_SHARED = flow/settings.tcl constraints/scan_shift.sdc $(PNR_OPTIONS)
+FLOW_SHARED = flow/settings.tcl flow/macro_advance.tcl constraints/scan_shift.sdc $(PNR_OPTIONS)
 
 # $(call layout_stage,STAGE,PREVIOUS)
 define layout_stage
@@ -86,7 +86,8 @@ $(eval $(call layout_stage,place_detail,scan_stitch))
 $(eval $(call layout_stage,cts,place_detail))
 $(eval $(call layout_stage,route_global,cts))
 $(eval $(call layout_stage,route_detail,route_global))
-$(eval $(call layout_stage,eco_fix,route_detail))
+$(eval $(call layout_stage,macro_trim,route_detail))
+$(eval $(call layout_stage,eco_fix,macro_trim))
 $(eval $(call layout_stage,finish,eco_fix))
 
 floorplan: stage-scan_swap

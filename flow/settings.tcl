@@ -218,8 +218,20 @@ set antenna_margin 10
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# MACRO TRIM
+# The stage after detailed routing brings each macro inside the guard band on the extracted wires, and fails
+# outside the target band. Later stages moved no macro's advance by a picosecond in release 1.0.
+set macro_advance_band {0.71 0.89}
+set macro_trim_guard {0.73 0.87}
+set macro_trim_steps 3
+set macro_trim_least_gain 0.005          ;# ns that a size change must gain to be taken
+
 # ECO
 set max_fanout 8                        ;# Liberty's limit, which the new flops' clock leaves keep
+set eco_leaf_reach 60.0                 ;# um from a new flop to the leaf buffer that clocks it, centre to centre
+set eco_leaf_aim 0.8                    ;# of the reach, where a moved flop is put, to leave room for legalization
+set eco_place_passes 3
+set eco_net_pins 12                     ;# wider nets place a new gate by their driver alone
 
 # ECO FIX
 set eco_setup_margin 0.0

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
+source [file join [file dirname [info script]] .. .. flow macro_advance.tcl]
 
 set start_band {50.5 53.5}              ;# 52% within the floorplan check's band
 set aspect_range {3.6 4.5}              ;# the specification's table, depth 32 to depth 8
@@ -65,15 +66,6 @@ set block [ord::get_db_block]
 if {[info exists ::env(TARGET_FAULT)] && $::env(TARGET_FAULT) ne ""} {
   puts "planting $::env(TARGET_FAULT)"
   source $::env(TARGET_FAULT)
-}
-
-# Rising-edge arrival at a pin, midway between early and late
-proc arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin] in $corner"
-  }
-  return [expr {($early + $late) / 2.0}]
 }
 
 proc spread {values} {
@@ -147,7 +139,7 @@ foreach clock $clocks {
     error "no flops on $clock"
   }
   foreach corner $corners {
-    lassign [spread [lmap pin $pins {arrival $pin $corner}]] early mean late
+    lassign [spread [lmap pin $pins {clock_arrival $pin $corner}]] early mean late
     report_only "$clock insertion delay" $corner [format "%.3f / %.3f / %.3f ns" $early $mean $late]
     set skew [expr {$late - $early}]
     result "$clock skew, [llength $pins] flops" $corner [format "%.3f ns" $skew] \
@@ -158,35 +150,8 @@ foreach clock $clocks {
 # CROSSING REGISTERS
 # Each register's clock comes from the timer, and the nets that cross are found by labelling every net
 # with the clocks of the registers that drive it through logic.
-proc plain {name} {
-  return [string map {\\ ""} $name]
-}
-
-set register_clock [dict create]
-set register_master [dict create]
-set register_pin [dict create]
-set register_cell [dict create]
-foreach clock $clocks {
-  foreach cell [all_registers -clock $clock] {
-    set name [plain [get_full_name $cell]]
-    dict set register_clock $name $clock
-    dict set register_master $name [get_property $cell ref_name]
-    dict set register_cell $name $cell
-    set pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
-    if {[llength $pins] == 1} {
-      dict set register_pin $name [lindex $pins 0]
-    }
-  }
-}
+register_tables $clocks
 set clock_inputs {CLK A_CLK B_CLK SCD SCE}      ;# the chains never cross, and scan_en comes from a port
-
-proc signal_net {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    return ""
-  }
-  return $net
-}
 
 set queue {}
 foreach inst [$block getInsts] {
@@ -306,7 +271,7 @@ set crossing_limit [expr {max($port_register_share * $core_period, $port_registe
 foreach corner $corners {
   set arrivals [dict create]
   dict for {name pin} $clock_pins {
-    dict set arrivals $name [arrival $pin $corner]
+    dict set arrivals $name [clock_arrival $pin $corner]
   }
   set worst 0.0
   foreach pair $pairs {
@@ -330,58 +295,10 @@ foreach corner $corners {
 puts "crossing flops: [join [lmap {unit count} $units {format "%d %s" $count $unit}] {, }]"
 
 # MACRO ADVANCE
-# A macro's own flops take its outputs, or drive its inputs, through at most two cells.
-proc near_flops {iterm forward depth} {
-  set found {}
-  set net [signal_net $iterm]
-  if {$net eq ""} {
-    return {}
-  }
-  foreach other [$net getITerms] {
-    if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} {
-      continue
-    }
-    set inst [$other getInst]
-    set name [plain [$inst getName]]
-    if {[dict exists $::register_pin $name] && [dict get $::register_master $name] ni $::macro_masters} {
-      lappend found $name
-    } elseif {$depth > 0 && ![[$inst getMaster] isSequential] && [[$inst getMaster] getType] ne "BLOCK"} {
-      foreach next [$inst getITerms] {
-        if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
-          lappend found {*}[near_flops $next $forward [expr {$depth - 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} {
-    continue
-  }
-  set name [plain [$inst getName]]
-  set own {}
-  set macro_pins [get_pins -of_objects [dict get $register_cell $name] -filter "is_register_clock == 1"]
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[string match *BIST* $pin] || [regexp {^[AB]_CLK$} $pin]} {
-      continue
-    }
-    if {[string match *_DOUT* $pin]} {
-      lappend own {*}[near_flops $iterm 1 2]
-    } elseif {[$iterm isInputSignal]} {
-      lappend own {*}[near_flops $iterm 0 2]
-    }
-  }
-  set own [lsort -unique $own]
-  if {![llength $own] || ![llength $macro_pins]} {
-    error "no clock pins or own flops found at $name"
-  }
+foreach entry [macro_clock_sets $block] {
+  lassign $entry name macro_pins own
   foreach corner $corners {
-    set macro_at [lindex [spread [lmap pin $macro_pins {arrival $pin $corner}]] 1]
-    set flops_at [lindex [spread [lmap flop $own {arrival [dict get $register_pin $flop] $corner}]] 1]
-    set advance [expr {$flops_at - $macro_at}]
+    set advance [macro_advance $macro_pins $own $corner]
     set label "advance [lindex [split $name .] 1], [llength $own] flops"
     if {$corner eq "slow"} {
       result $label $corner [format "%.3f ns" $advance] [format "%.2f to %.2f ns" {*}$macro_advance_range] \
