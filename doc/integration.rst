@@ -147,6 +147,16 @@ the register read mux (x = 180 to 570 um, y = 220 to 460 um) ten ungated
 leaves have one or two. The ECO revision took nine of the slots by the read
 mux.
 
+The ECO stage places each new flop beside the gate that drives its D input
+and the patch's gates at the median of the cells they join. Each new flop
+then takes the nearest free slot of an ungated ``clk_core`` leaf buffer of
+at least ``sg13g2_buf_4``, and a flop that lies farther than 60 um from that
+buffer (``eco_leaf_reach``, centre to centre along the axes) is moved toward
+it. The bound keeps the clock slew at the registers at the base's 70.6 ps
+(typical corner). In release 1.0, which had no bound, one flop sat 332 um
+from a ``sg13g2_buf_2`` leaf and reached 138 ps. The ECO checks fail when a
+new flop lies outside the bound.
+
 Resets
 ------
 

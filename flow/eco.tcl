@@ -94,6 +94,7 @@ take_netlist $::env(ECO_NETLIST)
 
 set new_cells {}
 set new_flops {}
+set new_gates {}
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]]} {
     continue
@@ -101,6 +102,8 @@ foreach inst [$block getInsts] {
   lappend new_cells [$inst getName]
   if {[dict exists $scan_twins [[$inst getMaster] getName]]} {
     lappend new_flops [$inst getName]
+  } else {
+    lappend new_gates [$inst getName]
   }
 }
 set removed_cells {}
@@ -116,16 +119,112 @@ foreach name [lsort $removed_cells] {
   puts $report "  removed $name"
 }
 
+# PLACEMENT
+# The patch's gates go to the median of the cells they join, and each new flop beside the gate that drives
+# its D input, so that a long wire hangs on a flop's output and never on a weak gate. A few passes let
+# chains of new cells settle, and base cells stay where they are.
+proc move_center {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# A wide net counts only by its driver, since a reset or enable tree says nothing of where a gate belongs.
+proc neighbour_centers {inst} {
+  set centers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins [$net getITerms]
+    foreach other $pins {
+      if {[$other getInst] eq $inst || ([llength $pins] > $::eco_net_pins && ![$other isOutputSignal])} {
+        continue
+      }
+      lappend centers [center [$other getInst]]
+    }
+  }
+  return $centers
+}
+
+proc data_driver {flop} {
+  set net [[$flop findITerm D] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return "NULL"
+}
+
+# The flop whose D input alone a gate drives
+proc data_load {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 1 && [[[lindex $sinks 0] getMTerm] getName] eq "D"} {
+    return [[lindex $sinks 0] getInst]
+  }
+  return "NULL"
+}
+
+# With flops fixed, a gate that drives only the D input of one of them goes beside it.
+proc place_new_cells {names flops fixed_flops passes} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach name $names {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$name in $flops} {
+        set driver [data_driver $inst]
+        if {$driver ne "NULL"} {
+          move_center $inst {*}[center $driver]
+        }
+        continue
+      }
+      set load [data_load $inst]
+      if {$load ne "NULL" && [$load getName] in $fixed_flops} {
+        move_center $inst {*}[center $load]
+        continue
+      }
+      set centers [neighbour_centers $inst]
+      if {[llength $centers] > 0} {
+        move_center $inst [median [lmap point $centers {lindex $point 0}]] [median [lmap point $centers {lindex $point 1}]]
+      }
+    }
+  }
+}
+
+place_new_cells $new_cells $new_flops {} $eco_place_passes
+
 # CLOCK LEAVES
 # Each new flop joins the nearest leaf of its own clock's tree that has a fanout slot left, which the
-# tree stage kept free, and that drives flops alone, never a macro's early tap.
+# tree stage kept free, that drives flops alone, never a macro's early tap, and that is one of
+# eco_leaf_cells: two more flops on a buf_2 leaf took its slew from 100 to 138 ps at the slow corner.
+# A flop farther than eco_leaf_reach from its leaf moves toward it, since the leaf's wire sets the clock
+# slew at its flops, and the gates then settle again around the flops.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]] && [dict exists $base_cells [$inst getName]]} {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [dict exists $base_cells [$inst getName]] &&
+      [[$inst getMaster] getName] in $eco_leaf_cells} {
     lappend leaves $inst
   }
 }
-puts $report "\nclock leaves of the new flops"
+set reach [expr {$eco_leaf_reach * $dbu}]
+set flop_leaves [dict create]
 foreach name $new_flops {
   set flop [$block findInst $name]
   set clock_pin [$flop findITerm CLK]
@@ -140,17 +239,25 @@ foreach name $new_flops {
     }
     set gap [distance $flop $leaf]
     if {$best eq "" || $gap < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $gap
     }
   }
   if {$best eq ""} {
     error "no leaf of $source with a free fanout slot for $name"
   }
+  if {$best_distance > $eco_leaf_aim * $reach} {
+    lassign [center $flop] x y
+    lassign [center $best] leaf_x leaf_y
+    set scale [expr {$eco_leaf_aim * $reach / double($best_distance)}]
+    move_center $flop [expr {$leaf_x + ($x - $leaf_x) * $scale}] [expr {$leaf_y + ($y - $leaf_y) * $scale}]
+  }
   $clock_pin disconnect
-  $clock_pin connect $best
-  puts $report [format "  %-40s %-28s %6.1f um, %d loads" $name [$best getName] [expr {$best_distance / double($dbu)}] [input_count $best]]
+  $clock_pin connect [output_net $best]
+  dict set flop_leaves $name $best
 }
+
+place_new_cells $new_gates {} $new_flops $eco_place_passes
 
 # SCAN
 # Each new flop becomes its scan twin and joins the chain in front of the nearest scan flop of its clock.
@@ -213,19 +320,53 @@ global_connect
 
 # LEGALIZE
 # The base cells are locked, so only the patch's cells move to legal sites.
+proc legalize_new_cells {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::base_cells $name] && [dict get $::base_cells $name] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
+legalize_new_cells
+
+# REPAIR
+# The patch puts two more levels on the send decision, so its own cells are sized, buffered and rebuilt
+# there, with every base cell untouched. The last steps of the repair are left out because they change
+# the clock tree.
+estimate_parasitics -placement
+set base_names {}
 foreach inst [$block getInsts] {
-  if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  if {[dict exists $base_cells [$inst getName]]} {
+    lappend base_names [$inst getName]
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_cells $name] && [dict get $base_cells $name] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
+set base_insts [get_cells $base_names]
+set_dont_touch $base_insts
+repair_timing -setup -setup_margin $eco_repair_margin -skip_last_gasp
+unset_dont_touch $base_insts
+legalize_new_cells
+
+set report [open $reports/eco.rpt a]
+puts $report "\nclock leaves of the new flops, legalized (reach $eco_leaf_reach um)"
+foreach name $new_flops {
+  set flop [$block findInst $name]
+  set leaf [dict get $flop_leaves $name]
+  set gap [expr {[distance $flop $leaf] / double($dbu)}]
+  set driver [data_driver $flop]
+  set driver_gap [expr {$driver eq "NULL" ? 0.0 : [distance $flop $driver] / double($dbu)}]
+  puts $report [format "  %-40s %-26s %6.1f um%s, %d loads, D driver %.1f um" $name [$leaf getName] $gap \
+    [expr {$gap > $eco_leaf_reach ? " (over the reach)" : ""}] [input_count [output_net $leaf]] $driver_gap]
 }
-check_placement -verbose
+close $report
 
 # ROUTE
 global_route -end_incremental

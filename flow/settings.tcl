@@ -229,9 +229,11 @@ set macro_trim_least_gain 0.005          ;# ns that a size change must gain to b
 # ECO
 set max_fanout 8                        ;# Liberty's limit, which the new flops' clock leaves keep
 set eco_leaf_reach 60.0                 ;# um from a new flop to the leaf buffer that clocks it, centre to centre
-set eco_leaf_aim 0.8                    ;# of the reach, where a moved flop is put, to leave room for legalization
+set eco_leaf_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaves that take new flops
+set eco_leaf_aim 0.5                    ;# of the reach, where a moved flop is put, to leave room for legalization
 set eco_place_passes 3
 set eco_net_pins 12                     ;# wider nets place a new gate by their driver alone
+set eco_repair_margin 0.4               ;# ns of setup slack that the patch's own cells are repaired to, on the placement's wires
 
 # ECO FIX
 set eco_setup_margin 0.0
