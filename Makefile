@@ -218,6 +218,14 @@ eco-checks: eco-layout
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/eco_count.txt; \
 	echo "eco checks: base files unchanged by the ECO"; \
 	if sha256sum --quiet -c $(ECO_BUILD)/base_before.sha256; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "eco checks: new flops within reach of their clock leaves"; \
+	if python3 flow/eco_leaf_reach.py $(LAYOUT)/eco_fix.def $(ECO_LAYOUT)/finish.def > $(ECO_CHECKS)/eco_leaf_reach.txt; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/eco_leaf_reach.txt; \
+	echo "eco checks: worst paths through the new cells"; \
+	if FLOW_IN=$(ECO_LAYOUT)/finish.odb FLOW_SDC=constraints/func.sdc ECO_SPEF=$(ECO_LAYOUT)/finish.spef \
+	    ECO_BASE_DEF=$(LAYOUT)/eco_fix.def ECO_REPORT=$(ECO_CHECKS)/eco_paths.rpt FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/eco_paths.tcl > $(ECO_CHECKS)/eco_paths.log 2>&1; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; sed -n '3,13p' $(ECO_CHECKS)/eco_paths.rpt; \
 	echo "eco checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
