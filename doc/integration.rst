@@ -106,7 +106,7 @@ uncertainty of the paths between the domains. In scan shift both clocks run
 at 25 MHz.
 
 The insertion delay of each clock is the mean arrival at its registers in the
-finished layout of run 32, the base of release 1.0 (runs/release-1.0.rst), read by the
+finished layout of run 33, the base of release 1.1 (runs/release-1.1.rst), read by the
 project's target check at the slow and fast corners on the flow's extraction
 and from the typical timing model. Both trees are built to about the same
 delay at the registers that cross between the domains: 1.634 ns
@@ -128,11 +128,12 @@ base's by a few picoseconds.
      - 1.791 / 1.809 / 1.829
      - 0.749 / 0.760 / 0.770
 
-The SRAM macros are clocked 0.708 to 0.837 ns ahead of their own capture and
-staging flops at the slow corner, and 0.30 to 0.39 ns at the fast corner.
-One of them (``u_ram_desc2``, 0.708 ns) is 2 ps under the planned band. The
+The SRAM macros are clocked 0.719 to 0.837 ns ahead of their own capture and
+staging flops at the slow corner, and 0.30 to 0.39 ns at the fast corner. The
 tree is built for the flops alone, and each macro hangs on a chain of tap
-buffers from an earlier tree net.
+buffers from an earlier tree net. A stage after detailed routing trims the
+chains on the extracted layout and fails when a macro lies outside 0.71 to
+0.89 ns.
 
 Free fanout slots
 ~~~~~~~~~~~~~~~~~
@@ -144,8 +145,9 @@ mux with their free slots (``free_fanout_slots.rpt``). The loop's registers
 are on gated clocks, so in the guide (around x = 1,950 to 2,400 um,
 y = 330 to 650 um) three ungated ``clk_core`` leaves have two slots each. By
 the register read mux (x = 180 to 570 um, y = 220 to 460 um) ten ungated
-leaves have one or two. The ECO revision took nine of the slots by the read
-mux.
+leaves have one or two. The ECO revision of releases 1.0 and 1.1 took nine of
+the slots by the read mux. The placement described next, which came after
+release 1.1, takes the leaves nearest each new flop's logic instead.
 
 The ECO stage places each new flop beside the gate that drives its D input
 and the patch's gates at the median of the cells they join. Each new flop
@@ -153,9 +155,10 @@ then takes the nearest free slot of an ungated ``clk_core`` leaf buffer of
 at least ``sg13g2_buf_4``, and a flop that lies farther than 60 um from that
 buffer (``eco_leaf_reach``, centre to centre along the axes) is moved toward
 it. The bound keeps the clock slew at the registers at the base's 70.6 ps
-(typical corner). In release 1.0, which had no bound, one flop sat 332 um
-from a ``sg13g2_buf_2`` leaf and reached 138 ps. The ECO checks fail when a
-new flop lies outside the bound.
+(typical corner). In release 1.0, which had no bound, new flops sat up to
+346 um from their leaf, and the slew reached 138 ps at a flop on a
+``sg13g2_buf_2`` leaf. The ECO checks fail when a new flop lies outside the
+bound.
 
 Resets
 ------

@@ -2,7 +2,7 @@ name,figure,value
 twite_cce,bench_cycles,73800
 twite_cce,bench_event_rate_pct,100
 twite_cce,bench_header_to_dma_cycles,5
-twite_cce,cell_area_um2,663196
+twite_cce,cell_area_um2,663189
 twite_cce,core_area_um2,4.16087e+06
 twite_cce,die_area_um2,4.27836e+06
 twite_cce,excepted_endpoints,16
@@ -10,7 +10,7 @@ twite_cce,exceptions,8
 twite_cce,hold_slack_ns,0.097621
 twite_cce,max_delays_ns,8
 twite_cce,period_ns,8.333
-twite_cce,power_mw,25.4916
+twite_cce,power_mw,25.4898
 twite_cce,setup_slack_ns,1.10629
 twite_cce,synth_cells,21824
 twite_cce,timed_endpoints,31028
@@ -18,7 +18,7 @@ twite_cce,wire_length_um,3.53224e+06
 twite_cce_eco,bench_cycles,73776
 twite_cce_eco,bench_event_rate_pct,100
 twite_cce_eco,bench_header_to_dma_cycles,5
-twite_cce_eco,cell_area_um2,664482
+twite_cce_eco,cell_area_um2,664475
 twite_cce_eco,core_area_um2,4.16087e+06
 twite_cce_eco,die_area_um2,4.27836e+06
 twite_cce_eco,excepted_endpoints,16
@@ -26,8 +26,8 @@ twite_cce_eco,exceptions,8
 twite_cce_eco,hold_slack_ns,0.09786
 twite_cce_eco,max_delays_ns,8
 twite_cce_eco,period_ns,8.333
-twite_cce_eco,power_mw,25.1392
-twite_cce_eco,setup_slack_ns,0.244317
+twite_cce_eco,power_mw,25.1375
+twite_cce_eco,setup_slack_ns,0.244688
 twite_cce_eco,synth_cells,21910
 twite_cce_eco,timed_endpoints,31082
-twite_cce_eco,wire_length_um,3.54638e+06
+twite_cce_eco,wire_length_um,3.54637e+06

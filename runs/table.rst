@@ -411,6 +411,42 @@ and macros.
      - 0
      - 2.250
      - release-1.0
+   * - T1, trim stage on run 32's route, sizes only (failed as it must)
+     - trim
+     - +1.118
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 2.249
+     - clock-tree-2
+   * - 33, release 1.1 (bf53cf4), whole sign-off
+     - GDS
+     - +1.106
+     - 0.000
+     - +0.098
+     - 6
+     - 0
+     - 2.249
+     - release-1.1
+   * - E5, ECO on run 33, release 1.1
+     - GDS
+     - +0.245
+     - 0.000
+     - +0.098
+     - -
+     - 0
+     - 2.250
+     - release-1.1
+   * - e3, ECO flops by their logic on run 32 (after release 1.1)
+     - GDS
+     - +1.031
+     - 0.000
+     - +0.098
+     - -
+     - -
+     - 2.250
+     - eco-2
 
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
