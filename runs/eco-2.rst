@@ -94,8 +94,9 @@ Not checked
 
 - The placement came after release 1.1 (commits af291c3, c235147 and
   7b7ad89), so release 1.1's ECO revision still has the placement of
-  release 1.0. The trials ran on release 1.0's base. A run of the new stage
-  on release 1.1's base is recorded in runs/release-1.1.rst.
+  release 1.0. Trials e1 to e3 ran on release 1.0's base. Trial e4 ran the
+  same stages on release 1.1's base, with the same figures as e3 (setup
+  +1.031 ns, clock slew 70.6 ps, 110 cells, runs/release-1.1.rst).
 - The trials did not run sign-off's routing, DRC, LVS, antenna, gate-level
   simulation, RTL, crossings or power checks, nor the ECO's scan, four-state,
   launch-flop and target checks. A whole ``make signoff`` with this stage is

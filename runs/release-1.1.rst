@@ -150,6 +150,13 @@ Not run
 - The kit's extra DRC rules on release 1.1's GDS (above), and the kit's
   density rules on either release.
 - The ECO placement of runs/eco-2.rst on release 1.1's base through a whole
-  sign-off. Its stages ran once by hand on run 33's base (below).
+  sign-off. Main's ECO stages (at 7b7ad89) ran once by hand on run 33's base
+  with release 1.1's patched netlist (trial e4). Sign-off's timing and frozen
+  groups passed (``SIGNOFF PARTIAL``, 9 passed): functional setup +1.031 ns
+  (``hit1_q`` to ``result[56]``), hold +0.098 ns at the fast corner, clock
+  slew 70.6 ps and skew 0.167 ns. The leaf reach check passed (9 of 9 new
+  flops within 60 um, farthest 46.2 um) and the ECO adds 110 cells, removes
+  6 and moves none. Routing, DRC, LVS, equivalence and the other checks were
+  not run on that trial.
 - Gate-level simulation of the launch-flop check and of the four-state check;
   both run on the RTL.
