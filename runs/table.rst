@@ -447,6 +447,15 @@ and macros.
      - -
      - 2.250
      - eco-2
+   * - e4, the same ECO on run 33 (after release 1.1)
+     - GDS
+     - +1.031
+     - 0.000
+     - +0.098
+     - -
+     - -
+     - 2.250
+     - release-1.1
 
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
