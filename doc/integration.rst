@@ -106,7 +106,7 @@ uncertainty of the paths between the domains. In scan shift both clocks run
 at 25 MHz.
 
 The insertion delay of each clock is the mean arrival at its registers in the
-finished layout of run 33, the base of release 1.1 (runs/release-1.1.rst), read by the
+finished layout of run 34, the base of release 1.1 (runs/release-1.1.rst), read by the
 project's target check at the slow and fast corners on the flow's extraction
 and from the typical timing model. Both trees are built to about the same
 delay at the registers that cross between the domains: 1.634 ns
@@ -145,9 +145,9 @@ mux with their free slots (``free_fanout_slots.rpt``). The loop's registers
 are on gated clocks, so in the guide (around x = 1,950 to 2,400 um,
 y = 330 to 650 um) three ungated ``clk_core`` leaves have two slots each. By
 the register read mux (x = 180 to 570 um, y = 220 to 460 um) ten ungated
-leaves have one or two. The ECO revision of releases 1.0 and 1.1 took nine of
-the slots by the read mux. The placement described next, which came after
-release 1.1, takes the leaves nearest each new flop's logic instead.
+leaves have one or two. The ECO revision of release 1.0 took nine of the slots
+by the read mux. From release 1.1 on, the placement described next takes the
+leaves nearest each new flop's logic instead.
 
 The ECO stage places each new flop beside the gate that drives its D input
 and the patch's gates at the median of the cells they join. Each new flop

@@ -42,7 +42,7 @@ corner, on its own extraction).
 Before and after
 ----------------
 
-The base revision, from the stage's report in the release 1.1 run, which
+The base revision, from the stage's report in the release 1.1 runs, which
 repeats the release 1.0 layout up to detailed routing, in ns. The target check
 on the finished layout read the same figures to the picosecond:
 
@@ -111,7 +111,7 @@ on the finished layout read the same figures to the picosecond:
      - 0.367
 
 The ECO revision, from the target check on the finished layouts of release
-1.0 (E4, before) and release 1.1 (E5, after), in ns:
+1.0 (E4, before) and release 1.1 (E6, after), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -138,14 +138,14 @@ The ECO revision, from the target check on the finished layouts of release
      - 0.338
    * - ``u_ram_desc3``
      - 0.727
-     - 0.727
+     - 0.726
      - 0.304
      - 0.304
    * - ``u_ram_ctx0``
      - 0.821
      - 0.821
      - 0.386
-     - 0.386
+     - 0.387
    * - ``u_ram_ctx1``
      - 0.801
      - 0.801
@@ -158,7 +158,7 @@ The ECO revision, from the target check on the finished layouts of release
      - 0.301
    * - ``u_ram_ctx3``
      - 0.753
-     - 0.753
+     - 0.752
      - 0.334
      - 0.334
    * - ``u_ram_ctx4``
@@ -168,14 +168,14 @@ The ECO revision, from the target check on the finished layouts of release
      - 0.344
    * - ``u_ram_ctx5``
      - 0.833
-     - 0.833
+     - 0.832
      - 0.339
      - 0.339
    * - ``u_ram_status``
      - 0.794
-     - 0.794
+     - 0.792
      - 0.369
-     - 0.369
+     - 0.368
 
 The clk_core flops read 1.574 / 1.658 / 1.751 ns (earliest, mean, latest)
 with 0.177 ns of skew at the slow corner before and after the trim. In

@@ -92,15 +92,13 @@ The next paths through new cells are ``room_q`` at +1.289 ns and
 Not checked
 -----------
 
-- The placement came after release 1.1 (commits af291c3, c235147 and
-  7b7ad89), so release 1.1's ECO revision still has the placement of
-  release 1.0. Trials e1 to e3 ran on release 1.0's base. Trial e4 ran the
-  same stages on release 1.1's base, with the same figures as e3 (setup
-  +1.031 ns, clock slew 70.6 ps, 110 cells, runs/release-1.1.rst).
-- The trials did not run sign-off's routing, DRC, LVS, antenna, gate-level
-  simulation, RTL, crossings or power checks, nor the ECO's scan, four-state,
-  launch-flop and target checks. A whole ``make signoff`` with this stage is
-  left to the next release.
+- Trials e1 to e3 ran on release 1.0's base, and trial e4 ran the same
+  stages on the base of release 1.1's first attempt, with the same figures as
+  e3. Release 1.1 (runs/release-1.1.rst, run E6) carries this placement
+  through the whole sign-off and the ECO's checks: setup +1.031 ns, clock
+  slew 70.6 ps, 110 cells added, EQUIVALENT, every new flop within 60 um.
+- The trials themselves did not run sign-off's routing, DRC, LVS, antenna,
+  gate-level simulation, RTL, crossings or power checks. The release run did.
 - ``flow/eco_paths.tcl`` reads the flow's nominal extraction: it read 0.14 ns
   optimistic on release 1.0's ECO and 0.024 ns pessimistic on e3 against
   sign-off.

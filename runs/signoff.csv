@@ -18,16 +18,16 @@ twite_cce,wire_length_um,3.53224e+06
 twite_cce_eco,bench_cycles,73776
 twite_cce_eco,bench_event_rate_pct,100
 twite_cce_eco,bench_header_to_dma_cycles,5
-twite_cce_eco,cell_area_um2,664475
+twite_cce_eco,cell_area_um2,664636
 twite_cce_eco,core_area_um2,4.16087e+06
 twite_cce_eco,die_area_um2,4.27836e+06
 twite_cce_eco,excepted_endpoints,16
 twite_cce_eco,exceptions,8
-twite_cce_eco,hold_slack_ns,0.09786
+twite_cce_eco,hold_slack_ns,0.097724
 twite_cce_eco,max_delays_ns,8
 twite_cce_eco,period_ns,8.333
-twite_cce_eco,power_mw,25.1375
-twite_cce_eco,setup_slack_ns,0.244688
+twite_cce_eco,power_mw,25.127
+twite_cce_eco,setup_slack_ns,1.03066
 twite_cce_eco,synth_cells,21910
 twite_cce_eco,timed_endpoints,31082
-twite_cce_eco,wire_length_um,3.54637e+06
+twite_cce_eco,wire_length_um,3.54411e+06

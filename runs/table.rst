@@ -420,7 +420,7 @@ and macros.
      - 0
      - 2.249
      - clock-tree-2
-   * - 33, release 1.1 (bf53cf4), whole sign-off
+   * - 33, release 1.1 attempt 1 (bf53cf4), whole sign-off
      - GDS
      - +1.106
      - 0.000
@@ -429,7 +429,7 @@ and macros.
      - 0
      - 2.249
      - release-1.1
-   * - E5, ECO on run 33, release 1.1
+   * - E5, ECO on run 33, release 1.1 attempt 1
      - GDS
      - +0.245
      - 0.000
@@ -438,7 +438,7 @@ and macros.
      - 0
      - 2.250
      - release-1.1
-   * - e3, ECO flops by their logic on run 32 (after release 1.1)
+   * - e3, ECO flops by their logic on run 32
      - GDS
      - +1.031
      - 0.000
@@ -447,13 +447,31 @@ and macros.
      - -
      - 2.250
      - eco-2
-   * - e4, the same ECO on run 33 (after release 1.1)
+   * - e4, the same ECO on run 33
      - GDS
      - +1.031
      - 0.000
      - +0.098
      - -
      - -
+     - 2.250
+     - release-1.1
+   * - 34, release 1.1 (f7d065b), whole sign-off
+     - GDS
+     - +1.106
+     - 0.000
+     - +0.098
+     - 6
+     - 0
+     - 2.249
+     - release-1.1
+   * - E6, ECO on run 34, release 1.1
+     - GDS
+     - +1.031
+     - 0.000
+     - +0.098
+     - -
+     - 0
      - 2.250
      - release-1.1
 
