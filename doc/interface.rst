@@ -351,7 +351,9 @@ address     name       access  core  contents
                                      dropped headers and credits; each
                                      saturates
 0x0030      PROTO      R       yes   [15:0] protocol errors, saturating
-0x0034      HELD       R       yes   base: reads 0; revision: [7:0] HELD_COUNT
+0x0034      HELD       RW      yes   [7:0] HELD_COUNT, and a write clears it
+                                     (metal ECO); the ECO revision ignores
+                                     the write, and the base reads 0
 ==========  =========  ======  ====  ============================================
 
 A write to OPEN gets SLVERR and changes nothing when the exchange is not
@@ -377,6 +379,10 @@ increments once for each request, at the first event that holds it (see Send
 rule). A read returns the count as it stood at the ``clk_core`` edge at which
 the core took the read, so an increment at that same edge shows only in the
 next read.
+
+In the metal ECO revision a write to HELD also clears HELD_COUNT, whatever its
+data, and ends with OKAY. Twite-CCE specification, section HELD clear, gives
+the order of a clear and a hold in the same cycle.
 
 ``irq`` is high while CTRL bit 0 is set and at least one status entry waits.
 It is registered on ``clk_axi``.

@@ -1156,6 +1156,37 @@ The same change goes into the reference revision of the context pipeline, so
 the patched pair is compared by the port trace check like any other
 restructured revision.
 
+HELD clear
+~~~~~~~~~~
+
+A third revision, the metal ECO, lets firmware clear HELD_COUNT. It is built
+on the ECO revision and made later in layout from spare cells, so its logic
+must stay small and it adds no flop. Its patch is kept in the ``meco`` folder
+and applied after the ECO patch, and the base and the ECO revision stay as
+they are.
+
+A write to HELD (0x0034) sets HELD_COUNT to 0 whatever its data and ends with
+OKAY. The count is 0 from the ``clk_core`` edge at which the core takes the
+write, so a read started after the write response returns only the holds
+counted since. A read of HELD is unchanged.
+
+When the increment of a hold and the clear fall in the same ``clk_core``
+cycle, the clear wins. HELD_COUNT is 0 after that cycle and that hold is not
+counted. It is not counted later either, because the request's held flag
+stays set while it waits.
+
+While the core is in reset or clearing its contexts, a write to HELD ends
+with SLVERR and has no effect, as for every core register. The register slave
+already sends index 13 to the core with the other core registers (0x0010 to
+0x0034) and refuses all of them in that state, so it needs no change.
+
+The core register block decodes the write as ``held_clear``, a one-cycle pulse
+on ``clk_core`` from the accepted request. In gates this is a decode of the
+4-bit index ANDed with the accept and the write, and an AND of each count
+bit's next value with the inverted clear. The pulse is wired through the top
+level into both revisions of the context pipeline, so the port trace check
+compares the patched pair as before.
+
 Known limits
 ------------
 
