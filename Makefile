@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include eco/eco.mk
+-include meco/meco.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -34,7 +35,7 @@ mv $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs.sha256
 endef
 
 .PHONY: all synth units floorplan place cts route finish gds signoff bench model ci clean
-.PHONY: ci-bench ci-layout ci-layout-faults ci-equivalence ci-early ci-floorplan
+.PHONY: ci-bench ci-eco-bench ci-meco-bench ci-layout ci-layout-faults ci-equivalence ci-early ci-floorplan
 
 all: gds
 
@@ -82,9 +83,11 @@ $(eval $(call layout_stage,pdn,floorplan))
 $(eval $(call layout_stage,scan_swap,pdn))
 $(eval $(call layout_stage,place_global,scan_swap))
 $(eval $(call layout_stage,scan_stitch,place_global))
-$(eval $(call layout_stage,place_detail,scan_stitch))
+$(eval $(call layout_stage,spares,scan_stitch))
+$(eval $(call layout_stage,place_detail,spares))
 $(eval $(call layout_stage,cts,place_detail))
-$(eval $(call layout_stage,route_global,cts))
+$(eval $(call layout_stage,decap,cts))
+$(eval $(call layout_stage,route_global,decap))
 $(eval $(call layout_stage,route_detail,route_global))
 $(eval $(call layout_stage,macro_trim,route_detail))
 $(eval $(call layout_stage,eco_fix,macro_trim))
@@ -101,6 +104,19 @@ gds: stage-finish
 	python3 flow/gds.py $(LAYOUT)/finish.def $(LAYOUT)/finish.gds > $(BUILD)/finish/gds.log 2>&1 || \
 	{ tail -20 $(BUILD)/finish/gds.log; exit 1; }
 
+# The picture of the finished layout, with the spare islands drawn as boxes
+.PHONY: picture
+picture: gds
+	PICTURE_DEF=$(LAYOUT)/finish.def PICTURE_PNG=$(BUILD)/reports/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/reports/picture.log 2>&1 || \
+	{ tail -20 $(BUILD)/reports/picture.log; exit 1; }
+
+# Capacitance of the decap cells from the kit's transistor models
+.PHONY: decap-cap
+decap-cap:
+	mkdir -p build/decap_cap && cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit flow/decap_cap.sp build/decap_cap/
+	cd build/decap_cap && PDK=ihp-sg13g2 ngspice -b decap_cap.sp > decap_cap.log 2>&1 && grep "^c[48] = " decap_cap.log
+
 # SIGN-OFF
 # The sign-off command's own verdict stands as printed, and the project's checks run after it either way.
 # SIGNOFF_ARGS=--record has the command write its figures to runs/signoff.csv, as a release run does.
@@ -108,6 +124,7 @@ signoff: gds
 	@status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory meco-signoff || status=1; \
 	exit $$status
 
 # Scan shift, four-state after reset, launch flops, layout targets: every check runs even after one fails.
@@ -221,12 +238,99 @@ eco-checks: eco-layout
 	echo "eco checks: new flops within reach of their clock leaves"; \
 	if python3 flow/eco_leaf_reach.py $(LAYOUT)/eco_fix.def $(ECO_LAYOUT)/finish.def > $(ECO_CHECKS)/eco_leaf_reach.txt; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/eco_leaf_reach.txt; \
+	echo "eco checks: no spare cell in use"; \
+	if python3 flow/spare_use.py $(ECO_CHECKS)/finish.v 0 > $(ECO_CHECKS)/spare_use.txt; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/spare_use.txt; \
 	echo "eco checks: worst paths through the new cells"; \
 	if FLOW_IN=$(ECO_LAYOUT)/finish.odb FLOW_SDC=constraints/func.sdc ECO_SPEF=$(ECO_LAYOUT)/finish.spef \
 	    ECO_BASE_DEF=$(LAYOUT)/eco_fix.def ECO_REPORT=$(ECO_CHECKS)/eco_paths.rpt FLOW_THREADS=$(FLOW_THREADS) \
 	    FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/eco_paths.tcl > $(ECO_CHECKS)/eco_paths.log 2>&1; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; sed -n '3,13p' $(ECO_CHECKS)/eco_paths.rpt; \
 	echo "eco checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# METAL-ONLY ECO LAYOUT
+# The metal revision joins spare cells on the ECO revision's finished database and routes the changed nets.
+# No cell is added, removed, moved or resized, and the base's and the ECO revision's files are hashed
+# before and compared after.
+MECO_LAYOUT = $(MECO_BUILD)/layout
+MECO_REPORTS = $(MECO_BUILD)/reports
+MECO_CHECKS = $(MECO_BUILD)/verify
+MECO_SPARES = 13
+ECO_FILES = $(ECO_NETLIST) $(ECO_LAYOUT)/finish.odb $(ECO_LAYOUT)/finish.def $(ECO_LAYOUT)/finish.gds
+
+define meco_unchanged
+mkdir -p $(MECO_BUILD)/$1 && \
+{ sha256sum $2 && echo "settings $3"; } > $(MECO_BUILD)/$1/inputs.new && \
+ls $4 > /dev/null 2>&1 && \
+cmp -s $(MECO_BUILD)/$1/inputs.new $(MECO_BUILD)/$1/inputs.sha256 && \
+rm $(MECO_BUILD)/$1/inputs.new && echo "meco $1: inputs unchanged"
+endef
+
+.PHONY: meco-synth meco-layout meco-gds meco-signoff meco-checks
+
+# The metal revision's RTL is synthesized only as the reference of sign-off's and the project's equivalence.
+meco-synth: meco-rtl
+	@$(call meco_unchanged,synth,$$(ls $(MECO_SRC)/rtl/*.sv) $(SDC) $(SYNTH_SCRIPTS) tools/tools.mk,,$(MECO_BUILD)/synth/$(TOP).v) || { \
+	    rm -f $(MECO_BUILD)/synth/inputs.sha256 && \
+	    SYNTH_OUT=$(MECO_BUILD)/synth SYNTH_SDC=constraints/func.sdc SYNTH_FILES="$$(ls $(MECO_SRC)/rtl/*.sv | tr '\n' ' ')" \
+	    SYNTH_PARAMETERS= SYNTH_UNITS= $(SYNTH) > $(MECO_BUILD)/synth/synth.log 2>&1 && \
+	    mv $(MECO_BUILD)/synth/inputs.new $(MECO_BUILD)/synth/inputs.sha256 && grep FLOW-040 $(MECO_BUILD)/synth/synth.log; } || \
+	{ tail -20 $(MECO_BUILD)/synth/synth.log; exit 1; }
+
+meco-layout: eco-gds
+	@mkdir -p $(MECO_LAYOUT) && sha256sum $(BASE_FILES) $(ECO_FILES) > $(MECO_BUILD)/before.sha256
+	@$(call meco_unchanged,meco,$(ECO_LAYOUT)/finish.def flow/meco.tcl $(SDC) $(FLOW_SHARED),$(FLOW_THREADS),$(MECO_LAYOUT)/finish.odb) || { \
+	    rm -f $(MECO_BUILD)/meco/inputs.sha256 && mkdir -p $(MECO_REPORTS)/meco && \
+	    FLOW_IN=$(ECO_LAYOUT)/finish.odb FLOW_OUT=$(MECO_LAYOUT)/finish FLOW_SDC=constraints/func.sdc FLOW_REPORTS=$(MECO_REPORTS)/meco \
+	    FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/meco.tcl > $(MECO_BUILD)/meco/meco.log 2>&1 && \
+	    test -s $(MECO_LAYOUT)/finish.odb && test -s $(MECO_LAYOUT)/finish.def && \
+	    mv $(MECO_BUILD)/meco/inputs.new $(MECO_BUILD)/meco/inputs.sha256 && echo "meco: done"; } || \
+	{ tail -20 $(MECO_BUILD)/meco/meco.log; exit 1; }
+
+meco-gds: meco-layout
+	python3 flow/gds.py $(MECO_LAYOUT)/finish.def $(MECO_LAYOUT)/finish.gds > $(MECO_BUILD)/meco/gds.log 2>&1 || \
+	{ tail -20 $(MECO_BUILD)/meco/gds.log; exit 1; }
+
+meco-signoff: meco-gds meco-synth
+	@status=0; signoff run $(MECO_CONFIG) -D build=$(MECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory meco-checks || status=1; \
+	exit $$status
+
+# The ECO revision's checks on the metal revision, with its own: spares, mutants of the new logic and traces
+meco-checks: meco-layout meco-synth
+	@mkdir -p $(MECO_CHECKS); passed=0; failed=0; \
+	echo "meco checks: scan shift"; \
+	if FLOW_IN=$(MECO_LAYOUT)/finish.odb FLOW_OUT=$(MECO_CHECKS)/finish.v $(PNR) flow/netlist.tcl > $(MECO_CHECKS)/netlist.log 2>&1 && \
+	    tests/scan/check.sh $(MECO_CHECKS)/finish.v $(MECO_CHECKS)/scan; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "meco checks: four-state after reset"; \
+	if XCHECK_RTL=$(MECO_SRC)/rtl XCHECK_OUT=$(MECO_CHECKS)/xcheck tests/xcheck/run.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "meco checks: launch flops between clock edges"; \
+	if LAUNCH_RTL=$(MECO_SRC)/rtl LAUNCH_TB=$(MECO_SRC)/tb LAUNCH_OUT=$(MECO_CHECKS)/launch tools/launch_check.sh; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "meco checks: layout targets"; \
+	if PNR="$(PNR)" TARGET_START=$(LAYOUT)/scan_swap.def TARGET_SEND_RESERVE=0.0 tests/targets/check.sh $(MECO_LAYOUT) $(MECO_CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "meco checks: equivalence with the doubly patched RTL"; \
+	mkdir -p $(MECO_CHECKS)/equivalence; \
+	if EQUIV_DEF=$(MECO_LAYOUT)/finish.def EQUIV_NETLIST=$(MECO_CHECKS)/equivalence/finish.v $(EQUIV_NETLIST_OF) \
+	    > $(MECO_CHECKS)/equivalence/netlist.log 2>&1 && \
+	    EQUIV_RTL=$(MECO_SRC)/rtl $(EQUIV) $(MECO_CHECKS)/equivalence/finish.v $(MECO_BUILD)/synth/stages $(MECO_CHECKS)/equivalence/work; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "meco checks: cells added, removed, moved or resized, fill and decap included"; \
+	if python3 flow/eco_count.py $(ECO_LAYOUT)/finish.def $(MECO_LAYOUT)/finish.def 0 --metal-only > $(MECO_CHECKS)/meco_count.txt; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(MECO_CHECKS)/meco_count.txt; \
+	echo "meco checks: base and ECO revision files unchanged"; \
+	if sha256sum --quiet -c $(MECO_BUILD)/before.sha256; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "meco checks: spares in use"; \
+	if python3 flow/spare_use.py $(MECO_CHECKS)/finish.v $(MECO_SPARES) > $(MECO_CHECKS)/spare_use.txt; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(MECO_CHECKS)/spare_use.txt; \
+	echo "meco checks: worst paths through the spares in use"; \
+	if test -s $(MECO_REPORTS)/meco/spare_paths.rpt && ! grep -q "none\| -[0-9]" $(MECO_REPORTS)/meco/spare_paths.rpt; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; cat $(MECO_REPORTS)/meco/spares_used.rpt; \
+	echo "meco checks: port traces of the patched pair"; \
+	if $(MAKE) --no-print-directory meco-trace > $(MECO_CHECKS)/trace.log 2>&1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	tail -2 $(MECO_CHECKS)/trace.log; \
+	echo "meco checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # HAND-OFF
@@ -257,11 +361,12 @@ done; \
 test $$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $2"
 endef
 
-# Both revisions' views, each in its own folder
-.PHONY: handoff eco-handoff
-handoff: gds eco-gds
+# The three revisions' views, each in its own folder
+.PHONY: handoff
+handoff: gds eco-gds meco-gds
 	$(call write_handoff,$(LAYOUT),$(HANDOFF),$(HANDOFF_LOGS))
 	$(call write_handoff,$(ECO_LAYOUT),$(ECO_BUILD)/handoff,$(ECO_REPORTS)/handoff)
+	$(call write_handoff,$(MECO_LAYOUT),$(MECO_BUILD)/handoff,$(MECO_REPORTS)/handoff)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -275,7 +380,7 @@ clean:
 # CI
 # The flow is checked once placement has stitched the chains and legalized the cells.
 CI_STAGE = place_detail
-CI_CHECKS = bench layout layout-faults equivalence early floorplan
+CI_CHECKS = bench eco-bench meco-bench layout layout-faults equivalence early floorplan
 
 # Every check runs even after one fails, and any failure fails the run.
 ci:
@@ -294,6 +399,13 @@ ci:
 # Mutants joined CI once every bench run passed.
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/bench
+
+# Each revision's bench runs, on its patched copy of the RTL and bench
+ci-eco-bench: eco-rtl
+	signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) --only lock,design,bench -j 4 --out $(ECO_BUILD)/signoff/ci-bench
+
+ci-meco-bench: meco-rtl
+	signoff run $(MECO_CONFIG) -D build=$(MECO_BUILD) --only lock,design,bench -j 4 --out $(MECO_BUILD)/signoff/ci-bench
 
 # $(call layout_check,NAME,SDC,FAULT)
 define layout_check

@@ -259,6 +259,120 @@ flops to chains 1 to 7, each ahead of its nearest scan flop, and the shift
 check gives every chain's length for each revision (runs/release-1.0.rst). Tie ``test_mode`` and
 ``scan_en`` low in functional mode.
 
+Spare cells
+-----------
+
+The base layout carries 480 spare cells in 20 islands, so that a late fix can
+be made in the metal and via masks alone. Each island holds 24 cells in three
+rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``sg13g2_and2_1``
+     - 2
+     - an enable or a clear on one bit, such as a counter's clear
+   * - ``sg13g2_a21o_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - one more term on an AND-OR level, such as the send decision
+   * - ``sg13g2_mux2_1``
+     - 1
+     - one more input on the register read mux, or a held value
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a counter's increment, or a parity bit
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - address decodes and general logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - general logic
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2 and 1
+     - polarity, and a stronger driver for a long net
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - delay for hold, and a repeater
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - one register bit, with reset and scan
+   * - ``sg13g2_tiehi``
+     - 1
+     - a constant 1 for a changed input
+   * - ``sg13g2_tielo``
+     - 5
+     - the island's ties, 8 inputs at most each
+
+The mix follows the fixes that this block is most likely to need: the ECO
+revision's own change took an AND-OR level on the send decision, one more
+read-mux input and an 8-bit saturating counter with its clear, and the
+metal revision's clear takes a decode of five gates and an AND on each count
+bit. One island serves a fix of about ten gates. The 20 islands give 1.5% of
+the 31,397 standard cells of the finished base (release 1.2), inside the 1.5
+to 2% that is usual for a block that may take a late change, and they add
+5,400 um2, which moves the starting utilization from 52.1% to 52.2%.
+
+Twelve islands stand on a regular grid of about 610 um by 260 um over the
+standard-cell band, four in the loop's guide, and four around the register
+read mux at the west end, where the send decision and the register block
+would change. None stands in the 160 um of rows above the south strip within
+600 um of the south channel, where the TopMetal1 straps' via stacks leave the global
+route short of tracks. The flow's ``spares`` stage places them after global
+placement and before legalization, fixed on legal sites, and writes the
+table of islands, places and cells (``build/twite_cce/reports/spares/spares.rpt``).
+The picture in the README draws each island as a box.
+
+Every spare input is tied to one of its island's ``sg13g2_tielo`` cells, and
+every output is open. The spares and their tie nets are ``dont_touch``, so no
+repair resizes or buffers them, and the spare flops are on no clock tree and
+no scan chain (clock, reset, scan enable and data tied low). The ECO
+checks fail when the functional ECO uses a spare (``flow/spare_use.py``).
+
+A metal fix takes spares by these rules:
+
+- take the nearest free spare of the right kind, or one that stands in for
+  it with its other inputs left on their tie (``sg13g2_a21o_1`` or
+  ``sg13g2_mux2_1`` for an AND), and keep unused inputs tied,
+- let a ``_1`` spare drive at most about 300 um of wire at 120 MHz, and put
+  an ``sg13g2_buf_4`` or ``sg13g2_inv_4`` of the same island on a longer net,
+- time the result at both corners and in both modes, with the worst path
+  through each spare reported (``spare_paths.rpt`` of the metal revision),
+- a spare flop joins a ``clk_core`` leaf with a free slot (see Free fanout
+  slots): its clock pin leaves the tie for the leaf's net, which is routed
+  again, and the leaf's loads stay within eight. It joins a chain in front
+  of its nearest scan flop of the same clock: that flop's scan input moves to
+  the spare's output, and the spare takes the old scan-in net and the same
+  scan-enable net. The chain is then one flop longer, and the shift check
+  gives the new length. Its reset pin moves from the tie to the domain's
+  reset net.
+
+Decap
+-----
+
+The base layout places 20,978 decap cells (16,084 ``sg13g2_decap_8`` and
+4,894 ``sg13g2_decap_4``) after the clock tree and before routing, so that the
+router sees them. A simulation of the two cells with the kit's models at the
+slow corner (``flow/decap_cap.sp``, 1.08 V, 125 C) gives 33.8 fF and 17.1 fF
+between VDD and VSS, 627 pF in all. All of it lies between the block's VDD
+and VSS rails, and the SRAMs' own supplies take none. The decap stage fills
+first the windows of 40 um of row within 60 um of the SRAMs' clock and
+control pins (357 cells) and of the clock tree's ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` buffers (15,070 cells), and then the windows whose cells
+take at least 40% of their sites (5,551 cells). No window gets decap in more
+than half of its free sites, so that the ECO's cells and the fix stage's
+buffers find room beside their logic, and none stands in the fences (the
+loop's guide and the capture rows). The rest of the free sites get plain fill
+after routing.
+
+Density is left to the chip's fill. The block's GDS holds no metal or
+Activ fill, so the kit's density rules (Activ, GatPoly and Metal1 to
+TopMetal2 minimum and maximum coverage) are checked on the chip after its
+fill, not on the block.
+
 Revisions
 ---------
 

@@ -1,11 +1,13 @@
 import re
 import sys
 
-# Run as: python3 flow/eco_count.py BASE.def ECO.def LIMIT
-# Counts the instances that the ECO added, removed, resized or moved against the routed base. Fill cells
-# are left out, since both layouts are filled anew after routing.
+# Run as: python3 flow/eco_count.py BASE.def ECO.def LIMIT [--metal-only]
+# Counts the instances that the ECO added, removed, resized or moved against its start. Fill cells are left
+# out, since a routed base is filled anew after an ECO that places cells, and decap cells count, since they
+# are placed before routing. A metal-only change counts fill and removed cells as well.
 base_path, eco_path, limit = sys.argv[1], sys.argv[2], int(sys.argv[3])
-FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+metal_only = sys.argv[4:] == ["--metal-only"]
+FILL = re.compile(r"^sg13g2_fill_\d+$")
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(.*?);", re.M | re.S)
 PLACE = re.compile(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 
@@ -18,7 +20,7 @@ def components(path):
         sys.exit(f"{path}: no COMPONENTS section")
     found = {}
     for name, master, rest in COMPONENT.findall(text[start:end]):
-        if FILL.match(master):
+        if FILL.match(master) and not metal_only:
             continue
         place = PLACE.search(rest)
         found[name] = (master, place.groups() if place else None)
@@ -40,7 +42,8 @@ for title, names in (("added", added), ("removed", removed), ("resized", resized
         master = eco[name][0] if name in eco else base[name][0]
         print(f"  {name} {master}")
 # A cell resized in place is counted with the added and moved ones.
-changed = len(added) + len(moved) + len(set(resized) - set(moved))
+changed = len(added) + len(moved) + len(set(resized) - set(moved)) + (len(removed) if metal_only else 0)
 verdict = "PASS" if changed <= limit else "FAIL"
-print(f"{verdict}: {changed} instances added, moved or resized, limit {limit} ({len(removed)} removed)")
+what = "added, removed, moved or resized" if metal_only else "added, moved or resized"
+print(f"{verdict}: {changed} instances {what}, limit {limit} ({len(removed)} removed)")
 sys.exit(0 if changed <= limit else 1)

@@ -61,9 +61,12 @@ def source(net):
     return origin
 
 
+# Spare cells keep their ties and stay out of the chains.
+spares = {name: entry for name, entry in base.items() if name.startswith("spare_")}
+
 scan = {}
 for name, (cell, _, pins) in base.items():
-    if SCAN_FLOP.match(cell):
+    if SCAN_FLOP.match(cell) and name not in spares:
         scan[name] = (cell, source(pins["SCD"].strip()), source(pins["SCE"].strip()))
 
 chain_ends = {}
@@ -127,8 +130,13 @@ def replace(match):
 
 
 out = INSTANCE.sub(replace, eco_text)
+spare_nets = sorted({net.strip() for _, _, pins in spares.values() for net in pins.values() if net.strip()})
+if spares:
+    position = out.rindex("endmodule")
+    out = out[:position] + "".join(instance_text(*entry) + "\n" for entry in spares.values()) + out[position:]
+new_wires += spare_nets
 if new_wires:
     out = out.replace("\n  wire ", "\n" + "".join(f"  wire {net};\n" for net in new_wires) + "  wire ", 1)
 open(out_path, "w").write(out)
 print(f"{out_path}: {taken} registers take the layout's scan cells, {len(chain_ends)} chain ends, "
-      f"{len(scan) - taken} layout registers not in the patched netlist")
+      f"{len(scan) - taken} layout registers not in the patched netlist, {len(spares)} spare cells kept")

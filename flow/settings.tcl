@@ -108,6 +108,23 @@ set tie_fanout 8                         ;# macro pins of one value on a shared 
 set tie_reach 100.0                     ;# um along the macro's pin edge that one tie serves
 set setup_margin 0.0
 
+# SPARES
+# Islands of spare gates for a fix in metal alone: the ECO's own kinds (the send decision's AND-OR level,
+# the read mux, a counter's increment and clear) and the usual mix, with a spare scan flop and ties.
+set spare_island {
+  sg13g2_inv_1 2  sg13g2_inv_4 1  sg13g2_buf_1 1  sg13g2_buf_4 1
+  sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_and2_1 2  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1
+  sg13g2_a21o_1 1  sg13g2_a22oi_1 1  sg13g2_mux2_1 1  sg13g2_xor2_1 1
+  sg13g2_sdfrbpq_1 1  sg13g2_tiehi 1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_output L_LO
+set spare_island_rows 3
+set spare_pitch {540.0 190.0}             ;# um between islands of the regular grid
+set spare_guide_points {0.25 0.25 0.75 0.25 0.25 0.75 0.75 0.75}  ;# fractions of the loop's guide
+set spare_read_mux_offsets {-60.0 0.0 60.0 0.0 0.0 -40.0 0.0 40.0}  ;# um from the register read mux
+set spare_channel_keepout {600.0 160.0}   ;# um beside the south channel and above the south strip
+
 # PLACED TIMING
 set send_decision_endpoints {u_ctx_pipe.dma_req0_valid* u_ctx_pipe.dma_req1_valid*}
 
@@ -204,6 +221,17 @@ proc report_stage_timing {file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   report_design_area >> $file
 }
+
+# DECAP
+# Placed after the tree and before routing, so that the router sees them. Half of each window's free sites
+# stay empty for the ECO's cells and the fix stage's buffers.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_macro_pins {*_CLK *_MEN *_WEN *_REN}
+set decap_clock_cells {sg13g2_buf_8 sg13g2_buf_16}
+set decap_reach 60.0                    ;# um from a hot pin or buffer to a window's centre
+set decap_window 40.0                   ;# um of row
+set decap_share 0.5
+set decap_least_use 0.4                 ;# of a window's sites that cells take, away from hot pins
 
 # GLOBAL ROUTE
 set route_setup_margin 0.1

@@ -3,8 +3,7 @@ design = "$build/design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
 # The metal ECO revision is the base RTL and bench with eco/ and then meco/ applied, copied to $build/src
-# by make meco-rtl, which writes the design file beside the copy. The frozen table and the ECO targets
-# come with its layout.
+# by make meco-rtl, which writes the design file beside the copy.
 [vars]
 build = "build/twite_cce_meco"
 base = "build/twite_cce"
@@ -14,6 +13,30 @@ eco = "build/twite_cce_eco"
 synth = "$build/synth/twite_cce.v"
 def = "$build/layout/finish.def"
 gds = "$build/layout/finish.gds"
+
+# FROZEN
+# The metal revision is judged against the ECO revision's finished layout: every cell, fill and decap
+# included, stays where it was, so that only metal and via masks change.
+[frozen]
+start = "$eco/layout/finish.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+
+# METAL ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # The layout is made with the kit's own LEF, whose via rules the platform's copy names otherwise.
 [platform]

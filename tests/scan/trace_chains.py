@@ -37,11 +37,18 @@ def read_netlist(path):
         connections = {pin: net_name(net) for pin, net in CONNECTION.findall(pins) if net.strip()}
         cells[net_name(name)] = (master, connections)
         for pin, net in connections.items():
-            if pin in ("X", "Y", "Q", "GCLK", "Q_N"):
+            if pin in ("X", "Y", "Q", "GCLK", "Q_N", "L_LO", "L_HI"):
                 drivers[net] = (net_name(name), pin)
     if not cells:
         raise SystemExit(f"no cells read from {path}")
     return cells, drivers
+
+
+def tied_off(cells, drivers, net):
+    """True for a net that a tie cell or a constant drives."""
+    if net in ("1'b0", "1'b1"):
+        return True
+    return net in drivers and cells[drivers[net][0]][0].startswith("sg13g2_tie")
 
 
 def pass_cell(master):
@@ -137,8 +144,12 @@ def main():
               f"traced {verdict}{': ' + '; '.join(faults) if faults else ''}")
         failed += bool(faults)
 
-    off_chains = sorted(scan_flops - on_chains)
-    print(f"scan flops: {len(scan_flops)}, on chains: {len(on_chains)}, off chains: {len(off_chains)}")
+    # Spare flops stay off the chains while their clock and scan enable are tied off.
+    spares = {name for name in scan_flops - on_chains if name.startswith("spare_")
+              and all(tied_off(cells, drivers, cells[name][1].get(pin, "")) for pin in ("CLK", "SCE"))}
+    off_chains = sorted(scan_flops - on_chains - spares)
+    print(f"scan flops: {len(scan_flops)}, on chains: {len(on_chains)}, tied-off spares: {len(spares)}, "
+          f"off chains: {len(off_chains)}")
     if off_chains:
         print(f"  off chains: {' '.join(off_chains[:5])}")
         failed += 1
