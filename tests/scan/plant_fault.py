@@ -38,6 +38,11 @@ def main():
         flop = trace(cells, drivers, 4)[1][500]
         text = set_pin(text, flop, "SCE", "1'b0")
         print(f"scan enable of {flop} tied low")
+    # A spare flop's clock taken from its tie to clk_core, so that it is clocked and on no chain
+    elif kind == "spare_clock":
+        spare = next(name for name, (master, _) in cells.items() if name.startswith("spare_") and "sdfrb" in master)
+        text = set_pin(text, spare, "CLK", "clk_core")
+        print(f"clock of spare flop {spare} taken to clk_core")
     else:
         raise SystemExit(f"unknown fault {kind}")
     with open(output, "w") as copy:
