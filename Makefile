@@ -327,11 +327,26 @@ meco-checks: meco-layout meco-synth
 	echo "meco checks: worst paths through the spares in use"; \
 	if test -s $(MECO_REPORTS)/meco/spare_paths.rpt && ! grep -q "none\| -[0-9]" $(MECO_REPORTS)/meco/spare_paths.rpt; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; cat $(MECO_REPORTS)/meco/spares_used.rpt; \
+	echo "meco checks: held count probe"; \
+	if PROBE_SRC=$(MECO_SRC) PROBE_OUT=$(MECO_CHECKS)/probe tools/probe_check.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "meco checks: mutants of the new logic"; \
+	if meco/mutants.sh $(MECO_CHECKS)/mutants > $(MECO_CHECKS)/mutants.log 2>&1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	tail -2 $(MECO_CHECKS)/mutants.log; \
 	echo "meco checks: port traces of the patched pair"; \
 	if $(MAKE) --no-print-directory meco-trace > $(MECO_CHECKS)/trace.log 2>&1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	tail -2 $(MECO_CHECKS)/trace.log; \
 	echo "meco checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The kit's extra DRC rules on one revision's GDS, as built: a copy of its configuration that differs only in
+# extra_rules, with its own output folder (make extra-drc-twite_cce, -twite_cce_eco, -twite_cce_meco).
+EXTRA_DRC = build/extra_drc
+
+extra-drc-%:
+	@mkdir -p $(EXTRA_DRC)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(EXTRA_DRC)/$*.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC)/$*.toml
+	signoff run $(EXTRA_DRC)/$*.toml $(if $(filter twite_cce,$*),,-D build=build/$*) --only drc --out $(EXTRA_DRC)/$*
 
 # HAND-OFF
 # Each corner's timing model is written in a session of its own, and old views are removed first,

@@ -368,10 +368,13 @@ buffers find room beside their logic, and none stands in the fences (the
 loop's guide and the capture rows). The rest of the free sites get plain fill
 after routing.
 
-Density is left to the chip's fill. The block's GDS holds no metal or
-Activ fill, so the kit's density rules (Activ, GatPoly and Metal1 to
-TopMetal2 minimum and maximum coverage) are checked on the chip after its
-fill, not on the block.
+Density is left to the chip's fill. The block's GDS holds no Activ, GatPoly
+or metal fill shapes, so the kit's density rules are checked on the chip
+after its fill, not on the block. They are the global and 800 um window
+coverage rules of Activ (AFil.g to AFil.g3), GatPoly (GFil.g), Metal1 to
+Metal5 (M1.j, M1.k to M5.j, M5.k), TopMetal1 and TopMetal2 (TM1.c, TM1.d,
+TM2.c, TM2.d) and the slot rules of wide metal (Slt.i). The block's own
+decks, with and without the extra rules, leave the density rules out.
 
 Revisions
 ---------

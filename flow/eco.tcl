@@ -13,8 +13,10 @@ foreach {layer adjustment} $layer_adjustments {
 
 # BASE CELLS
 set base_cells [dict create]
+set base_places [dict create]
 foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [$inst getPlacementStatus]
+  dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 proc center {inst} {
@@ -353,6 +355,23 @@ set base_insts [get_cells $base_names]
 set_dont_touch $base_insts
 repair_timing -setup -setup_margin $eco_repair_margin -skip_last_gasp
 unset_dont_touch $base_insts
+
+# The repair can still shift a base buffer by a site or two beside a cell that it rebuilds, so every base
+# cell goes back to its place before the patch's cells are legalized around it.
+set returned {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_places $name]} {
+    continue
+  }
+  lassign [dict get $base_places $name] x y orient
+  if {[lrange [$inst getLocation] 0 1] ne [list $x $y] || [$inst getOrient] ne $orient} {
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    lappend returned $name
+  }
+}
+puts "base cells returned to their places after the repair: [llength $returned] [lrange $returned 0 9]"
 legalize_new_cells
 
 set report [open $reports/eco.rpt a]

@@ -44,5 +44,8 @@ empty = sorted(layout.cell(index).name for index in top.each_child_cell() if lay
 if empty:
     sys.exit("no layout for " + ", ".join(empty))
 
-layout.write(gds_path)
+# No time stamps, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_path, save)
 print(f"{gds_path}: top cell {top.name}, {layout.cells()} cells")
