@@ -528,3 +528,166 @@ while the map bit is set, ``dma_cmd_ready`` held low, the 7-cycle latency and
 the one-event-per-cycle rate with the reserve in force, and the bound's
 arithmetic (511 takes ahead, 39 cycles per issue event, 2 + 512 x 64 + 38), and
 these held.
+
+Review of the spare set and the metal revision
+----------------------------------------------
+
+Release 1.2 adds 20 islands of spare cells and 20,978 decap cells to the base
+layout, and a third revision that clears HELD_COUNT on a write to HELD, made
+in metal alone from 13 spares on the ECO revision's finished database
+(Twite-CCE integration notes, sections Spare cells and Decap, and Twite-CCE
+specification, section HELD clear). We worked cases through the RTL patch,
+the gate list of the layout script and the trial layout, and checked the
+figures against the reports of run 36 and of the trial. We also made three
+short measurements on copies of those databases. Static timing on the trial
+database gave the wire length, load and slew of each new net. The free sites
+of the base before and after the decap stage were counted in slots wide enough
+for an ``sg13g2_sdfrbpq_1`` (16.8 um) within 60 um of each ``clk_core`` leaf
+buffer of ``sg13g2_buf_4`` or larger. Cells and clock-leaf loads were counted
+in the DEFs. These cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The metal script ignores the rule of the integration notes that a
+       ``_1`` spare drives at most about 300 um and that a longer net takes
+       the island's ``sg13g2_buf_4`` or ``sg13g2_inv_4``. In the trial the
+       ``sg13g2_nand2_1`` of island 1 drives ``meco_held_clear_n`` over
+       926 um to eight ANDs in islands 0, 1, 7 and 17 (112 fF, 1.06 ns of
+       transition at the slow corner). The ``sg13g2_and2_1`` of island 16
+       drives ``meco_held_write`` over 774 um (0.51 ns), and
+       ``meco_count7`` is 349 um. Setup still has 4.0 ns, and 1.06 ns is
+       under the library's 2.5 ns limit. But this net is the one that
+       clears the count, it runs from x = 300 to 950 um and up to
+       y = 610 um beside other logic, and no noise analysis covers it.
+     - medium
+     - Open. We recommend that the metal script put the ``sg13g2_buf_4`` of
+       island 1 on ``meco_held_clear_n`` and that of island 16 on
+       ``meco_held_write``, or take the clear's NAND from the island
+       nearest the eight ANDs. The script should then fail when a ``_1``
+       spare drives more than 300 um of routed wire.
+     - needs a wire-length check in the metal script's reports, seen to
+       fail on the trial database
+   * - 2
+     - On the run 36 base the ECO revision ends with +0.752 ns of
+       functional setup and 158 cells added. Release 1.1 recorded +1.031 ns
+       and 110 cells. Its farthest new flop is 58.5 um from its leaf
+       (``held_pulse``), against the 60 um reach. The decap stage halves the
+       room that the ECO's flops need. Within 60 um of the 130 leaves, the
+       median number of free flop-wide slots falls from 38.5 to 17.5 and the
+       least from 15 to 3, and four leaves keep fewer than five. The decap
+       is kept out of the fences but not away from the leaves, and 15,070 of
+       its cells stand beside the large clock buffers. Whether the decap
+       caused the ECO's loss is not established. The base itself lost only
+       0.09 ns (+1.106 to +1.016 ns).
+     - medium
+     - Open. We recommend running the ECO once on the run 36 base without
+       the decap stage to settle the cause. If the decap is the cause, keep
+       it out of the windows within ``eco_leaf_reach`` of the ``clk_core``
+       leaves that still have free fanout slots, or give those windows a
+       smaller ``decap_share``.
+     - needs an ECO run on the base without decap, and a check of free
+       flop slots per leaf after the decap stage
+   * - 3
+     - The integration notes let a later fix take a spare flop that joins a
+       ``clk_core`` leaf and a scan chain. The metal revision's sign-off
+       configuration keeps ``clock_tree`` frozen, which covers the tree's
+       sinks, so any metal fix that needs a flop fails its own sign-off. The
+       20 spare flops cannot be used as configured.
+     - low
+     - Open. We recommend that the integration notes state that a fix using
+       a spare flop takes the spare out of the frozen clock tree with the
+       configuration's ``except`` list, giving its reason. The HELD clear
+       needs no flop and is not affected.
+     - needs a trial of a spare flop on a copy of the ECO database under
+       the metal revision's frozen check
+   * - 4
+     - The spare share has two bases. The stage report gives 2.06% of
+       23,307 cells at placement, above the 1.5 to 2% band. The integration
+       notes give 1.5% of the 31,397 logic and spare cells of the finished
+       base, at the bottom of the band. Both counts are right (the finished
+       count, from the DEF, is 30,917 logic cells and 480 spares, without
+       decap and fill), but the report does not say which base it uses.
+     - low
+     - Open. We recommend taking the finished count as the one base, and
+       labelling the stage report's figure as the share at placement.
+     - the spares report and the integration notes
+   * - 5
+     - The documents fall behind the third revision. The integration notes,
+       section Revisions, and the README still say that the block comes in
+       two revisions. The README of the metal revision (Metal ECO revision,
+       section Applying the patch) says that its sign-off configuration has
+       no ``[frozen]`` table and no targets, but the configuration now
+       freezes the base layers, clock tree, pins, pin order and outline
+       against the ECO's finished layout, and bars added, removed, moved and
+       resized cells. The finished utilization of the README and of the
+       stage reports (54%) counts no decap, which adds 239,798 um2, about
+       5.8% of the core.
+     - low
+     - Open. We recommend bringing the integration notes' Revisions
+       section, the README and the metal revision's README up to three
+       revisions and to the current configuration. The finished utilization
+       should be given with and without decap.
+     - none, documents
+   * - 6
+     - The trial of the metal script ran on the ECO database of run 35. The
+       rebuild has since replaced the ECO database, and none of the metal
+       revision's own checks was run. These checks are equivalence with the
+       doubly patched RTL, the count of cells added, removed, moved or
+       resized, the frozen groups, the scan trace and the port traces. The
+       bench patch for the clear is not final, so the clear has no bench
+       case on the RTL or on the netlist.
+     - medium
+     - Open. Run the metal script again on the current ECO database, then
+       run the metal revision's checks and its sign-off once the bench patch
+       lands.
+     - needs the metal revision's checks and sign-off on the current ECO
+       database, and the bench's clear cases (the clear between holds, the
+       offset sweep against a hold, the clear in reset)
+
+The gate list of the metal script matches the RTL patch for every input. The
+RTL clears on ``accept & req_write & (req_index == 13)``, and ``req_write``
+and ``req_index`` are ``access_write`` and ``access_addr[5:2]`` of the
+register slave. The gates take the same two flops' outputs,
+``a5 & a4 & ~a3 & a2 & write`` through the NAND, NOR and two ANDs, and they
+take the accept from the GATE pin of ``u_op_gate``, whose enable is
+``accept``. Each count bit's next value is ANDed with the inverted clear. The
+two ``sg13g2_mux2_1`` (select on the next value, ``A0`` tied low) and the two
+``sg13g2_a21o_1`` (``B1`` tied low) that stand in for ANDs give the same
+function. Decoding only bits [5:2] is safe, because an address with other bits
+set is not a core hit and is never accepted. A remove request keeps the read's
+``access_write`` of 0 and never clears. Neither ``access_addr`` nor
+``access_write`` is reset, but the accept is 0 until a request arrives, so
+the NAND holds the clear off and no X reaches the count. During a core reset,
+the context clear and an AXI reset, the accept is held low by ``alive``, the
+core's state and ``handshake_down``. A write to HELD that arrives while an
+operation abandoned by an AXI reset still runs is accepted only when the core
+is idle again. In scan shift the count flops take their scan input. The new
+clk_axi-to-clk_core paths are timed like the existing request decode, as
+single-cycle paths between the related clocks, and neither ``func.sdc`` nor
+``common.sdc`` has an exception that could catch them. In the trial their
+worst slacks were +2.142 ns setup at the slow corner and +0.461 ns hold at
+the fast corner. The existing decode path from ``access_addr[2]`` to
+``u_reg_core.state[1]`` has +3.039 ns, and the op gate's enable check
++4.496 ns with the added load. The trial routed with no DRC or antenna
+violation and reported no slew, capacitance or fanout violator. The base's
+global route overflow (x = 1,728 to 2,333 um, y = 216 to 288 um) lies inside
+the islands' keep-out, more than 100 um from any island. The other figures
+hold against the layout. Each island holds 24 cells and 272 um2 (5,443 um2
+for all 20, 0.13% of the core, so the start moves from 52.1% to 52.2%). The
+grid pitch is 614 by 257 um, and the read-mux islands stand at the west end.
+The decap figures add up (16,084 x 33.8 fF + 4,894 x 17.1 fF = 627 pF), and
+the deck's devices are those of the kit's decap cells. Of the ECO's
+``clk_core`` leaves, 179 of 182 keep at least one free fanout slot. The
+mix leaves room for fixes of about ten gates: one more term on the send
+decision from the four guide islands, and about four AND-capable spares per
+island (two ``sg13g2_and2_1``, the ``sg13g2_mux2_1`` and the
+``sg13g2_a21o_1``). A clear of a 16-bit counter would take four islands and
+a 32-bit one eight.
