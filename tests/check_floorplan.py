@@ -271,9 +271,15 @@ def main():
     in_chains = [f for flops, _ in chains for f in flops]
     check("synchronizers out of the chains", sync_instances and not any(is_sync(f) for f in in_chains),
           "%d synchronizer instances in the RTL" % len(sync_instances))
-    scan_flops = [n for n, (m, _) in placed["components"].items() if m.startswith("sg13g2_sdf")]
+    # A spare flop stays out of the chains while a tie cell drives its clock.
+    def tied_spare(inst):
+        source = driver(net_of_pin.get((inst, "CLK")))
+        return inst.startswith("spare_") and source is not None and placed["components"][source][0].startswith("sg13g2_tie")
+
+    scan_flops = [n for n, (m, _) in placed["components"].items() if m.startswith("sg13g2_sdf") and not tied_spare(n)]
+    spares = sum(1 for n, (m, _) in placed["components"].items() if m.startswith("sg13g2_sdf") and tied_spare(n))
     check("every scan flop in a chain", len(set(in_chains)) == len(scan_flops) == len(in_chains),
-          "%d scan flops, %d chained" % (len(scan_flops), len(in_chains)))
+          "%d scan flops, %d chained, %d tied-off spares" % (len(scan_flops), len(in_chains), spares))
 
     for line in passes + failures:
         print(line)

@@ -49,7 +49,30 @@ if {[llength $warnings]} {
 set asynchronous_inputs {rst_core_n rst_axi_n}
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
   -no_output_delay > $reports/check_setup.txt
-set findings [lines_of $reports/check_setup.txt]
+# A spare flop's clock pin is tied off on purpose, and only such a pin is let through.
+proc tied_spare_clock {pin} {
+  if {![regexp {^(spare_\d+_\w+)/CLK$} $pin -> name]} {
+    return 0
+  }
+  set net [[[$::block findInst $name] findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set findings {}
+foreach line [lines_of $reports/check_setup.txt] {
+  set pin [string trim $line]
+  if {[tied_spare_clock $pin] || [string match "Warning: There are * unclocked register/latch pins." $pin]} {
+    continue
+  }
+  lappend findings $line
+}
 check_setup -verbose -no_input_delay > $reports/input_delays.txt
 foreach line [lines_of $reports/input_delays.txt] {
   set name [string trim $line]
