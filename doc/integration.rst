@@ -262,7 +262,7 @@ check gives every chain's length for each revision (runs/release-1.0.rst). Tie `
 Spare cells
 -----------
 
-The base layout carries 480 spare cells in 20 islands, so that a late fix can
+The base layout carries 576 spare cells in 24 islands, so that a late fix can
 be made in the metal and via masks alone. Each island holds 24 cells in three
 rows:
 
@@ -310,16 +310,22 @@ rows:
 The mix follows the fixes that this block is most likely to need: the ECO
 revision's own change took an AND-OR level on the send decision, one more
 read-mux input and an 8-bit saturating counter with its clear, and the
-metal revision's clear takes a decode of five gates and an AND on each count
-bit. One island serves a fix of about ten gates. The 20 islands give 1.5% of
-the 31,397 standard cells of the finished base (release 1.2), inside the 1.5
-to 2% that is usual for a block that may take a late change, and they add
-5,400 um2, which moves the starting utilization from 52.1% to 52.2%.
+metal revision's clear takes a decode of five gates, two buffers and an AND
+on each count bit. One island serves a fix of about ten gates. The 24 islands
+give 1.8% of the 31,223 standard cells of the finished base (30,647 logic
+cells and the spares), inside the 1.5 to 2% that is usual for a block that
+may take a late change. The stage's own report gives their share of the
+cells at placement (2.5% of 23,403), before the repair and the tree. They add
+6,530 um2, which moves the starting utilization from 52.1% to 52.3%.
 
-Twelve islands stand on a regular grid of about 610 um by 260 um over the
-standard-cell band, four in the loop's guide, and four around the register
-read mux at the west end, where the send decision and the register block
-would change. None stands in the 160 um of rows above the south strip within
+Sixteen islands stand on a staggered grid over the standard-cell band, three
+lines 172 um apart with islands 717 um apart on each line and the middle line
+shifted by half of that, so that a point in the middle of the band lies
+within about 270 um of an island. Four more stand in the loop's guide, and
+four around the register read mux at the west end, where the send decision
+and the register block would change. The first grid, two lines of islands
+614 um apart, left the held count's flops up to 350 um from the nearest
+island, farther than a spare of drive 1 should drive. None stands in the 160 um of rows above the south strip within
 600 um of the south channel, where the TopMetal1 straps' via stacks leave the global
 route short of tracks. The flow's ``spares`` stage places them after global
 placement and before legalization, fixed on legal sites, and writes the
@@ -337,8 +343,10 @@ A metal fix takes spares by these rules:
 - take the nearest free spare of the right kind, or one that stands in for
   it with its other inputs left on their tie (``sg13g2_a21o_1`` or
   ``sg13g2_mux2_1`` for an AND), and keep unused inputs tied,
-- let a ``_1`` spare drive at most about 300 um of wire at 120 MHz, and put
-  an ``sg13g2_buf_4`` or ``sg13g2_inv_4`` of the same island on a longer net,
+- let a ``_1`` spare drive at most 300 um of routed wire at 120 MHz, and put
+  an ``sg13g2_buf_4`` or ``sg13g2_inv_4`` of the same island on a longer net
+  (``flow/meco.tcl`` fails otherwise and lists each spare's wire in
+  ``spare_wires.rpt``),
 - time the result at both corners and in both modes, with the worst path
   through each spare reported (``spare_paths.rpt`` of the metal revision),
 - a spare flop joins a ``clk_core`` leaf with a free slot (see Free fanout
@@ -348,21 +356,23 @@ A metal fix takes spares by these rules:
   the spare's output, and the spare takes the old scan-in net and the same
   scan-enable net. The chain is then one flop longer, and the shift check
   gives the new length. Its reset pin moves from the tie to the domain's
-  reset net.
+  reset net. The metal revision's configuration freezes the clock tree with
+  its sinks, so such a fix lists the spare flop under ``except`` in the
+  ``[frozen]`` table, with its reason.
 
 Decap
 -----
 
-The base layout places 20,978 decap cells (16,084 ``sg13g2_decap_8`` and
-4,894 ``sg13g2_decap_4``) after the clock tree and before routing, so that the
+The base layout places 20,225 decap cells (15,364 ``sg13g2_decap_8`` and
+4,861 ``sg13g2_decap_4``) after the clock tree and before routing, so that the
 router sees them. A simulation of the two cells with the kit's models at the
 slow corner (``flow/decap_cap.sp``, 1.08 V, 125 C) gives 33.8 fF and 17.1 fF
-between VDD and VSS, 627 pF in all. All of it lies between the block's VDD
+between VDD and VSS, 602 pF in all. All of it lies between the block's VDD
 and VSS rails, and the SRAMs' own supplies take none. The decap stage fills
 first the windows of 40 um of row within 60 um of the SRAMs' clock and
-control pins (357 cells) and of the clock tree's ``sg13g2_buf_8`` and
-``sg13g2_buf_16`` buffers (15,070 cells), and then the windows whose cells
-take at least 40% of their sites (5,551 cells). No window gets decap in more
+control pins (358 cells) and of the clock tree's ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` buffers (14,250 cells), and then the windows whose cells
+take at least 40% of their sites (5,617 cells). No window gets decap in more
 than half of its free sites, so that the ECO's cells and the fix stage's
 buffers find room beside their logic, and none stands in the fences (the
 loop's guide and the capture rows). The rest of the free sites get plain fill

@@ -37,7 +37,9 @@ proc pin_net {pattern pin {masters *}} {
 # PATCH
 # A write to HELD clears HELD_COUNT. The clear is the register block's accept (the enable of its operation
 # data gate) with a write to index 13, and each count bit's next value is ANDed with its inverse, so the
-# clear wins over an increment in the same cycle. Each gate is named with its inputs, then its output net.
+# clear wins over an increment in the same cycle. The write decode and the clear cross the block from the
+# register block to the count, so each gets a buffer of its driver's island. Each gate is named with its
+# inputs, then its output net.
 set index_bit {u_axi_regs.access_addr\[%d\]$*}
 set gates {}
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -47,8 +49,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
 lappend gates [list index_high nand2 [list [pin_net [format $index_bit 5] Q sg13g2_sdfrb*] [pin_net [format $index_bit 4] Q sg13g2_sdfrb*]] meco_index_high_n]
 lappend gates [list index_match nor2 [list meco_index_high_n [pin_net [format $index_bit 3] Q sg13g2_sdfrb*]] meco_index_1101_high]
 lappend gates [list write_low and2 [list [pin_net [format $index_bit 2] Q sg13g2_sdfrb*] [pin_net {u_axi_regs.access_write$*} Q sg13g2_sdfrb*]] meco_write_low]
-lappend gates [list write_match and2 [list meco_index_1101_high meco_write_low] meco_held_write]
-lappend gates [list clear nand2 [list meco_held_write [pin_net {u_reg_core.u_op_gate.u_gate} GATE]] meco_held_clear_n]
+lappend gates [list write_match and2 [list meco_index_1101_high meco_write_low] meco_held_write_local]
+lappend gates [list write_drive buf [list meco_held_write_local] meco_held_write]
+lappend gates [list clear nand2 [list meco_held_write [pin_net {u_reg_core.u_op_gate.u_gate} GATE]] meco_held_clear_local_n]
+lappend gates [list clear_drive buf [list meco_held_clear_local_n] meco_held_clear_n]
 
 # SPARES
 # Each kind may stand in for the gate with the pins that keep the function, the rest staying on its tie.
@@ -56,6 +60,7 @@ set stand_ins {
   nand2 {sg13g2_nand2_1 {A B} Y}
   nor2  {sg13g2_nor2_1 {A B} Y}
   and2  {sg13g2_and2_1 {A B} X sg13g2_a21o_1 {A1 A2} X sg13g2_mux2_1 {S A1} X}
+  buf   {sg13g2_buf_4 {A} X}
 }
 set free_spares {}
 foreach inst [$block getInsts] {
@@ -80,8 +85,12 @@ proc net_named {name} {
   return $net
 }
 
-# The joined pins' centre, by the nets' drivers and the loads that the gate takes over
+# The joined pins' centre, by the nets' drivers and the loads that the gate takes over. A gate in front of a
+# flop goes by the flop alone, so that the spare's own output stays short.
 proc anchor {inputs output} {
+  if {[llength $output] == 2} {
+    return [center [find_one [lindex $output 0] sg13g2_sdfrb*]]
+  }
   set points {}
   foreach net $inputs {
     if {[string match meco_* [$net getName]]} {
@@ -92,9 +101,6 @@ proc anchor {inputs output} {
         lappend points [center [$iterm getInst]]
       }
     }
-  }
-  if {[llength $output] == 2} {
-    lappend points [center [find_one [lindex $output 0] sg13g2_sdfrb*]]
   }
   if {[llength $points] == 0} {
     return ""
@@ -188,6 +194,25 @@ detailed_route -output_drc $reports/meco_route_drc.rpt -bottom_routing_layer Met
   -droute_end_iter $route_iterations -verbose 1
 check_placement -verbose
 check_antennas -report_file $reports/antenna.rpt
+
+# A spare of the weakest drive may take at most spare_wire um of routed wire at 120 MHz, a stronger one more.
+set spare_wire 300.0
+set wires [open $reports/spare_wires.rpt w]
+puts $wires [format "%-14s %-28s %-26s %9s" gate spare net "wire um"]
+set too_long {}
+foreach entry $used {
+  lassign $entry name spare net_name
+  set wire [[$block findNet $net_name] getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+  puts $wires [format "%-14s %-28s %-26s %9.1f" $name [$spare getName] $net_name $length]
+  if {[string match *_1 [[$spare getMaster] getName]] && $length > $spare_wire} {
+    lappend too_long $name
+  }
+}
+close $wires
+if {[llength $too_long] > 0} {
+  error "spares of drive 1 with more than $spare_wire um of wire: $too_long"
+}
 
 write_stage_output
 

@@ -120,7 +120,7 @@ set spare_island {
 set spare_tie_cell sg13g2_tielo
 set spare_tie_output L_LO
 set spare_island_rows 3
-set spare_pitch {540.0 190.0}             ;# um between islands of the regular grid
+set spare_pitch {716.0 172.0}             ;# um between islands of a line, and between lines
 set spare_guide_points {0.25 0.25 0.75 0.25 0.25 0.75 0.75 0.75}  ;# fractions of the loop's guide
 set spare_read_mux_offsets {-60.0 0.0 60.0 0.0 0.0 -40.0 0.0 40.0}  ;# um from the register read mux
 set spare_channel_keepout {600.0 160.0}   ;# um beside the south channel and above the south strip

@@ -133,8 +133,9 @@ proc island_origin {x y taken} {
 }
 
 # TARGETS
-# A regular grid over the band, then more islands in the loop's guide and around the register read mux,
-# where a late fix of the send decision or of a register is most likely.
+# A staggered grid over the band, so that a point of the band's middle lies within about 270 um of an island,
+# then more islands in the loop's guide and around the register read mux, where a late fix of the send
+# decision or of a register is most likely. Odd lines sit half a pitch east and leave out the ends.
 set targets {}
 set pitch_x [um [lindex $spare_pitch 0]]
 set pitch_y [um [lindex $spare_pitch 1]]
@@ -142,8 +143,9 @@ set columns [expr {int(([$core xMax] - [$core xMin]) / $pitch_x)}]
 set lines [expr {max(1, int(($band_ury - $band_lly) / $pitch_y))}]
 for {set line 0} {$line < $lines} {incr line} {
   set y [expr {$band_lly + ($line + 0.5) * ($band_ury - $band_lly) / $lines}]
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$core xMin] + ($column + 0.5) * ([$core xMax] - [$core xMin]) / $columns}]
+  set shift [expr {$line % 2 ? 1.0 : 0.5}]
+  for {set column 0} {$column < $columns - ($line % 2)} {incr column} {
+    set x [expr {[$core xMin] + ($column + $shift) * ([$core xMax] - [$core xMin]) / $columns}]
     lappend targets [list grid $x $y]
   }
 }
