@@ -544,7 +544,8 @@ database gave the wire length, load and slew of each new net. The free sites
 of the base before and after the decap stage were counted in slots wide enough
 for an ``sg13g2_sdfrbpq_1`` (16.8 um) within 60 um of each ``clk_core`` leaf
 buffer of ``sg13g2_buf_4`` or larger. Cells and clock-leaf loads were counted
-in the DEFs. These cases failed.
+in the DEFs. After case 1 the spare grid was made denser (run 37 and the
+release: 24 islands, 576 spares, 20,225 decap cells). These cases failed.
 
 .. list-table::
    :header-rows: 1
@@ -568,13 +569,15 @@ in the DEFs. These cases failed.
        clears the count, it runs from x = 300 to 950 um and up to
        y = 610 um beside other logic, and no noise analysis covers it.
      - medium
-     - Open. We recommend that the metal script put the ``sg13g2_buf_4`` of
-       island 1 on ``meco_held_clear_n`` and that of island 16 on
-       ``meco_held_write``, or take the clear's NAND from the island
-       nearest the eight ANDs. The script should then fail when a ``_1``
-       spare drives more than 300 um of routed wire.
-     - needs a wire-length check in the metal script's reports, seen to
-       fail on the trial database
+     - Fixed (4eabc33). The script puts the ``sg13g2_buf_4`` of the
+       driver's island on the write decode and on the clear, places each
+       count AND by its flop, and fails when a ``_1`` spare takes more than
+       300 um of routed wire (``spare_wires.rpt``). On the first spare grid
+       it failed on ``meco_count7`` (347 um), since the held count's flops
+       lay 350 um from any island, so the grid was made denser and
+       staggered (Twite-CCE integration notes, section Spare cells).
+     - the wire check of ``flow/meco.tcl`` in every metal layout run
+       (runs/release-1.2.rst)
    * - 2
      - On the run 36 base the ECO revision ends with +0.752 ns of
        functional setup and 158 cells added. Release 1.1 recorded +1.031 ns
@@ -588,11 +591,11 @@ in the DEFs. These cases failed.
        caused the ECO's loss is not established. The base itself lost only
        0.09 ns (+1.106 to +1.016 ns).
      - medium
-     - Open. We recommend running the ECO once on the run 36 base without
-       the decap stage to settle the cause. If the decap is the cause, keep
-       it out of the windows within ``eco_leaf_reach`` of the ``clk_core``
-       leaves that still have free fanout slots, or give those windows a
-       smaller ``decap_share``.
+     - Open. On run 37 the ECO revision's worst functional path is a reset
+       recovery path along the ``load_slew`` chain of ``rst_core_n``,
+       whose last buffers the patch's new flops load, so the decap is not
+       shown to be its cause. The ECO run without decap was not made. The
+       weakness is listed in the README.
      - needs an ECO run on the base without decap, and a check of free
        flop slots per leaf after the decap stage
    * - 3
@@ -602,10 +605,9 @@ in the DEFs. These cases failed.
        sinks, so any metal fix that needs a flop fails its own sign-off. The
        20 spare flops cannot be used as configured.
      - low
-     - Open. We recommend that the integration notes state that a fix using
-       a spare flop takes the spare out of the frozen clock tree with the
-       configuration's ``except`` list, giving its reason. The HELD clear
-       needs no flop and is not affected.
+     - Fixed in Twite-CCE integration notes, section Spare cells: such a
+       fix lists the spare flop under ``except`` in the ``[frozen]`` table,
+       with its reason. The HELD clear needs no flop.
      - needs a trial of a spare flop on a copy of the ECO database under
        the metal revision's frozen check
    * - 4
@@ -616,8 +618,9 @@ in the DEFs. These cases failed.
        count, from the DEF, is 30,917 logic cells and 480 spares, without
        decap and fill), but the report does not say which base it uses.
      - low
-     - Open. We recommend taking the finished count as the one base, and
-       labelling the stage report's figure as the share at placement.
+     - Fixed in Twite-CCE integration notes, section Spare cells, which
+       give the finished count as the base (1.8% on run 37) and name the
+       stage report's figure as the share at placement.
      - the spares report and the integration notes
    * - 5
      - The documents fall behind the third revision. The integration notes,
@@ -631,10 +634,9 @@ in the DEFs. These cases failed.
        stage reports (54%) counts no decap, which adds 239,798 um2, about
        5.8% of the core.
      - low
-     - Open. We recommend bringing the integration notes' Revisions
-       section, the README and the metal revision's README up to three
-       revisions and to the current configuration. The finished utilization
-       should be given with and without decap.
+     - Fixed in Twite-CCE integration notes, sections Revisions and
+       Hand-off views, the metal revision's README and the README, which
+       gives the finished utilization with and without decap.
      - none, documents
    * - 6
      - The trial of the metal script ran on the ECO database of run 35. The
@@ -645,9 +647,9 @@ in the DEFs. These cases failed.
        bench patch for the clear is not final, so the clear has no bench
        case on the RTL or on the netlist.
      - medium
-     - Open. Run the metal script again on the current ECO database, then
-       run the metal revision's checks and its sign-off once the bench patch
-       lands.
+     - Fixed. The bench patch landed (3582732), and release 1.2 ran the
+       metal script, its sign-off and its checks on the release's own ECO
+       database (runs/release-1.2.rst).
      - needs the metal revision's checks and sign-off on the current ECO
        database, and the bench's clear cases (the clear between holds, the
        offset sweep against a hold, the clear in reset)

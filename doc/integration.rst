@@ -389,52 +389,63 @@ decks, with and without the extra rules, leave the density rules out.
 Revisions
 ---------
 
-The block comes in two revisions with one outline, one pin placement, one
+The block comes in three revisions with one outline, one pin placement, one
 power grid and the same clocks, resets and scan ports. The base revision
 sends a data IU while its exchange's pacing count is above zero. The ECO
 revision holds the last credit for the command-response IU while a
 device-level acknowledgment is outstanding, and counts the data IUs it held
-back in an 8-bit saturating HELD_COUNT. What differs at the ports and
+back in an 8-bit saturating HELD_COUNT. The metal revision is the ECO
+revision with one more change, made from spare cells in the metal and via
+masks alone: a write to HELD clears HELD_COUNT. What differs at the ports and
 registers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 26 26 26
 
    * - item
      - base revision
      - ECO revision
+     - metal revision
    * - credit rule
      - send while the pacing count is above 0
      - at a pacing count of 1 with an acknowledgment outstanding, hold a
        DATA request for the command response
+     - as the ECO revision
    * - HELD register (0x0034)
      - reads 0
      - bits [7:0] read HELD_COUNT, cleared only by ``rst_core_n``
+     - as the ECO revision, and a write clears HELD_COUNT (OKAY); the clear
+       wins over a hold in the same cycle
    * - DMA commands on the south link
      - in the base's order
      - a held DATA IU is sent by the ACK that clears the acknowledgment, or
        by the next credit, so the order and timing of commands can differ
+     - as the ECO revision
    * - scan chains 1 to 7
      - base lengths
      - one or two flops longer each (nine in all)
+     - as the ECO revision
    * - timing models, netlist, GDS, SPEF
      - the base's views
      - the ECO's own views; the LEF abstract is the same outline and pins
+     - its own views, with the ECO revision's masks below Metal1 (every
+       cell, fill and decap in place)
 
 Firmware cannot tell the revisions apart from the registers until a request
-has been held, since both read HELD as 0 before that. The chip team picks one
+has been held, since all read HELD as 0 before that. The chip team picks one
 revision for a tape-out and takes every view from that revision's folder
-(``build/twite_cce/handoff`` or ``build/twite_cce_eco/handoff``), never
-mixing the two, because the netlists, timing models and parasitics belong
-together. The ECO revision waits on the host vendor's interoperability
+(``build/twite_cce/handoff``, ``build/twite_cce_eco/handoff`` or
+``build/twite_cce_meco/handoff``), never mixing them, because the netlists,
+timing models and parasitics belong together. The metal revision can follow
+a tape-out of the ECO revision with new metal and via masks only. The ECO revision waits on the host vendor's interoperability
 qualification, so the base revision stays the default.
 
 Hand-off views
 --------------
 
-Both revisions are handed over with these views, built by make from the
-block's checkout, each revision into its own folder:
+All three revisions are handed over with these views, built by make from
+the block's checkout, each revision into its own folder:
 
 .. list-table::
    :header-rows: 1
@@ -460,9 +471,10 @@ that build each view, with their versions, are listed in the README of the
 tools folder.
 
 ``make handoff`` writes the base's views from its finished layout into
-``build/twite_cce/handoff`` and the ECO revision's into
-``build/twite_cce_eco/handoff``, building both layouts and GDS first. The
-rule fails if any file of either revision is missing or empty.
+``build/twite_cce/handoff``, the ECO revision's into
+``build/twite_cce_eco/handoff`` and the metal revision's into
+``build/twite_cce_meco/handoff``, building the layouts and GDS first. The
+rule fails if any file of any revision is missing or empty.
 
 .. list-table::
    :header-rows: 1
