@@ -256,7 +256,7 @@ eco-checks: eco-layout
 MECO_LAYOUT = $(MECO_BUILD)/layout
 MECO_REPORTS = $(MECO_BUILD)/reports
 MECO_CHECKS = $(MECO_BUILD)/verify
-MECO_SPARES = 13
+MECO_SPARES = 15
 ECO_FILES = $(ECO_NETLIST) $(ECO_LAYOUT)/finish.odb $(ECO_LAYOUT)/finish.def $(ECO_LAYOUT)/finish.gds
 
 define meco_unchanged
