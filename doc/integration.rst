@@ -237,7 +237,8 @@ block, because the drop of the chip's grid to our pins and the drop of our
 grid from the pins to the cells add. The block is checked with ideal sources
 at its TopMetal1 pins, and its measured drop is its share of the 3%. The chip
 must hold its own drop at our pins within the rest. The block's own drop is
-0.19% of VDD and 0.10% of VSS in both revisions (release 1.0).
+0.11% (1.3 mV) in all three revisions of release 1.2, against 0.19% of VDD in
+release 1.0.
 
 Routing
 -------
@@ -331,6 +332,114 @@ route short of tracks. The flow's ``spares`` stage places them after global
 placement and before legalization, fixed on legal sites, and writes the
 table of islands, places and cells (``build/twite_cce/reports/spares/spares.rpt``).
 The picture in the README draws each island as a box.
+
+The islands of release 1.2, from the stage's report (lower-left and
+upper-right corners, um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 35 35
+
+   * - island
+     - zone
+     - lower left
+     - upper right
+   * - 0
+     - grid
+     - 368.6, 310.0
+     - 410.4, 321.3
+   * - 1
+     - grid
+     - 1,085.3, 310.0
+     - 1,127.0, 321.3
+   * - 2
+     - grid
+     - 1,801.9, 385.6
+     - 1,843.7, 396.9
+   * - 3
+     - grid
+     - 2,518.6, 385.6
+     - 2,560.3, 396.9
+   * - 4
+     - grid
+     - 3,235.2, 310.0
+     - 3,277.0, 321.3
+   * - 5
+     - grid
+     - 3,951.8, 310.0
+     - 3,993.6, 321.3
+   * - 6
+     - grid
+     - 726.7, 480.1
+     - 768.5, 491.4
+   * - 7
+     - grid
+     - 1,443.4, 480.1
+     - 1,485.1, 491.4
+   * - 8
+     - grid
+     - 2,876.6, 480.1
+     - 2,918.4, 491.4
+   * - 9
+     - grid
+     - 3,593.3, 480.1
+     - 3,635.0, 491.4
+   * - 10
+     - grid
+     - 368.6, 653.9
+     - 410.4, 665.3
+   * - 11
+     - grid
+     - 1,085.3, 653.9
+     - 1,127.0, 665.3
+   * - 12
+     - grid
+     - 1,801.9, 653.9
+     - 1,843.7, 665.3
+   * - 13
+     - grid
+     - 2,518.6, 653.9
+     - 2,560.3, 665.3
+   * - 14
+     - grid
+     - 3,235.2, 653.9
+     - 3,277.0, 665.3
+   * - 15
+     - grid
+     - 3,951.8, 653.9
+     - 3,993.6, 665.3
+   * - 16
+     - loop's guide
+     - 2,060.2, 419.6
+     - 2,101.9, 430.9
+   * - 17
+     - loop's guide
+     - 2,259.8, 419.6
+     - 2,301.6, 430.9
+   * - 18
+     - loop's guide
+     - 2,060.2, 570.8
+     - 2,101.9, 582.1
+   * - 19
+     - loop's guide
+     - 2,259.8, 570.8
+     - 2,301.6, 582.1
+   * - 20
+     - read mux
+     - 169.4, 328.9
+     - 211.2, 340.2
+   * - 21
+     - read mux
+     - 289.4, 328.9
+     - 331.2, 340.2
+   * - 22
+     - read mux
+     - 229.4, 287.3
+     - 271.2, 298.6
+   * - 23
+     - read mux
+     - 229.4, 366.7
+     - 271.2, 378.0
 
 Every spare input is tied to one of its island's ``sg13g2_tielo`` cells, and
 every output is open. The spares and their tie nets are ``dont_touch``, so no

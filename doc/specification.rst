@@ -914,6 +914,12 @@ enable tree and scan port buffers, 839 hold repair, 423 setup repair and 237
 port buffers (runs/cells-1.rst). The measured total is therefore 30,556
 placed standard cells against the 30,000 planned.
 
+From release 1.2 the base also carries 576 spare cells, placed before the
+repair, and the release's layout (run 38) holds 31,224 standard cells with
+them (30,648 without). Decap (20,225 cells) and fill (117,639 cells) are
+physical cells only and are counted apart (Twite-CCE integration notes,
+sections Spare cells and Decap).
+
 The planned area was derived as follows.
 
 - The prefetch store is four queues of ``PREFETCH_DEPTH`` entries of 72 bits

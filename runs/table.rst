@@ -474,6 +474,96 @@ and macros.
      - 0
      - 2.250
      - release-1.1
+   * - 35, spare islands (20) and decap, tie nets named as their cells
+     - GDS
+     - +1.016 [#]_
+     - 0.000
+     - +0.078
+     - 8
+     - 0
+     - 2.256
+     - spares-1
+   * - 36, tie nets renamed
+     - GDS
+     - +1.016
+     - 0.000
+     - +0.078
+     - 8
+     - 0
+     - 2.256
+     - spares-1
+   * - E7, ECO on run 35
+     - GDS
+     - +0.752
+     - 0.000
+     - +0.078
+     - -
+     - 0
+     - -
+     - spares-1
+   * - M1, metal revision on E7
+     - GDS
+     - +0.752
+     - 0.000
+     - +0.078
+     - -
+     - 0
+     - -
+     - spares-1
+   * - 37, staggered spare grid (24 islands)
+     - GDS
+     - +1.016
+     - 0.000
+     - +0.078
+     - 21
+     - 0
+     - 2.265
+     - spares-1
+   * - E8, ECO on run 37
+     - GDS
+     - +0.483
+     - 0.000
+     - +0.072
+     - -
+     - 0
+     - 2.267
+     - spares-1
+   * - M2, metal revision on E8, buffered long nets
+     - GDS
+     - +0.483
+     - 0.000
+     - +0.072
+     - -
+     - 0
+     - 2.267
+     - spares-1
+   * - 38, release 1.2 (4eabc33), whole sign-off
+     - GDS
+     - +0.005
+     - 0.000
+     - +0.102
+     - 21
+     - 0
+     - 2.265
+     - release-1.2
+   * - E9, ECO on run 38, release 1.2
+     - GDS
+     - +0.115
+     - 0.000
+     - +0.102
+     - -
+     - 0
+     - 2.267
+     - release-1.2
+   * - M3, metal revision on E9, release 1.2
+     - GDS
+     - +0.115
+     - 0.000
+     - +0.102
+     - -
+     - 0
+     - 2.267
+     - release-1.2
 
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
@@ -484,3 +574,6 @@ and macros.
 .. [#] Runs 22 to 29 and E1 and E2 give the stages' own figures on the flow's extraction at the slow corner in the
    functional mode (global routes for runs 22 to 27) and hold at the fast corner; run 30 gives sign-off's worst over
    both modes and all corners. The RTL changed between runs 22 and 29 as its last changes landed (runs/rtl-freeze-2.rst).
+.. [#] Runs 35 to 37, E7, E8, M1 and M2 give the stages' own figures on the flow's extraction at the slow corner
+   in the functional mode and hold at the fast corner; runs 38, E9 and M3 give sign-off's worst over both modes
+   and all corners.
