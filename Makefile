@@ -256,7 +256,6 @@ eco-checks: eco-layout
 MECO_LAYOUT = $(MECO_BUILD)/layout
 MECO_REPORTS = $(MECO_BUILD)/reports
 MECO_CHECKS = $(MECO_BUILD)/verify
-MECO_SPARES = 15
 ECO_FILES = $(ECO_NETLIST) $(ECO_LAYOUT)/finish.odb $(ECO_LAYOUT)/finish.def $(ECO_LAYOUT)/finish.gds
 
 define meco_unchanged
@@ -321,8 +320,8 @@ meco-checks: meco-layout meco-synth
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(MECO_CHECKS)/meco_count.txt; \
 	echo "meco checks: base and ECO revision files unchanged"; \
 	if sha256sum --quiet -c $(MECO_BUILD)/before.sha256; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	echo "meco checks: spares in use"; \
-	if python3 flow/spare_use.py $(MECO_CHECKS)/finish.v $(MECO_SPARES) > $(MECO_CHECKS)/spare_use.txt; \
+	echo "meco checks: spares in use, by name, against the metal script's list"; \
+	if python3 flow/spare_use.py $(MECO_CHECKS)/finish.v --list $(MECO_REPORTS)/meco/spares_used.rpt > $(MECO_CHECKS)/spare_use.txt; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(MECO_CHECKS)/spare_use.txt; \
 	echo "meco checks: worst paths through the spares in use"; \
 	if test -s $(MECO_REPORTS)/meco/spare_paths.rpt && ! grep -q "none\| -[0-9]" $(MECO_REPORTS)/meco/spare_paths.rpt; \
