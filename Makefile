@@ -62,7 +62,7 @@ units:
 # LAYOUT
 # Each stage reads the database of the one before and writes its own as STAGE.odb and STAGE.def.
 LAYOUT = $(BUILD)/layout
-FLOW_SHARED = flow/settings.tcl flow/macro_advance.tcl constraints/scan_shift.sdc $(PNR_OPTIONS)
+FLOW_SHARED = flow/settings.tcl flow/extract.tcl flow/macro_advance.tcl constraints/scan_shift.sdc $(PNR_OPTIONS)
 
 # $(call layout_stage,STAGE,PREVIOUS)
 define layout_stage
@@ -86,9 +86,9 @@ $(eval $(call layout_stage,scan_stitch,place_global))
 $(eval $(call layout_stage,spares,scan_stitch))
 $(eval $(call layout_stage,place_detail,spares))
 $(eval $(call layout_stage,cts,place_detail))
-$(eval $(call layout_stage,decap,cts))
-$(eval $(call layout_stage,route_global,decap))
-$(eval $(call layout_stage,route_detail,route_global))
+$(eval $(call layout_stage,route_global,cts))
+$(eval $(call layout_stage,decap,route_global))
+$(eval $(call layout_stage,route_detail,decap))
 $(eval $(call layout_stage,macro_trim,route_detail))
 $(eval $(call layout_stage,eco_fix,macro_trim))
 $(eval $(call layout_stage,finish,eco_fix))
@@ -127,8 +127,10 @@ signoff: gds
 	$(MAKE) --no-print-directory meco-signoff || status=1; \
 	exit $$status
 
-# Scan shift, four-state after reset, launch flops, layout targets: every check runs even after one fails.
+# Scan shift, four-state after reset, launch flops, layout targets, timing against sign-off's: every check runs
+# even after one fails.
 CHECKS = build/verify/checks
+SIGNOFF_OUT = build/signoff
 
 .PHONY: checks
 checks: stage-finish
@@ -142,6 +144,10 @@ checks: stage-finish
 	if tools/launch_check.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "checks: layout targets"; \
 	if PNR="$(PNR)" tests/targets/check.sh $(LAYOUT) $(CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "checks: the flow's timing against sign-off's"; \
+	if python3 flow/correlation.py --flow $(BUILD)/reports/finish/endpoints.tsv --signoff $(SIGNOFF_OUT)/$(TOP)/timing \
+	    --rst $(CHECKS)/correlation.rst > $(CHECKS)/correlation.txt; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(CHECKS)/correlation.txt; \
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -171,7 +177,7 @@ define eco_stage
 @$(call eco_unchanged,$1,$(ECO_LAYOUT)/$2.def flow/$1.tcl $(SDC) $(FLOW_SHARED),$(FLOW_THREADS),$(ECO_LAYOUT)/$1.odb) || { \
     rm -f $(ECO_BUILD)/$1/inputs.sha256 && mkdir -p $(ECO_REPORTS)/$1 && \
     FLOW_IN=$(ECO_LAYOUT)/$2.odb FLOW_OUT=$(ECO_LAYOUT)/$1 FLOW_SDC=constraints/func.sdc FLOW_REPORTS=$(ECO_REPORTS)/$1 \
-    FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/$1.tcl > $(ECO_BUILD)/$1/$1.log 2>&1 && \
+    FLOW_REVISION=eco FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/$1.tcl > $(ECO_BUILD)/$1/$1.log 2>&1 && \
     test -s $(ECO_LAYOUT)/$1.odb && test -s $(ECO_LAYOUT)/$1.def && $(call eco_stamp,$1) && echo "eco $1: done"; } || \
 { tail -20 $(ECO_BUILD)/$1/$1.log; exit 1; }
 endef
@@ -239,8 +245,12 @@ eco-checks: eco-layout
 	if python3 flow/eco_leaf_reach.py $(LAYOUT)/eco_fix.def $(ECO_LAYOUT)/finish.def > $(ECO_CHECKS)/eco_leaf_reach.txt; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/eco_leaf_reach.txt; \
 	echo "eco checks: no spare cell in use"; \
-	if python3 flow/spare_use.py $(ECO_CHECKS)/finish.v 0 > $(ECO_CHECKS)/spare_use.txt; \
+	if python3 flow/spare_use.py $(ECO_CHECKS)/finish.v > $(ECO_CHECKS)/spare_use.txt; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/spare_use.txt; \
+	echo "eco checks: the flow's timing against sign-off's"; \
+	if python3 flow/correlation.py --flow $(ECO_REPORTS)/finish/endpoints.tsv --signoff $(SIGNOFF_OUT)/$(TOP)_eco/timing \
+	    --rst $(ECO_CHECKS)/correlation.rst > $(ECO_CHECKS)/correlation.txt; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/correlation.txt; \
 	echo "eco checks: worst paths through the new cells"; \
 	if FLOW_IN=$(ECO_LAYOUT)/finish.odb FLOW_SDC=constraints/func.sdc ECO_SPEF=$(ECO_LAYOUT)/finish.spef \
 	    ECO_BASE_DEF=$(LAYOUT)/eco_fix.def ECO_REPORT=$(ECO_CHECKS)/eco_paths.rpt FLOW_THREADS=$(FLOW_THREADS) \
@@ -360,7 +370,7 @@ HANDOFF_VIEWS = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_scan_shift
 define write_handoff
 @test $1/finish.gds -nt $1/finish.def || { echo "handoff: the GDS in $1 is older than the layout, run make gds"; exit 1; }
 @rm -rf $2 && mkdir -p $2 $3 && cp $1/finish.gds $2/$(TOP).gds
-@FLOW_IN=$1/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$2 FLOW_THREADS=$(FLOW_THREADS) \
+@FLOW_IN=$1/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$2 FLOW_REPORTS=$3 FLOW_THREADS=$(FLOW_THREADS) \
     FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/handoff.tcl > $3/views.log 2>&1 || \
 { tail -20 $3/views.log; exit 1; }
 @for corner in $(HANDOFF_CORNERS); do \

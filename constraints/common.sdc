@@ -9,7 +9,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DESIGN RULES
+# A data edge may take an eighth of the functional period at the slow corner, where Liberty's own limit of
+# 2.5 ns let one gate's edge take a quarter of it. The limit is set on the clocks' data paths only, so
+# the clock nets keep the tree's own bound.
 set_max_fanout 8 [current_design]
+set_max_transition -data_path 1.0 [all_clocks]
 
 # DRIVERS AND LOADS
 set north_in [get_ports {hdr_valid hdr_data[*] crd_valid crd_data[*]}]

@@ -49,6 +49,65 @@ foreach region [$block getRegions] {
   }
 }
 
+# ROUTING USE
+# Decap goes in after global routing, from its map. Gcells whose guides count more nets than
+# decap_route_share of their adjusted tracks on the signal layers take none, nor do the rows above the
+# south strip beside its channel, where the straps' via stacks meet the banks' read data.
+set tech [$db getTech]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set gcell_width [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set gcell_height [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set grid_llx [lindex $grid_x 0]
+set grid_lly [lindex $grid_y 0]
+set tracks 0.0
+foreach {name adjustment} $layer_adjustments {
+  set layer [$tech findLayer $name]
+  set span [expr {[$layer getDirection] eq "HORIZONTAL" ? $gcell_height : $gcell_width}]
+  set tracks [expr {$tracks + double($span) / [$layer getPitch] * (1.0 - $adjustment)}]
+  set signal_layer($name) 1
+}
+array set gcell_nets {}
+set guides 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {![info exists signal_layer([[$guide getLayer] getName])]} {
+      continue
+    }
+    incr guides
+    set box [$guide getBox]
+    for {set i [expr {([$box xMin] - $grid_llx) / $gcell_width}]} {$i <= ([$box xMax] - 1 - $grid_llx) / $gcell_width} {incr i} {
+      for {set j [expr {([$box yMin] - $grid_lly) / $gcell_height}]} {$j <= ([$box yMax] - 1 - $grid_lly) / $gcell_height} {incr j} {
+        incr gcell_nets($i,$j)
+      }
+    }
+  }
+}
+if {$guides == 0} {
+  error "decap: no route guides in the database, so no map of routing use"
+}
+proc route_use {x y} {
+  set key [expr {($x - $::grid_llx) / $::gcell_width}],[expr {($y - $::grid_lly) / $::gcell_height}]
+  return [expr {[info exists ::gcell_nets($key)] ? $::gcell_nets($key) / $::tracks : 0.0}]
+}
+
+set core [$block getCoreArea]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set strip_top [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getBBox] yMin] <= [$core yMin]} {
+    set strip_top [expr {max($strip_top, [[$inst getBBox] yMax] + [um $macro_halo])}]
+  }
+}
+set channel_half [um [expr {$south_channel / 2.0 + [lindex $decap_channel_keepout 0]}]]
+set channel_box [list [expr {$center_x - $channel_half}] $strip_top [expr {$center_x + $channel_half}] \
+  [expr {$strip_top + [um [lindex $decap_channel_keepout 1]]}]]
+proc in_channel_box {x y} {
+  lassign $::channel_box llx lly urx ury
+  return [expr {$x >= $llx && $x < $urx && $y >= $lly && $y < $ury}]
+}
+
 # PRIORITY
 # Windows in reach of the macros' clock and control pins and of the clock tree's large buffers fill first.
 set hot_points {}
@@ -91,6 +150,7 @@ set site [um $site_width]
 set window [um $decap_window]
 set masters [lmap name $decap_cells {$db findMaster $name}]
 set windows {}
+set skipped_windows 0
 foreach y [lsort -integer [dict keys $rows_by_y]] {
   foreach row [dict get $rows_by_y $y] {
     set box [$row getBBox]
@@ -117,6 +177,17 @@ foreach y [lsort -integer [dict keys $rows_by_y]] {
         incr free_width [expr {[lindex $gap 1] - [lindex $gap 0]}]
       }
       if {$free_width == 0} {
+        continue
+      }
+      set busy 0
+      for {set x $wx} {$x < $wend} {incr x $gcell_width} {
+        if {[route_use $x $y] > $decap_route_share || [in_channel_box $x $y]} {
+          set busy 1
+          break
+        }
+      }
+      if {$busy} {
+        incr skipped_windows
         continue
       }
       set kind [near_hot [expr {($wx + $wend) / 2}] [expr {$y + $row_pitch / 2}]]
@@ -164,6 +235,15 @@ foreach master [dict keys $by_master] {
   puts $out [format "  %-16s %6d" $master [dict get $by_master $master]]
 }
 puts $out "by place: [dict get $placed macro] beside macro clock and control pins, [dict get $placed clock] beside large clock buffers, [dict get $placed other] elsewhere"
+puts $out "windows left empty for routing use over $decap_route_share or beside the south channel: $skipped_windows"
+set shares [dict create]
+foreach key [array names gcell_nets] {
+  dict incr shares [expr {min(int($gcell_nets($key) / $tracks * 10), 15)}]
+}
+puts $out "gcells by routing use (nets per adjusted track, steps of 0.1):"
+foreach step [lsort -integer [dict keys $shares]] {
+  puts $out [format "  %4.1f %6d" [expr {$step / 10.0}] [dict get $shares $step]]
+}
 close $out
 puts [exec cat $reports/decap.rpt]
 

@@ -320,6 +320,42 @@ foreach name $new_flops {
 close $report
 global_connect
 
+# ROOM
+# Decap cells within eco_decap_clearance of a new cell's place give way, so that the patch's cells
+# legalize beside the pins they join. Only decap goes: logic, spares, ties and the tree stay.
+set decap_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[string match decap_* [$inst getName]] && [[$inst getMaster] getName] in $decap_cells} {
+    dict lappend decap_rows [lindex [$inst getLocation] 1] $inst
+  }
+}
+set decap_removed [dict create]
+proc clear_decap {names} {
+  set clearance [expr {round($::eco_decap_clearance * $::dbu)}]
+  set reach_y [expr {round(1.5 * $::row_height * $::dbu)}]
+  foreach name $names {
+    lassign [center [$::block findInst $name]] x y
+    foreach row_y [dict keys $::decap_rows] {
+      if {abs($row_y - $y) > $reach_y} {
+        continue
+      }
+      set kept {}
+      foreach decap [dict get $::decap_rows $row_y] {
+        lassign [center $decap] dx dy
+        if {abs($dx - $x) <= $clearance} {
+          dict lappend ::decap_removed [[$decap getMaster] getName] [$decap getName]
+          odb::dbInst_destroy $decap
+        } else {
+          lappend kept $decap
+        }
+      }
+      dict set ::decap_rows $row_y $kept
+    }
+  }
+}
+
+clear_decap $new_cells
+
 # LEGALIZE
 # The base cells are locked, so only the patch's cells move to legal sites.
 proc legalize_new_cells {} {
@@ -372,9 +408,26 @@ foreach inst [$block getInsts] {
   }
 }
 puts "base cells returned to their places after the repair: [llength $returned] [lrange $returned 0 9]"
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]] && [$inst getName] ni $new_cells} {
+    lappend repair_cells [$inst getName]
+  }
+}
+clear_decap $repair_cells
 legalize_new_cells
 
 set report [open $reports/eco.rpt a]
+set removed_farads 0.0
+set removed_count 0
+puts $report "\ndecap removed for the patch's cells (within $eco_decap_clearance um), apart from the logic above"
+foreach master [lsort [dict keys $decap_removed]] {
+  set count [llength [dict get $decap_removed $master]]
+  incr removed_count $count
+  set removed_farads [expr {$removed_farads + $count * [dict get $decap_farads $master]}]
+  puts $report [format "  %-16s %5d" $master $count]
+}
+puts $report [format "decap removed: %d cells, %.1f pF" $removed_count [expr {$removed_farads / 1000.0}]]
 puts $report "\nclock leaves of the new flops, legalized (reach $eco_leaf_reach um)"
 foreach name $new_flops {
   set flop [$block findInst $name]
@@ -397,8 +450,6 @@ check_placement -verbose
 write_stage_output
 
 # ROUTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::env(FLOW_OUT).spef
-read_spef $::env(FLOW_OUT).spef
+extract_corners $::env(FLOW_OUT).def $::env(FLOW_OUT)
 report_stage_timing $reports/eco_timing.rpt
+write_endpoint_slacks $reports/endpoints.tsv

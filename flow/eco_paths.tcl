@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 read_stage_input_modes
-read_spef $::env(ECO_SPEF)
+read_corner_spefs [file rootname $::env(ECO_SPEF)]
 set block [ord::get_db_block]
 
 # NEW CELLS

@@ -25,8 +25,6 @@ detailed_route -check_only -output_drc $reports/final_drc.rpt
 write_stage_output
 
 # FINAL TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::env(FLOW_OUT).spef
-read_spef $::env(FLOW_OUT).spef
+extract_corners $::env(FLOW_OUT).def $::env(FLOW_OUT)
 report_stage_timing $reports/final_timing.rpt
+write_endpoint_slacks $reports/endpoints.tsv

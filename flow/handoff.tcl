@@ -20,20 +20,10 @@ foreach mode {func scan_shift} {
 }
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views/${top}_typ.spef
-
-# The kit has one set of extraction rules, so the slow and fast files scale every capacitance
-# by 12% through the SPEF's unit, as sign-off does.
-set spef [open $views/${top}_typ.spef]
-set nominal [read $spef]
-close $spef
-foreach {corner unit} {slow 1.12 fast 0.88} {
-  if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $unit PF" scaled]} {
-    error "no capacitance unit of 1 PF in ${top}_typ.spef"
-  }
-  set spef [open $views/${top}_$corner.spef w]
-  puts -nonewline $spef $scaled
-  close $spef
+# Nominal for the typical corner, and the slow and fast copies of the flow's own extraction
+set parasitics $::env(FLOW_REPORTS)/$top
+extract_corners [file rootname $::env(FLOW_IN)].def $parasitics
+file copy -force $parasitics.spef $views/${top}_typ.spef
+foreach corner {slow fast} {
+  file copy -force $parasitics.$corner.spef $views/${top}_$corner.spef
 }

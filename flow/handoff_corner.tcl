@@ -6,10 +6,7 @@ set reports $::env(FLOW_REPORTS)
 # LIBRARIES
 # Each corner is written in a session of its own libraries. With the slow and fast corners
 # loaded together, the fast model took the slow minimum period of both clocks.
-set typ_libs [list $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach master $macro_masters {
-  lappend typ_libs $pdk_refs/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
-}
+set typ_libs [corner_libs typ_1p20V_25C typ_1p20V_25C]
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters {

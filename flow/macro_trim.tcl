@@ -7,10 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # EXTRACTED ADVANCE
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::env(FLOW_OUT).before.spef
-read_spef $::env(FLOW_OUT).before.spef
+extract_corners [file rootname $::env(FLOW_IN)].def $::env(FLOW_OUT).before
 register_tables {clk_core clk_axi}
 set macros [macro_clock_sets $block]
 
@@ -210,9 +207,7 @@ check_placement -verbose
 write_stage_output
 
 # TRIMMED ADVANCE
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::env(FLOW_OUT).spef
-read_spef $::env(FLOW_OUT).spef
+extract_corners $::env(FLOW_OUT).def $::env(FLOW_OUT)
 set outside 0
 foreach row [advance_table "extracted, after the trim"] {
   lassign $row name slow

@@ -217,11 +217,9 @@ if {[llength $too_long] > 0} {
 write_stage_output
 
 # TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::env(FLOW_OUT).spef
-read_spef $::env(FLOW_OUT).spef
+extract_corners $::env(FLOW_OUT).def $::env(FLOW_OUT)
 report_stage_timing $reports/meco_timing.rpt
+write_endpoint_slacks $reports/endpoints.tsv
 
 # Worst setup and hold through each spare used, at each corner and mode
 set paths [open $reports/spare_paths.rpt w]

@@ -14,8 +14,5 @@ check_placement -verbose
 write_stage_output
 
 # ROUTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::env(FLOW_OUT).spef
-read_spef $::env(FLOW_OUT).spef
+extract_corners $::env(FLOW_OUT).def $::env(FLOW_OUT)
 report_stage_timing $reports/routed_timing.rpt

@@ -1,5 +1,9 @@
 # LIBRARIES
+# The timing views are sign-off's: the platform's where it has one, else the kit's. The platform's
+# 512x64 view writes its output pins' max_capacitance as a quoted string, so a copy with the number
+# is made in build/liberty and read in its place.
 set pdk_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set tech_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $pdk_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_masters {
@@ -7,10 +11,43 @@ set macro_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_1P_512x32_c2_bm_bist
 }
-set slow_libs [list $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach master $macro_masters {
-  lappend slow_libs $pdk_refs/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+set liberty_copies build/liberty
+
+proc liberty_view {name} {
+  set kit_file $::pdk_refs/[expr {[string match sg13g2_* $name] ? "sg13g2_stdcell" : "sg13g2_sram"}]/lib/$name.lib
+  set platform_file $::platform_libs/$name.lib
+  if {![file exists $platform_file]} {
+    return $kit_file
+  }
+  set file [open $platform_file]
+  set text [read $file]
+  close $file
+  if {![regsub -all {max_capacitance(\s*):(\s*)"([0-9.eE+-]+)"} $text {max_capacitance\1:\2QUOTED(\3)} text]} {
+    return $platform_file
+  }
+  # Farads in the quoted value, picofarads in the library's unit
+  while {[regexp {QUOTED\(([0-9.eE+-]+)\)} $text -> farads]} {
+    set text [string map [list "QUOTED($farads)" [format %g [expr {$farads * 1e12}]]] $text]
+  }
+  file mkdir $::liberty_copies
+  set copy $::liberty_copies/$name.lib
+  set temporary $copy.[pid]
+  set file [open $temporary w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $temporary $copy
+  return $copy
 }
+
+proc corner_libs {cells macros} {
+  set libs [list [liberty_view sg13g2_stdcell_$cells]]
+  foreach master $::macro_masters {
+    lappend libs [liberty_view ${master}_$macros]
+  }
+  return $libs
+}
+
+set slow_libs [corner_libs slow_1p08V_125C slow_1p08V_125C]
 set threads [expr {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne "" ? $::env(FLOW_THREADS) : 8}]
 set top twite_cce
 
@@ -130,10 +167,7 @@ set send_decision_endpoints {u_ctx_pipe.dma_req0_valid* u_ctx_pipe.dma_req1_vali
 
 # CORNERS
 # From the clock tree on, hold is repaired at the fast corner as well.
-set fast_libs [list $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach master $macro_masters {
-  lappend fast_libs $pdk_refs/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-}
+set fast_libs [corner_libs fast_1p32V_m40C fast_1p32V_m55C]
 
 proc read_stage_input_corners {} {
   define_corners slow fast
@@ -222,9 +256,27 @@ proc report_stage_timing {file} {
   report_design_area >> $file
 }
 
+# Every endpoint's worst slack, setup at the slow corner and hold at the fast, for the correlation with sign-off
+proc write_endpoint_slacks {file} {
+  set out [open $file w]
+  puts $out "side\tscene\tkind\tslack_ns\tendpoint"
+  foreach {side scene checks} {max slow {setup recovery} min fast {hold removal}} {
+    foreach path [find_timing_paths -path_delay $side -scene $scene -group_path_count 1000000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set kind [lindex $checks [expr {[regexp {/(RESET_B|SET_B)$} $name] ? 1 : 0}]]
+      puts $out [join [list $side $scene $kind [format %.6f [get_property $path slack]] $name] \t]
+    }
+  }
+  close $out
+}
+
+# GLOBAL ROUTE
+set route_setup_margin 0.1
+
 # DECAP
-# Placed after the tree and before routing, so that the router sees them. Half of each window's free sites
-# stay empty for the ECO's cells and the fix stage's buffers.
+# Placed after global routing, from its map, and before detailed routing, so that the router sees them.
+# Half of each window's free sites stay empty for the fix stage's buffers.
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_macro_pins {*_CLK *_MEN *_WEN *_REN}
 set decap_clock_cells {sg13g2_buf_8 sg13g2_buf_16}
@@ -232,13 +284,43 @@ set decap_reach 60.0                    ;# um from a hot pin or buffer to a wind
 set decap_window 40.0                   ;# um of row
 set decap_share 0.5
 set decap_least_use 0.4                 ;# of a window's sites that cells take, away from hot pins
-
-# GLOBAL ROUTE
-set route_setup_margin 0.1
+set decap_route_share 1.0               ;# nets with guides per adjusted track, above which a gcell takes none
+set decap_channel_keepout {600.0 160.0}   ;# um beside the south channel and above the south strip
 
 # DETAILED ROUTE
 set route_iterations 64
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# PARASITICS
+# Sign-off extracts with OpenROAD's extractor, so the flow does too, from the stage's DEF in a session of
+# its own. The router's extractor gave clock nets with a wide rule about two thirds of the resistance,
+# which moved an SRAM's clock by 0.1 ns. The slow corner is timed with every capacitance 12% above
+# nominal and the fast corner 12% below, as sign-off does, through the SPEF's unit.
+set rc_scale {slow 1.12 fast 0.88}
+set extract_script [file join [file dirname [info script]] extract.tcl]
+
+proc extract_corners {def base} {
+  exec env FLOW_TOOL_OPTIONS= EXTRACT_DEF=$def EXTRACT_SPEF=$base.spef openroad -no_init -no_splash -exit $::extract_script \
+    > $base.extract.log 2>@1
+  set file [open $base.spef]
+  set nominal [read $file]
+  close $file
+  foreach {corner scale} $::rc_scale {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+      error "no capacitance unit of 1 PF in $base.spef"
+    }
+    set file [open $base.$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+  read_corner_spefs $base
+}
+
+proc read_corner_spefs {base} {
+  foreach scene $::timing_scenes {
+    read_spef -corner $scene $base.[string map {_shift ""} $scene].spef
+  }
+}
 
 # FINISH
 set antenna_cell sg13g2_antennanp
@@ -261,8 +343,13 @@ set eco_leaf_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaves that tak
 set eco_leaf_aim 0.5                    ;# of the reach, where a moved flop is put, to leave room for legalization
 set eco_place_passes 3
 set eco_net_pins 12                     ;# wider nets place a new gate by their driver alone
-set eco_repair_margin 0.4               ;# ns of setup slack that the patch's own cells are repaired to, on the placement's wires
+set eco_repair_margin 0.9               ;# ns of setup slack that the patch's own cells are repaired to, on the placement's wires
+set eco_decap_clearance 10.0            ;# um around a new cell's place, along its row and the rows beside it, cleared of decap
+set decap_farads {sg13g2_decap_8 33.8 sg13g2_decap_4 17.1}  ;# fF between the supplies at the slow corner (make decap-cap)
 
 # ECO FIX
+set fix_setup_margin 0.8                ;# ns, the base's fix stage on extracted wires
+set fix_hold_margins {slow 0.2 fast 0.11} ;# ns, the same, by corner
+set hold_uncertainty 0.05               ;# the constraints' own, under which the slow margin is added
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02

@@ -60,7 +60,9 @@ foreach lib $fast_libs {
 read_def $::env(TARGET_DEF)
 read_sdc $::env(TARGET_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(TARGET_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(TARGET_SPEF)].$corner.spef
+}
 set block [ord::get_db_block]
 
 if {[info exists ::env(TARGET_FAULT)] && $::env(TARGET_FAULT) ne ""} {
