@@ -16,7 +16,8 @@ for {set round 0} {$round < $antenna_rounds && [ant::antenna_violation_count] > 
 }
 
 # FILL
-# Plain fill cells only, since the decap cells break the Metal1 spacing rule of the decks.
+# Plain fill only. Decap added after routing breaks the Metal1 spacing to the wires beside it, while the
+# decap stage's cells, placed before detailed routing, are routed around and pass the decks.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
