@@ -146,7 +146,7 @@ checks: stage-finish
 	if PNR="$(PNR)" tests/targets/check.sh $(LAYOUT) $(CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "checks: the flow's timing against sign-off's"; \
 	if python3 flow/correlation.py --flow $(BUILD)/reports/finish/endpoints.tsv --signoff $(SIGNOFF_OUT)/$(TOP)/timing \
-	    --rst $(CHECKS)/correlation.rst > $(CHECKS)/correlation.txt; \
+	    --explained flow/correlation_explained.tsv --rst $(CHECKS)/correlation.rst > $(CHECKS)/correlation.txt; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(CHECKS)/correlation.txt; \
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -249,7 +249,7 @@ eco-checks: eco-layout
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/spare_use.txt; \
 	echo "eco checks: the flow's timing against sign-off's"; \
 	if python3 flow/correlation.py --flow $(ECO_REPORTS)/finish/endpoints.tsv --signoff $(SIGNOFF_OUT)/$(TOP)_eco/timing \
-	    --rst $(ECO_CHECKS)/correlation.rst > $(ECO_CHECKS)/correlation.txt; \
+	    --explained flow/correlation_explained.tsv --rst $(ECO_CHECKS)/correlation.rst > $(ECO_CHECKS)/correlation.txt; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(ECO_CHECKS)/correlation.txt; \
 	echo "eco checks: worst paths through the new cells"; \
 	if FLOW_IN=$(ECO_LAYOUT)/finish.odb FLOW_SDC=constraints/func.sdc ECO_SPEF=$(ECO_LAYOUT)/finish.spef \

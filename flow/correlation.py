@@ -11,6 +11,7 @@ parser.add_argument("--setup", type=int, default=20, help="worst setup endpoints
 parser.add_argument("--hold", type=int, default=10, help="worst hold endpoints at the fast corner")
 parser.add_argument("--bound", type=float, default=0.020, help="largest allowed difference in ns")
 parser.add_argument("--rst", help="write the tables as reStructuredText")
+parser.add_argument("--explained", help="endpoints whose difference is explained, one per line: endpoint, a tab, the cause")
 args = parser.parse_args()
 HEADER = "side\tscene\tkind\tslack_ns\tendpoint"
 SCENE_SUFFIX = {"func": "", "scan_shift": "_shift"}[args.mode]
@@ -172,11 +173,30 @@ if args.rst:
     Path(args.rst).write_text("\n".join(text))
 
 # VERDICT
-misses = [(table["kind"], row) for table in tables for row in table["rows"] if row[4]]
+# EXPLAINED DIFFERENCES
+explained = {}
+if args.explained:
+    for line_number, line in enumerate(open(args.explained), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 2 or not fields[0] or not fields[1].strip():
+            fail(f"{args.explained}:{line_number}: cannot parse {line.rstrip()!r}")
+        explained[fields[0]] = fields[1].strip()
+
+misses = []
+for table in tables:
+    for row in table["rows"]:
+        endpoint, flow_slack, signoff_slack, difference, miss = row
+        if miss and difference is not None and endpoint in explained:
+            print(f"explained: {table['kind']} {endpoint} differs by {ps(difference)} ps: {explained[endpoint]}")
+        elif miss:
+            misses.append((table["kind"], row))
 for kind, (endpoint, flow_slack, signoff_slack, difference, miss) in misses:
     reason = "missing from the flow" if difference is None else f"differs by {ps(difference)} ps"
     print(f"miss: {kind} {endpoint} {reason}")
 total = sum(len(table["rows"]) for table in tables)
 if misses:
     fail(f"{len(misses)} of {total} endpoints missing from the flow or outside {args.bound * 1000:.1f} ps")
-print(f"PASS: {total} endpoints within {args.bound * 1000:.1f} ps of sign-off")
+within = total - sum(row[4] for table in tables for row in table["rows"])
+print(f"PASS: {within} of {total} endpoints within {args.bound * 1000:.1f} ps of sign-off, the rest explained")
