@@ -591,13 +591,11 @@ release: 24 islands, 576 spares, 20,225 decap cells). These cases failed.
        caused the ECO's loss is not established. The base itself lost only
        0.09 ns (+1.106 to +1.016 ns).
      - medium
-     - Open. On run 37 the ECO revision's worst functional path is a reset
-       recovery path along the ``load_slew`` chain of ``rst_core_n``,
-       whose last buffers the patch's new flops load, so the decap is not
-       shown to be its cause. The ECO run without decap was not made. The
-       weakness is listed in the README.
-     - needs an ECO run on the base without decap, and a check of free
-       flop slots per leaf after the decap stage
+     - Answered in release 1.3. The ECO run on a base without decap
+       added 214 cells at +0.091 ns, against 209 at +0.115 ns with it, so
+       the decap was not the cause. The base's own margin was
+       (review of release 1.2's base, case 4, below).
+     - the ECO run without decap (runs/closure-1.3.rst) and run E10
    * - 3
      - The integration notes let a later fix take a spare flop that joins a
        ``clk_core`` leaf and a scan chain. The metal revision's sign-off
@@ -693,3 +691,99 @@ decision from the four guide islands, and about four AND-capable spares per
 island (two ``sg13g2_and2_1``, the ``sg13g2_mux2_1`` and the
 ``sg13g2_a21o_1``). A clear of a 16-bit counter would take four islands and
 a 32-bit one eight.
+
+Review of release 1.2's base
+----------------------------
+
+Release 1.2 was read once more after it landed: its records, the flow's
+settings and stages, the three sign-off configurations and the pending list.
+A clean clone of its last commit then ran ``make signoff`` once, and its
+figures equalled the release's. The base carries the spares and the metal
+revision as it should, but it was a weaker base for hand-off than release
+1.1's, on the same frozen RTL. These cases failed. Runs 40, E10 and M4 are
+the development runs of release 1.3 (runs/closure-1.3.rst), and the release
+run repeats them (runs/release-1.3.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The flow's timing did not agree with sign-off's. On release 1.2's
+       finished layout the finish stage read +0.269 ns of functional setup
+       and sign-off +0.005 ns, on the same path to ``u_ram_desc3``'s
+       ``A_ADDR[8]``. (The +1.016 ns of release 1.2's records is in no
+       report of that layout.) The flow timed both corners on one nominal
+       extraction, read the kit's Liberty where sign-off reads the
+       platform's, and its router's extraction gave the clock nets with a
+       wide rule two thirds of sign-off's resistance (650 against 1,045 ohm
+       on one macro tap net), which put the SRAMs' capture clocks 0.1 ns
+       early.
+     - high
+     - Fixed (6a58738). The stages read sign-off's Liberty views, extract
+       with OpenROAD from their DEF and time slow at 1.12 and fast at 0.88
+       of nominal capacitance, each scene on its own file. On release 1.2's
+       layout the flow then reads +0.0042 ns against sign-off's
+       +0.0049 ns.
+     - the correlation check in ``make checks`` and ``make eco-checks``:
+       in run 40, 29 of sign-off's 30 worst endpoints agree within 2.2 ps,
+       and the one explained endpoint differs by 51 ps, where sign-off
+       takes a gate's worst slew over all its input arcs and the flow the
+       path's own arc
+   * - 2
+     - Nothing bounded a data transition under Liberty's 2.507 ns. The
+       ``sg13g2_xnor2_1`` behind ``u_ram_desc3``'s address drove 151 fF
+       with a 1.94 ns edge, a quarter of the period. Its net is neither a
+       detour nor a repair that found no site: it feeds the address muxes
+       of four descriptor banks whose pins span 545 um, and its route is
+       about 1.2 times that. No limit was broken, so no repair acted.
+     - medium
+     - Fixed (6a58738). Both modes bound the clocks' data paths at 1.0 ns,
+       an eighth of the period. Placement's repair then found 1,067 slew
+       violations where it had found 287. On release 1.2's layout,
+       sign-off's electrical check with the new constraints finds 1,397
+       pins over 1.0 ns at the slow corner.
+     - sign-off's electrical check, 19 of 19 in run 40; the target check
+       still finds no limit on clock paths
+   * - 3
+     - Global route overflow rose from 6 tracks (release 1.1) to 21 beside
+       the south channel in the release that added the decap stage ahead of
+       global routing.
+     - medium
+     - Partly fixed (6a58738), and not by the decap. The base without
+       decap (run N1) overflowed by 23 tracks, so the decap was not the
+       cause. Decap now goes in after the last global route, from its
+       guides, and stays out of gcells whose guides count more nets than
+       their adjusted tracks and out of the rows beside the south channel.
+       Run 40 ends with 3 tracks over, with the placement that the
+       transition bound's repair gives. The overflow moves with placement,
+       as earlier trials showed (3 to 43 tracks).
+     - run 40; ``route-global-overflow`` stays in ``signoff/pending``
+   * - 4
+     - The ECO revision added 209 cells at +0.115 ns, against 110 at
+       +1.031 ns in release 1.1. The ECO run on a base without decap added
+       214 cells at +0.091 ns, and both were held by the base's own
+       ``open_state[1]`` path (+0.089 ns without decap), so the ECO lost
+       the base's margin, not its sites. Its repair buffers (91 and 92) were there
+       in both runs.
+     - medium
+     - Fixed (6a58738). The base now ends at +0.80 ns, the ECO repairs its
+       own paths to 0.9 ns, and decap within 10 um of a new cell gives way
+       (78 cells, 2.3 pF). The ECO revision ends at +1.054 ns with 258
+       cells added: the patch's 114 (9 flops) and 144 from its repair.
+     - run E10; the ECO's frozen table, count and leaf-reach checks
+   * - 5
+     - The metal revision's check compared the spares in use with a count
+       typed in the Makefile (13), which had not followed the two buffers
+       added to the patch, so release 1.2's run failed it on a correct
+       layout.
+     - low
+     - Fixed (e6b960a). The check compares the spares that join logic,
+       name by name, with the metal script's own list. It failed on a list
+       without one row and on a netlist with one more spare joined.
+     - ``make meco-checks``: 15 in use, 15 listed, no difference (run M4)

@@ -313,8 +313,8 @@ revision's own change took an AND-OR level on the send decision, one more
 read-mux input and an 8-bit saturating counter with its clear, and the
 metal revision's clear takes a decode of five gates, two buffers and an AND
 on each count bit. One island serves a fix of about ten gates. The 24 islands
-give 1.8% of the 31,223 standard cells of the finished base (30,647 logic
-cells and the spares), inside the 1.5 to 2% that is usual for a block that
+give 1.7% of the 33,498 standard cells of the finished base in release 1.3
+(32,922 logic cells and the spares), inside the 1.5 to 2% that is usual for a block that
 may take a late change. The stage's own report gives their share of the
 cells at placement (2.5% of 23,403), before the repair and the tree. They add
 6,530 um2, which moves the starting utilization from 52.1% to 52.3%.
@@ -333,7 +333,7 @@ placement and before legalization, fixed on legal sites, and writes the
 table of islands, places and cells (``build/twite_cce/reports/spares/spares.rpt``).
 The picture in the README draws each island as a box.
 
-The islands of release 1.2, from the stage's report (lower-left and
+The islands of release 1.3, from the stage's report (lower-left and
 upper-right corners, um):
 
 .. list-table::
@@ -426,20 +426,20 @@ upper-right corners, um):
      - 2,301.6, 582.1
    * - 20
      - read mux
-     - 169.4, 328.9
-     - 211.2, 340.2
+     - 135.8, 336.4
+     - 177.6, 347.8
    * - 21
      - read mux
-     - 289.4, 328.9
-     - 331.2, 340.2
+     - 255.8, 336.4
+     - 297.6, 347.8
    * - 22
      - read mux
-     - 229.4, 287.3
-     - 271.2, 298.6
+     - 195.8, 298.6
+     - 237.6, 310.0
    * - 23
      - read mux
-     - 229.4, 366.7
-     - 271.2, 378.0
+     - 195.8, 378.0
+     - 237.6, 389.3
 
 Every spare input is tied to one of its island's ``sg13g2_tielo`` cells, and
 every output is open. The spares and their tie nets are ``dont_touch``, so no
@@ -472,20 +472,26 @@ A metal fix takes spares by these rules:
 Decap
 -----
 
-The base layout places 20,225 decap cells (15,364 ``sg13g2_decap_8`` and
-4,861 ``sg13g2_decap_4``) after the clock tree and before routing, so that the
-router sees them. A simulation of the two cells with the kit's models at the
-slow corner (``flow/decap_cap.sp``, 1.08 V, 125 C) gives 33.8 fF and 17.1 fF
-between VDD and VSS, 602 pF in all. All of it lies between the block's VDD
-and VSS rails, and the SRAMs' own supplies take none. The decap stage fills
-first the windows of 40 um of row within 60 um of the SRAMs' clock and
-control pins (358 cells) and of the clock tree's ``sg13g2_buf_8`` and
-``sg13g2_buf_16`` buffers (14,250 cells), and then the windows whose cells
-take at least 40% of their sites (5,617 cells). No window gets decap in more
-than half of its free sites, so that the ECO's cells and the fix stage's
-buffers find room beside their logic, and none stands in the fences (the
-loop's guide and the capture rows). The rest of the free sites get plain fill
-after routing.
+The base layout places 9,433 decap cells (7,359 ``sg13g2_decap_8`` and
+2,074 ``sg13g2_decap_4``) after the last global route and before detailed
+routing, so that the router sees them. A simulation of the two cells with the
+kit's models at the slow corner (``flow/decap_cap.sp``, 1.08 V, 125 C) gives
+33.8 fF and 17.1 fF between VDD and VSS, 284 pF in all. All of it lies
+between the block's VDD and VSS rails, and the SRAMs' own supplies take none.
+The decap stage fills first the windows of 40 um of row within 60 um of the
+SRAMs' clock and control pins (277 cells) and of the clock tree's
+``sg13g2_buf_8`` and ``sg13g2_buf_16`` buffers (6,170 cells), and then the
+windows whose cells take at least 40% of their sites (2,986 cells). No window
+gets decap in more than half of its free sites, and none stands in the fences
+(the loop's guide and the capture rows). Windows in gcells whose route guides
+count more nets than the gcell's tracks after the layer adjustments, and the
+rows above the south strip within 600 um of its channel, take none (4,298
+windows). The rest of the free sites get plain fill after routing.
+
+The ECO revision removes the decap within 10 um of each cell that it places
+(78 cells, 2.3 pF in release 1.3), so that its cells legalize beside their
+logic. It removes no other cell of the base. The metal revision removes
+nothing.
 
 Density is left to the chip's fill. The block's GDS holds no Activ, GatPoly
 or metal fill shapes, so the kit's density rules are checked on the chip

@@ -915,10 +915,12 @@ port buffers (runs/cells-1.rst). The measured total is therefore 30,556
 placed standard cells against the 30,000 planned.
 
 From release 1.2 the base also carries 576 spare cells, placed before the
-repair, and the release's layout (run 38) holds 31,224 standard cells with
-them (30,648 without). Decap (20,225 cells) and fill (117,639 cells) are
-physical cells only and are counted apart (Twite-CCE integration notes,
-sections Spare cells and Decap).
+repair. From release 1.3 the fix stage keeps 0.2 ns of hold at the slow
+corner and 0.11 ns at the fast one, which takes 1,944 more hold buffers,
+most of them on scan paths, and the layout (run 40) holds 33,498 standard
+cells with the spares (32,922 without). Decap (9,433 cells) and fill
+(124,189 cells) are physical cells only and are counted apart (Twite-CCE
+integration notes, sections Spare cells and Decap).
 
 The planned area was derived as follows.
 

@@ -564,6 +564,87 @@ and macros.
      - 0
      - 2.267
      - release-1.2
+   * - N1, run 38's flow without decap
+     - GDS
+     - +0.089 [#]_
+     - 0.000
+     - +0.099
+     - 23
+     - 0
+     - -
+     - closure-1.3
+   * - EN1, ECO on N1
+     - GDS
+     - +0.091
+     - 0.000
+     - +0.100
+     - -
+     - 0
+     - -
+     - closure-1.3
+   * - 39, timing as sign-off, transition bound, decap after global route, 8 threads
+     - GDS
+     - +0.800
+     - 0.000
+     - +0.111
+     - 3
+     - 0
+     - 2.280
+     - closure-1.3
+   * - 40, the same at 4 threads
+     - GDS
+     - +0.800
+     - 0.000
+     - +0.111
+     - 3
+     - 0
+     - 2.280
+     - closure-1.3
+   * - E10, ECO on run 40
+     - GDS
+     - +1.054
+     - 0.000
+     - +0.111
+     - -
+     - 0
+     - 2.282
+     - closure-1.3
+   * - M4, metal revision on E10
+     - GDS
+     - +1.054
+     - 0.000
+     - +0.111
+     - -
+     - 0
+     - 2.282
+     - closure-1.3
+   * - 41, release 1.3 (3a6823d), whole sign-off
+     - GDS
+     - +0.800
+     - 0.000
+     - +0.111
+     - 3
+     - 0
+     - 2.280
+     - release-1.3
+   * - E11, ECO on run 41, release 1.3
+     - GDS
+     - +1.054
+     - 0.000
+     - +0.111
+     - -
+     - 0
+     - 2.282
+     - release-1.3
+   * - M5, metal revision on E11, release 1.3
+     - GDS
+     - +1.054
+     - 0.000
+     - +0.111
+     - -
+     - 0
+     - 2.282
+     - release-1.3
 
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
@@ -577,3 +658,5 @@ and macros.
 .. [#] Runs 35 to 37, E7, E8, M1 and M2 give the stages' own figures on the flow's extraction at the slow corner
    in the functional mode and hold at the fast corner; runs 38, E9 and M3 give sign-off's worst over both modes
    and all corners.
+.. [#] Runs N1 to M4 give sign-off's worst over both modes and all corners, from runs of its timing,
+   layout and frozen groups alone (runs/closure-1.3.rst); runs 41, E11 and M5 from the whole run.
