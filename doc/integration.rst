@@ -106,14 +106,14 @@ uncertainty of the paths between the domains. In scan shift both clocks run
 at 25 MHz.
 
 The insertion delay of each clock is the mean arrival at its registers in the
-finished layout of run 34, the base of release 1.1 (runs/release-1.1.rst), read by the
-project's target check at the slow and fast corners on the flow's extraction
-and from the typical timing model. Both trees are built to about the same
-delay at the registers that cross between the domains: 1.634 ns
-(``clk_core``) and 1.812 ns (``clk_axi``) there at the slow corner, 0.742 ns
-and 0.762 ns at the fast corner. The ECO revision keeps both trees and adds
-nine flops to existing ``clk_core`` leaves, and its figures differ from the
-base's by a few picoseconds.
+finished layout of run 41, the base of release 1.3 (runs/release-1.3.rst), read by the
+project's target check at the slow and fast corners on the flow's extraction,
+which is sign-off's. Both trees are built to about the same delay at the
+registers that cross between the domains: 1.838 ns (``clk_core``) and
+1.821 ns (``clk_axi``) there at the slow corner, 0.801 ns and 0.752 ns at the
+fast corner. The ECO revision keeps both trees and adds nine flops to existing
+``clk_core`` leaves, and its figures differ from the base's by a few
+picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +122,14 @@ base's by a few picoseconds.
      - slow (ns)
      - fast (ns)
    * - ``clk_core``, earliest / mean / latest flop
-     - 1.574 / 1.658 / 1.751
-     - 0.718 / 0.749 / 0.785
+     - 1.756 / 1.899 / 2.024
+     - 0.771 / 0.848 / 0.902
    * - ``clk_axi``, earliest / mean / latest flop
-     - 1.791 / 1.809 / 1.829
-     - 0.749 / 0.760 / 0.770
+     - 1.816 / 1.821 / 1.826
+     - 0.746 / 0.752 / 0.756
 
-The SRAM macros are clocked 0.719 to 0.837 ns ahead of their own capture and
-staging flops at the slow corner, and 0.30 to 0.39 ns at the fast corner. The
+The SRAM macros are clocked 0.758 to 0.848 ns ahead of their own capture and
+staging flops at the slow corner, and 0.31 to 0.43 ns at the fast corner. The
 tree is built for the flops alone, and each macro hangs on a chain of tap
 buffers from an earlier tree net. A stage after detailed routing trims the
 chains on the extracted layout and fails when a macro lies outside 0.71 to
@@ -237,8 +237,8 @@ block, because the drop of the chip's grid to our pins and the drop of our
 grid from the pins to the cells add. The block is checked with ideal sources
 at its TopMetal1 pins, and its measured drop is its share of the 3%. The chip
 must hold its own drop at our pins within the rest. The block's own drop is
-0.11% (1.3 mV) in all three revisions of release 1.2, against 0.19% of VDD in
-release 1.0.
+0.077% (0.9 mV) in all three revisions of release 1.3, against 0.11% in
+release 1.2 and 0.19% of VDD in release 1.0.
 
 Routing
 -------
@@ -627,9 +627,12 @@ timed flat, not from an abstract. The macros' fast view is characterized at
 -55 C where the standard cells' is at -40 C, so the fast corner pairs the two
 as the kit gives them.
 
-The kit has one set of extraction rules. The typical SPEF is that extraction,
-and the slow and fast files scale every capacitance by 1.12 and 0.88 through
-their ``C_UNIT`` line, as sign-off does. Resistance is not scaled.
+The kit has one set of extraction rules. The typical SPEF is OpenROAD's
+extraction of the final layout with them, the one that sign-off makes, and the
+slow and fast files scale every capacitance by 1.12 and 0.88 through their
+``C_UNIT`` line, as sign-off does. Resistance is not scaled. The timing
+models are written from the same Liberty views that sign-off reads: the
+platform's standard cells and 512x64 SRAM, and the kit's other SRAMs.
 
 In the mode constraints, each input and output budget carries a
 ``-reference_pin`` at a register clock pin of the block, which is how the
