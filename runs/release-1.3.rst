@@ -406,7 +406,10 @@ What went unchecked
 -------------------
 
 - The kit's extra DRC rules are left out of the whole run, as the
-  configuration states. They were not run on release 1.3's GDS.
+  configuration states. After the verdicts, ``make extra-drc-twite_cce``,
+  ``-twite_cce_eco`` and ``-twite_cce_meco`` ran in the release's clone on
+  its GDS, each in its own output folder: ``PASS drc 3 of 3`` in 6,334,
+  6,198 and 6,255 s. The release's DRC of the whole run passed without them.
 - Density rules were not run; density is left to the chip's fill.
 - The hand-off views were written and counted; no top-level timing session
   read them.
