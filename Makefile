@@ -158,6 +158,8 @@ ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_NETLIST = $(ECO_BUILD)/synth/$(TOP).v
 ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_LIMIT = 300
+# The target check's placed cells: the base's 31,500 and the ECO's allowance
+ECO_CELL_LIMIT = 31800
 BASE_FILES = $(NETLIST) $(LAYOUT)/eco_fix.odb $(LAYOUT)/eco_fix.def $(LAYOUT)/finish.odb $(LAYOUT)/finish.def $(LAYOUT)/finish.gds
 
 define eco_unchanged
@@ -229,7 +231,7 @@ eco-checks: eco-layout
 	if LAUNCH_RTL=$(ECO_SRC)/rtl LAUNCH_TB=$(ECO_SRC)/tb LAUNCH_OUT=$(ECO_CHECKS)/launch tools/launch_check.sh; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "eco checks: layout targets"; \
-	if PNR="$(PNR)" TARGET_START=$(LAYOUT)/scan_swap.def TARGET_SEND_RESERVE=0.0 tests/targets/check.sh $(ECO_LAYOUT) $(ECO_CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if PNR="$(PNR)" TARGET_START=$(LAYOUT)/scan_swap.def TARGET_SEND_RESERVE=0.0 TARGET_CELL_LIMIT=$(ECO_CELL_LIMIT) tests/targets/check.sh $(ECO_LAYOUT) $(ECO_CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "eco checks: equivalence with the patched RTL"; \
 	mkdir -p $(ECO_CHECKS)/equivalence; \
 	if EQUIV_DEF=$(ECO_LAYOUT)/finish.def EQUIV_NETLIST=$(ECO_CHECKS)/equivalence/finish.v $(EQUIV_NETLIST_OF) \
@@ -318,7 +320,7 @@ meco-checks: meco-layout meco-synth
 	if LAUNCH_RTL=$(MECO_SRC)/rtl LAUNCH_TB=$(MECO_SRC)/tb LAUNCH_OUT=$(MECO_CHECKS)/launch tools/launch_check.sh; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "meco checks: layout targets"; \
-	if PNR="$(PNR)" TARGET_START=$(LAYOUT)/scan_swap.def TARGET_SEND_RESERVE=0.0 tests/targets/check.sh $(MECO_LAYOUT) $(MECO_CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if PNR="$(PNR)" TARGET_START=$(LAYOUT)/scan_swap.def TARGET_SEND_RESERVE=0.0 TARGET_CELL_LIMIT=$(ECO_CELL_LIMIT) tests/targets/check.sh $(MECO_LAYOUT) $(MECO_CHECKS)/targets; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "meco checks: equivalence with the doubly patched RTL"; \
 	mkdir -p $(MECO_CHECKS)/equivalence; \
 	if EQUIV_DEF=$(MECO_LAYOUT)/finish.def EQUIV_NETLIST=$(MECO_CHECKS)/equivalence/finish.v $(EQUIV_NETLIST_OF) \

@@ -25,7 +25,8 @@ grep -q "passed, .* failed$" "$out/layout.log" || { echo "target check: no verdi
 for fault in "late_axi_clock:crossing skew:$here/cases/late_axi_clock.tcl::" \
              "macro_far_back:advance u_ram_ctx2:$here/cases/macro_far_back.tcl::" \
              "clock_slew:no max transition::$here/cases/clock_slew.sdc:" \
-             "no_parasitics:read TARGET_SPEF:::$out/missing.spef"; do
+             "no_parasitics:read TARGET_SPEF:::$out/missing.spef" \
+             "extra_cells:placed standard cells:$here/cases/extra_cells.tcl::"; do
   IFS=: read name row script sdc parasitics <<< "$fault"
   if grep -q "^$row.* FAIL$" "$out/layout.log"; then
     echo "planted fault $name: not judged, since the layout fails '$row' too"

@@ -122,6 +122,19 @@ result "utilization at start" - [format "%.1f%%" $start_percent] [format "%.1f t
   [expr {$start_percent >= [lindex $start_band 0] && $start_percent <= [lindex $start_band 1]}]
 report_only "utilization, finished" - [format "%.1f%%, %+.1f points" $final_percent [expr {$final_percent - $start_percent}]]
 
+# PLACED CELLS
+# Standard cells without fill and decap, spares included. An ECO revision may add its own allowance.
+set placed_cell_limit [expr {[info exists ::env(TARGET_CELL_LIMIT)] ? $::env(TARGET_CELL_LIMIT) : 31500}]
+set placed_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" || [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+    continue
+  }
+  incr placed_cells
+}
+result "placed standard cells" - $placed_cells "<= $placed_cell_limit" [expr {$placed_cells <= $placed_cell_limit}]
+
 # ASPECT RATIO
 set aspect [expr {$core_width / $core_height}]
 result "core aspect ratio" - [format "%.2f:1 (%.0f x %.0f um)" $aspect $core_width $core_height] \
