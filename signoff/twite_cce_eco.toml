@@ -122,6 +122,12 @@ output_ns = [0.0, 7.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# POWER
+# The recovery's target: a tenth below release 1.3's 25.47 mW on the same workload and period.
+[[goal]]
+figure = "power_mw"
+max = 22.9
+
 # DECKS
 # Over 10,000 cells the kit's extra DRC rules take 100 minutes on this die, so the whole run leaves them
 # out as a release run does. They ran clean on layout run 20 (runs/route-2.rst).
