@@ -88,6 +88,7 @@ module cce_chain_seq #(
   logic [3:0]  open_banks;       // banks holding the two CCWs
   logic        open_go;
   logic        open_taken;
+  logic        open_clock;
 
   assign open_ready  = core_ready & (open_state == OPEN_IDLE);
   assign open_second = open_first + 11'd1;
@@ -107,13 +108,18 @@ module cce_chain_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (open_valid && open_ready) begin
-      open_xid_q    <= open_xid;
-      open_first    <= open_ccw;
-      open_pacing_q <= open_pacing;
-      open_port_q   <= open_port;
-    end
+  cce_clock_gate u_open_gate (
+    .clk_in  (clk),
+    .enable  (open_valid && open_ready),
+    .scan_en (scan_en),
+    .clk_out (open_clock)
+  );
+
+  always_ff @(posedge open_clock) begin
+    open_xid_q    <= open_xid;
+    open_first    <= open_ccw;
+    open_pacing_q <= open_pacing;
+    open_port_q   <= open_port;
   end
 
   // ---------------------------------------------------------------
@@ -357,6 +363,7 @@ module cce_chain_seq #(
   logic              issue_busy;     // from the take to the evaluation at P3
   logic [8:0]        issue_xid;
   logic              issue_taken;
+  logic              issue_clock;
 
   // One group a cycle is copied into scan_word and searched in the next. The
   // scanner stays on a group that holds a bit until it takes one, and then
@@ -458,10 +465,15 @@ module cce_chain_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scan_take) begin
-      issue_xid <= {word_group, scan_bit};
-    end
+  cce_clock_gate u_issue_gate (
+    .clk_in  (clk),
+    .enable  (scan_take),
+    .scan_en (scan_en),
+    .clk_out (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue_xid <= {word_group, scan_bit};
   end
 
   // ---------------------------------------------------------------
