@@ -67,6 +67,7 @@ module cce_chain_seq #(
   ) u_cpl_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (core_ready),
     .in_valid  (dma_cpl_valid),
     .in_ready  (dma_cpl_ready),
@@ -489,6 +490,7 @@ module cce_chain_seq #(
   logic [153:0] picked_event;
   logic [58:0]  open_ccw_low;
   logic [58:0]  open_ccw_high;
+  logic         chain_data_clock;
 
   assign candidate = {issue_valid, port_valid, open_state == OPEN_OFFER};
   assign chain_load = ~chain_evt_valid | chain_evt_grant;
@@ -549,10 +551,17 @@ module cce_chain_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chain_load) begin
-      chain_evt_data <= picked_event;
-    end
+  // The pipeline reads the event only under its grant, which needs the valid,
+  // so the data loads only where the valid is loaded high.
+  cce_clock_gate u_chain_data_gate (
+    .clk_in  (clk),
+    .enable  (chain_load & (|candidate)),
+    .scan_en (scan_en),
+    .clk_out (chain_data_clock)
+  );
+
+  always_ff @(posedge chain_data_clock) begin
+    chain_evt_data <= picked_event;
   end
 
   // ---------------------------------------------------------------

@@ -120,6 +120,7 @@ module cce_ctx_pipe #(
   ) u_close_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (core_ready),
     .in_valid  (close_valid),
     .in_ready  (close_ready),
@@ -874,6 +875,11 @@ module cce_ctx_pipe #(
   // P3 REGISTERS
   // ---------------------------------------------------------------
   logic result_clock;
+  logic command0_clock;
+  logic command1_clock;
+  logic prefetch_clock;
+  logic pend_set_clock;
+  logic post_clock;
 
   cce_clock_gate u_result_gate (.clk_in (clk), .enable (e3_valid), .scan_en (scan_en), .clk_out (result_clock));
 
@@ -912,11 +918,32 @@ module cce_ctx_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    dma_req0_data  <= command0;
-    dma_req1_data  <= command1;
-    pf_req_data    <= prefetch_request;
-    pend_set_xid   <= xid;
+  // Request data
+  // Each word is read only beside its valid, so it loads on the enable of that
+  // valid and keeps its last word in between.
+  cce_clock_gate u_command0_gate (.clk_in (clk), .enable (e3_valid & send), .scan_en (scan_en), .clk_out (command0_clock));
+  cce_clock_gate u_command1_gate (.clk_in (clk), .enable (e3_valid & send & command1_valid), .scan_en (scan_en), .clk_out (command1_clock));
+  cce_clock_gate u_prefetch_gate (.clk_in (clk), .enable (e3_valid & prefetch), .scan_en (scan_en), .clk_out (prefetch_clock));
+  cce_clock_gate u_pend_set_gate (.clk_in (clk), .enable (e3_valid & pend_set_next), .scan_en (scan_en), .clk_out (pend_set_clock));
+  cce_clock_gate u_post_gate (.clk_in (clk), .enable (e3_valid & post), .scan_en (scan_en), .clk_out (post_clock));
+
+  always_ff @(posedge command0_clock) begin
+    dma_req0_data <= command0;
+  end
+
+  always_ff @(posedge command1_clock) begin
+    dma_req1_data <= command1;
+  end
+
+  always_ff @(posedge prefetch_clock) begin
+    pf_req_data <= prefetch_request;
+  end
+
+  always_ff @(posedge pend_set_clock) begin
+    pend_set_xid <= xid;
+  end
+
+  always_ff @(posedge post_clock) begin
     stat_post_data <= {1'b1, 2'd0, gen, xid, 4'd0, accum, st_byte};
   end
 

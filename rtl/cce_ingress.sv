@@ -46,6 +46,7 @@ module cce_ingress (
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (core_ready),
     .in_valid  (hdr_valid),
     .in_ready  (hdr_ready),

@@ -23,6 +23,7 @@ module cce_pacing (
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (core_ready),
     .in_valid  (crd_valid),
     .in_ready  (crd_ready),

@@ -4,6 +4,7 @@ module cce_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,      // ready may rise only while set
   input  logic             in_valid,
   output logic             in_ready,
@@ -23,6 +24,8 @@ module cce_skid #(
   logic             spare_load;
   logic             head_valid_next;
   logic             spare_valid_next;
+  logic             head_clock;
+  logic             spare_clock;
 
   assign push      = in_valid & in_ready;
   assign out_valid = head_valid;
@@ -50,16 +53,28 @@ module cce_skid #(
   end
 
   // DATA
-  // The load enables follow the port's valid, which arrives late in the cycle,
-  // so these small banks take a plain enable rather than a clock gate whose
-  // clock pin sits ahead of the flops.
-  always_ff @(posedge clk) begin
-    if (head_from_input | head_from_spare) begin
-      head_data <= head_from_spare ? spare_data : in_data;
-    end
-    if (spare_load) begin
-      spare_data <= in_data;
-    end
+  // The gate enables follow the port's valid by one or two gates, early enough
+  // that the gates' clock pins may sit ahead of the flops.
+  cce_clock_gate u_head_gate (
+    .clk_in  (clk),
+    .enable  (head_from_input | head_from_spare),
+    .scan_en (scan_en),
+    .clk_out (head_clock)
+  );
+
+  cce_clock_gate u_spare_gate (
+    .clk_in  (clk),
+    .enable  (spare_load),
+    .scan_en (scan_en),
+    .clk_out (spare_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= head_from_spare ? spare_data : in_data;
+  end
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= in_data;
   end
 
 endmodule

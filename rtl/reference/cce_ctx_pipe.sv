@@ -120,6 +120,7 @@ module cce_ctx_pipe #(
   ) u_close_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (core_ready),
     .in_valid  (close_valid),
     .in_ready  (close_ready),
