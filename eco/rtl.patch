@@ -10,7 +10,7 @@
  );
  
    // Event kinds, one-hot through the pipeline
-@@ -564,6 +565,7 @@
+@@ -565,6 +566,7 @@
    logic        credited;
    logic        completed;
    logic        pacing_in_nz;
@@ -18,7 +18,7 @@
    logic [3:0]  inflight_in;
    logic        short_next;
    logic [31:0] sum_cur_len;
-@@ -593,6 +595,8 @@
+@@ -594,6 +596,8 @@
    logic        drop_request;
    logic        placeable;
    logic [4:0]  commands;
@@ -27,7 +27,7 @@
    logic        may_send;
    logic        room;
    logic        send;
-@@ -610,6 +614,7 @@
+@@ -611,6 +615,7 @@
    logic        count_drop_evt;
    logic        count_drop_cpl;
    logic        count_proto;
@@ -35,7 +35,7 @@
    logic        open_done_next;
    logic        open_ok_next;
    logic        close_done_next;
-@@ -634,6 +639,7 @@
+@@ -635,6 +640,7 @@
      count_drop_evt  = 1'b0;
      count_drop_cpl  = 1'b0;
      count_proto     = 1'b0;
@@ -43,7 +43,7 @@
      open_done_next  = 1'b0;
      open_ok_next    = 1'b0;
      close_done_next = 1'b0;
-@@ -688,6 +694,7 @@
+@@ -689,6 +695,7 @@
                accum[3] = accum[3] | req_vld | rsp_wait;
                req_vld  = 1'b0;
                rsp_wait = 1'b0;
@@ -51,7 +51,7 @@
              end
            end
            default: begin
-@@ -756,6 +763,7 @@
+@@ -757,6 +764,7 @@
        close_done_next = 1'b1;
        release_next    = (state == ST_OPEN);
        state           = ST_CLOSED;
@@ -59,7 +59,7 @@
      end
  
      evaluate = (state == ST_OPEN) & flags[0];
-@@ -768,6 +776,8 @@
+@@ -769,6 +777,8 @@
      fits_next    = {4'd0, req_len} < nxt_cnt;
      residual_nz  = move ? (nxt_cnt != 16'd0) : (cur_res != 16'd0);
      credit_nz    = opened ? flags[2] : (pacing_in_nz | (credited & flags[1]));
@@ -68,7 +68,7 @@
      below14      = opened | (completed ? (inflight_in != 4'd0) : (inflight_in != 4'd15));
      below13      = opened | (completed ? ((inflight_in != 4'd0) & (inflight_in != 4'd15)) : (inflight_in < 4'd14));
  
-@@ -811,8 +821,11 @@
+@@ -812,8 +822,11 @@
      drop_request = evaluate & serve_data & shorten & ~residual_nz;
      placeable    = fits | split | (shorten & residual_nz);
      commands     = (serve_data & split & (nxt_cnt != 16'd0)) ? 5'd2 : 5'd1;
@@ -81,7 +81,7 @@
      send         = may_send & room;
      blocked      = (move_wanted & ~room) | (may_send & ~room);
  
-@@ -822,6 +835,13 @@
+@@ -823,6 +836,13 @@
      if (drop_request) begin
        req_vld  = 1'b0;
        accum[1] = accum[1] | ~cur_flag[2];
@@ -95,7 +95,7 @@
      end
  
      if (send) begin
-@@ -832,6 +852,7 @@
+@@ -833,6 +853,7 @@
          command0 = {cur_cmd, 1'b1, 1'b1, port, gen, xid, 12'd0, 12'd0, 32'd0};
        end else begin
          req_vld = 1'b0;
@@ -103,7 +103,7 @@
          if (fits) begin
            cur_addr = move ? sum_nxt_len : sum_cur_len;
            cur_res  = move ? res_nxt_len : res_cur_len;
-@@ -961,6 +982,7 @@
+@@ -988,6 +1009,7 @@
    logic drop_evt_pulse;
    logic drop_cpl_pulse;
    logic proto_pulse;
@@ -111,7 +111,7 @@
    logic drop_evt_clock;
    logic drop_cpl_clock;
    logic proto_clock;
-@@ -970,10 +992,12 @@
+@@ -997,10 +1019,12 @@
        drop_evt_pulse <= 1'b0;
        drop_cpl_pulse <= 1'b0;
        proto_pulse    <= 1'b0;
@@ -124,7 +124,7 @@
      end
    end
  
-@@ -1005,4 +1029,13 @@
+@@ -1032,4 +1056,13 @@
      end
    end
  
@@ -178,7 +178,7 @@
  );
  
    // Event kinds, one-hot through the pipeline
-@@ -520,6 +521,8 @@
+@@ -521,6 +522,8 @@
    logic        drop_request;
    logic        placeable;
    logic [4:0]  commands;
@@ -187,7 +187,7 @@
    logic        may_send;
    logic        room;
    logic        send;
-@@ -537,6 +540,7 @@
+@@ -538,6 +541,7 @@
    logic        count_drop_evt;
    logic        count_drop_cpl;
    logic        count_proto;
@@ -195,7 +195,7 @@
    logic        open_done_next;
    logic        open_ok_next;
    logic        close_done_next;
-@@ -554,6 +558,7 @@
+@@ -555,6 +559,7 @@
      count_drop_evt  = 1'b0;
      count_drop_cpl  = 1'b0;
      count_proto     = 1'b0;
@@ -203,7 +203,7 @@
      open_done_next  = 1'b0;
      open_ok_next    = 1'b0;
      close_done_next = 1'b0;
-@@ -608,6 +613,7 @@
+@@ -609,6 +614,7 @@
                accum[3] = accum[3] | req_vld | rsp_wait;
                req_vld  = 1'b0;
                rsp_wait = 1'b0;
@@ -211,7 +211,7 @@
              end
            end
            default: begin
-@@ -676,6 +682,7 @@
+@@ -677,6 +683,7 @@
        close_done_next = 1'b1;
        release_next    = (state == ST_OPEN);
        state           = ST_CLOSED;
@@ -219,7 +219,7 @@
      end
  
      evaluate = (state == ST_OPEN) & ~kind[K_CLEAR] & ~kind[K_CLOSE] & ~(kind[K_HDR] & hdr_malformed);
-@@ -708,8 +715,11 @@
+@@ -709,8 +716,11 @@
      drop_request = evaluate & serve_data & shorten & (cur_res == 16'd0);
      placeable    = fits | split | (shorten & (cur_res != 16'd0));
      commands     = (serve_data & split & (nxt_cnt != 16'd0)) ? 5'd2 : 5'd1;
@@ -232,7 +232,7 @@
      send         = may_send & room;
      blocked      = (move_wanted & ~room) | (may_send & ~room);
  
-@@ -723,6 +733,13 @@
+@@ -724,6 +734,13 @@
      if (drop_request) begin
        req_vld  = 1'b0;
        accum[1] = accum[1] | ~cur_flag[2];
@@ -246,7 +246,7 @@
      end
  
      if (send) begin
-@@ -733,6 +750,7 @@
+@@ -734,6 +751,7 @@
          command0 = {cur_cmd, 1'b1, 1'b1, port, gen, xid, 12'd0, 12'd0, 32'd0};
        end else begin
          req_vld = 1'b0;
@@ -254,7 +254,7 @@
          if (fits) begin
            cur_addr = cur_addr + {19'd0, length};
            cur_res  = cur_res - {3'd0, length};
-@@ -851,6 +869,7 @@
+@@ -852,6 +870,7 @@
    logic drop_evt_pulse;
    logic drop_cpl_pulse;
    logic proto_pulse;
@@ -262,7 +262,7 @@
    logic drop_evt_clock;
    logic drop_cpl_clock;
    logic proto_clock;
-@@ -860,10 +879,12 @@
+@@ -861,10 +880,12 @@
        drop_evt_pulse <= 1'b0;
        drop_cpl_pulse <= 1'b0;
        proto_pulse    <= 1'b0;
@@ -275,7 +275,7 @@
      end
    end
  
-@@ -895,4 +916,13 @@
+@@ -896,4 +917,13 @@
      end
    end
  
