@@ -34,7 +34,7 @@ define stamp
 mv $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs.sha256
 endef
 
-.PHONY: all synth units floorplan place cts route finish gds signoff bench model ci clean
+.PHONY: all synth units floorplan place cts route finish gds signoff bench model ci clean power-breakdown
 .PHONY: ci-bench ci-eco-bench ci-meco-bench ci-layout ci-layout-faults ci-equivalence ci-early ci-floorplan
 
 all: gds
@@ -397,6 +397,19 @@ handoff: gds eco-gds meco-gds
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# POWER BY CLASS
+# From each revision's own sign-off output, after make signoff; the flops' clock pins come from a second
+# power run in OpenSTA on the same files.
+POWER_REVISIONS = $(TOP) $(TOP)_eco $(TOP)_meco
+power-breakdown:
+	@mkdir -p build/power; for name in $(POWER_REVISIONS); do \
+	    POWER_SIGNOFF=$(SIGNOFF_OUT)/$$name POWER_OUT=build/power/$$name.tsv \
+	        openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/power_split.tcl > build/power/$$name.log 2>&1 && \
+	    python3 flow/power_breakdown.py $(SIGNOFF_OUT)/$$name --clock-pins build/power/$$name.tsv --banks 40 \
+	        > build/power/$$name.rst || { tail -5 build/power/$$name.log build/power/$$name.rst; exit 1; }; \
+	    echo "power by class: build/power/$$name.rst"; \
+	done
 
 model:
 	bash model/murphi/run.sh build/model
