@@ -81,6 +81,7 @@ proc size_kind {master} {
 # the middle of the band, read on the extracted wires, for as many steps as each gains at least a step's worth.
 # A macro still early takes out one of the buffers that the tree stage added as delay, whose own delay
 # on the extracted wires gives the gain, since a resized buffer's larger input load eats what it gains.
+# That buffer may be one that a size step above has just changed.
 global_route -start_incremental
 set trimmed {}
 set reroute_pins {}
@@ -132,7 +133,7 @@ foreach entry $macros {
     set best ""
     set best_error [expr {abs($advance - $band_middle) - $macro_trim_least_gain}]
     foreach cell $chain {
-      if {![string match macro_clock* $cell] || $cell in $trimmed} {
+      if {![string match macro_clock* $cell]} {
         continue
       }
       set input [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
@@ -155,6 +156,7 @@ foreach entry $macros {
       }
       unset_dont_touch $victim
       remove_buffers $victim
+      set trimmed [lsearch -all -inline -not -exact $trimmed $cell]
       puts $report [format "%-34s %.3f ns, %s taken out, %.3f ns expected" $name $advance $cell [expr {$advance + $gain}]]
       set advance [expr {$advance + $gain}]
     }
