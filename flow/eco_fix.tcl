@@ -31,14 +31,6 @@ if {$base} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-
-# HOLD CELLS
-# The hold repair pads an end with the least delay that one cell gives, and so chains sg13g2_buf_1 cells
-# where an end misses by more than one buffer. Ends that miss by more than fix_hold_chain_miss are first
-# padded with buffers barred, which leaves the kit's delay cells, and the repair to the margin follows.
-set_dont_use [get_lib_cells $fix_hold_first_barred]
-repair_timing -hold -hold_margin [expr {$eco_hold_margin - $fix_hold_chain_miss}]
-unset_dont_use [get_lib_cells $fix_hold_first_barred]
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose

@@ -353,5 +353,3 @@ set fix_hold_margins {slow 0.2 fast 0.11} ;# ns, the same, by corner
 set hold_uncertainty 0.05               ;# the constraints' own, under which the slow margin is added
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
-set fix_hold_chain_miss 0.1             ;# ns, about one sg13g2_buf_1 at the fast corner
-set fix_hold_first_barred {sg13g2_buf_*}
