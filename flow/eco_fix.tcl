@@ -32,6 +32,84 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# HOLD CHAINS
+# The repair pads an end one sg13g2_buf_1 at a time, which leaves chains where one delay cell would do.
+# On the base each chain becomes its first cell as the smallest delay cell that keeps its loads' hold slack
+# in every scene above the margin with a guard for the new wires, their setup slack above the margin and
+# the design's worst slacks, and the rest of the chain goes. A chain that no delay cell serves gets its
+# buffers back.
+proc hold_chains {} {
+  set chains {}
+  foreach inst [$::block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set driver ""
+    foreach other [[[$inst findITerm A] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getName]
+      }
+    }
+    if {[string match hold* $driver]} {
+      continue
+    }
+    set chain [list [$inst getName]]
+    set cell $inst
+    while 1 {
+      set loads [lsearch -all -inline -not [[[$cell findITerm X] getNet] getITerms] [$cell findITerm X]]
+      if {[llength $loads] != 1 || ![string match hold* [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      set cell [[lindex $loads 0] getInst]
+      lappend chain [$cell getName]
+    }
+    if {[llength $chain] > 1} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+if {$base} {
+  set block [ord::get_db_block]
+  set hold_worst [sta::worst_slack_cmd min]
+  set setup_worst [sta::worst_slack_cmd max]
+  set collapsed 0
+  set removed 0
+  set chains [hold_chains]
+  foreach chain $chains {
+    set head [get_cells [lindex $chain 0]]
+    set original [get_property $head ref_name]
+    set tail [get_cells [lrange $chain 1 end]]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [lindex $chain end]/X]] -filter "direction == input"]
+    if {![llength $loads]} {
+      continue
+    }
+    remove_buffers $tail
+    set kept 0
+    foreach cell $hold_chain_cells {
+      replace_cell $head $cell
+      set hold_slack [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+      set setup_slack [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_max}]]
+      if {$hold_slack >= $eco_hold_margin + $hold_chain_guard && $setup_slack >= $setup_margin &&
+          [sta::worst_slack_cmd min] >= $hold_worst && [sta::worst_slack_cmd max] >= $setup_worst} {
+        set kept 1
+        break
+      }
+    }
+    if {$kept} {
+      incr collapsed
+      incr removed [llength $tail]
+      continue
+    }
+    replace_cell $head $original
+    foreach name [lrange $chain 1 end] {
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -buffer_name hold_chain -net_name hold_chain
+    }
+  }
+  puts "hold chains: $collapsed of [llength $chains] made one delay cell, $removed buffers taken out"
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -353,3 +353,5 @@ set fix_hold_margins {slow 0.2 fast 0.11} ;# ns, the same, by corner
 set hold_uncertainty 0.05               ;# the constraints' own, under which the slow margin is added
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
+set hold_chain_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_chain_guard 0.01              ;# ns, the routed wires of a delay cell that replaces a chain
