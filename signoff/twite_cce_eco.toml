@@ -19,8 +19,8 @@ gds = "$build/layout/finish.gds"
 [frozen]
 start = "$base/layout/finish.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_ctx_pipe.held_count*", "u_ctx_pipe.held_pulse*", "_17970_", "_17984_", "_18004_", "_18012_", "_18017_", "_18023_", "_18029_", "_18036_", "_18905_", "_19051_", "_19626_", "_20292_", "_20293_", "_20301_", "_20302_", "_20310_"]
-reason = "the patch's nine flops (the held count and its pulse) join existing clk_core leaves, and the sixteen gates that the patched netlist replaces leave the base logic; the ECO stage's report (eco.rpt) lists both"
+except = ["u_ctx_pipe.held_count*", "u_ctx_pipe.held_pulse*", "_18767_", "_18779_", "_18789_", "_18790_", "_18801_", "_18802_", "_18817_", "_18818_", "_20101_"]
+reason = "the patch's nine flops (the held count and its pulse) join existing clk_core leaves, and the nine gates that the patched netlist replaces leave the base logic; the ECO stage's report (eco.rpt) lists both"
 
 # ECO TARGETS
 [[goal]]
