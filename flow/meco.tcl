@@ -114,6 +114,8 @@ proc anchor {inputs output} {
   return [list $x $y]
 }
 
+# A spare of the weakest drive may take at most spare_wire um of routed wire at 120 MHz, a stronger one more.
+set spare_wire 300.0
 global_route -start_incremental
 set touched [dict create]
 set used {}
@@ -149,6 +151,48 @@ foreach gate $gates {
   lassign $best spare reach pins out_pin
   set free_spares [lsearch -all -inline -not -exact $free_spares $spare]
 
+  # A drive-1 spare farther from its flop than a weak cell may drive gets a buffer of its own island. The
+  # gate then goes to the nearest island that still has both.
+  set buffer ""
+  if {[string match *_1 [[$spare getMaster] getName]] && $reach > $spare_wire * $dbu} {
+    set free_spares [concat $free_spares [list $spare]]
+    set pair ""
+    foreach {master pins_try out_try} [dict get $stand_ins $kind] {
+      foreach inst $free_spares {
+        if {[[$inst getMaster] getName] ne $master} {
+          continue
+        }
+        set island [lindex [split [$inst getName] _] 1]
+        set island_buffer ""
+        foreach other $free_spares {
+          if {[[$other getMaster] getName] eq "sg13g2_buf_4" && [lindex [split [$other getName] _] 1] eq $island} {
+            set island_buffer $other
+          }
+        }
+        if {$island_buffer eq ""} {
+          continue
+        }
+        lassign [center $inst] sx sy
+        set candidate_reach [expr {abs($sx - $px) + abs($sy - $py)}]
+        if {$pair eq "" || $candidate_reach < [lindex $pair 1]} {
+          set pair [list $inst $candidate_reach $pins_try $out_try $island_buffer]
+        }
+      }
+    }
+    if {$pair eq ""} {
+      error "no island has a free spare and buffer for gate $name"
+    }
+    lassign $pair spare reach pins out_pin buffer
+    set free_spares [lsearch -all -inline -not -exact $free_spares $spare]
+    set free_spares [lsearch -all -inline -not -exact $free_spares $buffer]
+    $buffer setDoNotTouch 0
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+
   # The spare and its tie nets were kept from repair, and a fix may change them.
   $spare setDoNotTouch 0
   foreach iterm [$spare getITerms] {
@@ -172,12 +216,29 @@ foreach gate $gates {
   } else {
     set out_net [net_named $output]
   }
-  [$spare findITerm $out_pin] connect $out_net
+
+  set driver_net $out_net
+  if {$buffer ne ""} {
+    set driver_net [net_named meco_${name}_local]
+    set input [$buffer findITerm A]
+    dict set touched [[$input getNet] getName] 1
+    $input disconnect
+    $input connect $driver_net
+    [$buffer findITerm X] connect $out_net
+    dict set touched [$driver_net getName] 1
+  }
+  [$spare findITerm $out_pin] connect $driver_net
   dict set touched [$out_net getName] 1
   dict set placed_at $output [center $spare]
-  lappend used [list $name $spare [$out_net getName]]
+  lappend used [list $name $spare [$driver_net getName]]
   puts $report [format "%-14s %-6s %-28s %-16s %9.1f" $name $kind [$spare getName] [[$spare getMaster] getName] \
     [expr {$reach / double($dbu)}]]
+  if {$buffer ne ""} {
+    lassign [center $buffer] bx by
+    lappend used [list ${name}_drive $buffer [$out_net getName]]
+    puts $report [format "%-14s %-6s %-28s %-16s %9.1f" ${name}_drive buf [$buffer getName] sg13g2_buf_4 \
+      [expr {(abs($bx - $px) + abs($by - $py)) / double($dbu)}]]
+  }
 }
 close $report
 
@@ -195,8 +256,6 @@ detailed_route -output_drc $reports/meco_route_drc.rpt -bottom_routing_layer Met
 check_placement -verbose
 check_antennas -report_file $reports/antenna.rpt
 
-# A spare of the weakest drive may take at most spare_wire um of routed wire at 120 MHz, a stronger one more.
-set spare_wire 300.0
 set wires [open $reports/spare_wires.rpt w]
 puts $wires [format "%-14s %-28s %-26s %9s" gate spare net "wire um"]
 set too_long {}
