@@ -995,6 +995,18 @@ netlist fills to 52.1% at the start. The ECO revision is that RTL with the
 patch in ``eco/`` applied. A later change of the RTL needs a reason from a
 report, a review or a failing test.
 
+Release 1.4 changed the RTL once more, for power. The breakdown of release
+1.3's workload power (runs/power-1.rst) showed 959 flops clocked on every
+cycle, whose clock pins drew 4.35 mW of 25.81 mW. Commits 8733a47 and 8606f18
+put 16 of their banks behind clock gates, each enabled on the cycles on which
+the bank is loaded or read: the chain event, the open capture and issue
+number of the chain sequencer, the context pipeline's DMA, prefetch, status
+and pending-set words, and the data of the four skid buffers. The port trace
+of the sustained workload is the same, cycle for cycle, as that of 4b2ca7d,
+and the patches of the ECO and metal revisions carry the same changes at
+their new lines. The RTL of the base revision is frozen again at 8606f18,
+with the same outline.
+
 Floorplan
 ---------
 
