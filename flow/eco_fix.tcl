@@ -28,6 +28,12 @@ if {$base} {
   set_mode func
 }
 
+set block [ord::get_db_block]
+set stage_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set stage_cells [$inst getName] [list {*}[lrange [$inst getLocation] 0 1] [$inst getOrient]]
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -72,7 +78,6 @@ proc hold_chains {} {
 }
 
 if {$base} {
-  set block [ord::get_db_block]
   set hold_worst [sta::worst_slack_cmd min]
   set setup_worst [sta::worst_slack_cmd max]
   set collapsed 0
@@ -110,7 +115,34 @@ if {$base} {
   }
   puts "hold chains: $collapsed of [llength $chains] made one delay cell, $removed buffers taken out"
 }
+
+# LEGALIZE
+# On the ECO revision the cells that the stage found go back to their places, which the repair can shift
+# by a site beside a cell that it adds, and stay there, so that the frozen table holds. Only the repair's
+# new cells move to legal sites.
+set held {}
+set returned 0
+if {!$base} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $stage_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [dict get $stage_cells $name] x y orient
+    if {[lrange [$inst getLocation] 0 1] ne [list $x $y] || [$inst getOrient] ne $orient} {
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      incr returned
+    }
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  puts "cells returned to their places after the repair: $returned"
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
