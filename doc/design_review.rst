@@ -787,3 +787,82 @@ run repeats them (runs/release-1.3.rst).
        name by name, with the metal script's own list. It failed on a list
        without one row and on a netlist with one more spare joined.
      - ``make meco-checks``: 15 in use, 15 listed, no difference (run M4)
+
+Review of release 1.3's cost
+----------------------------
+
+Release 1.3 was read as landed, and a clean clone of it ran ``make signoff``
+once with the release's own figures. It is a sign-off that a block owner
+accepts, and this review asked what its closure had cost in power and area.
+These cases failed. Runs 42 to 45, E12 and M6 are the development runs of
+release 1.4 (runs/closure-1.4.rst), and the release run repeats them
+(runs/release-1.4.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - No record broke the workload's 25.81 mW down, so no recovery could
+       be aimed. Sign-off reports four groups only.
+     - medium
+     - Fixed. ``make power-breakdown`` sorts sign-off's instance table
+       into classes and computes the flops' clock-pin share in OpenSTA
+       from the same files, within 0.000% of sign-off's total. The clock
+       network was 13.16 mW, half the total, and 7.32 mW of it the flops'
+       own clock pins.
+     - runs/power-1.rst; the script fails on an unparsed line, an
+       unclassed instance and a total that misses sign-off's
+   * - 2
+     - 959 flops were clocked on every cycle and drew 4.35 mW at their
+       clock pins, among them the 154-bit chain event, which loads a new
+       event on 3% of cycles.
+     - high
+     - Fixed (8733a47, 8606f18). Sixteen banks sit behind clock gates
+       enabled on the cycles that load or read them. The port trace of the
+       workload is unchanged, the mutants are caught 30 of 30 and 20 of 20,
+       and the ECO and metal patches apply without offset. The base draws
+       22.33 mW.
+     - sign-off's ``power_mw`` goal (23.2 mW base, 22.9 mW ECO and metal),
+       the trace check against 4b2ca7d, run 45
+   * - 3
+     - ``clk_core`` skew at slow rose from 0.170 to 0.268 ns. The tree
+       builder spent its 200 ps bound on purpose, with the SRAM capture
+       banks latest, and its own skew figure was half the timer's: it put
+       ``sg13g2_buf_1`` on upper nets and did not balance the subtrees
+       behind the clock gates.
+     - medium
+     - Partly fixed (7d99070). The tree takes drive 2 and up, which on the
+       gated RTL's placement halved the tree stage's spread (0.415 to
+       0.204 ns). Run 45 ends at 0.234 ns with a mean insertion delay of
+       1.936 ns. Eight trials of other tree options and of a balance after
+       the tree are recorded; none reached 0.15 ns without full-rate
+       buffers or latency.
+     - the target check's skew rows; open against the aim of 0.15 ns
+   * - 4
+     - The fix stage inserted 1,944 hold buffers, 1,395 of them on scan
+       links, since the chains were stitched by location before the tree
+       and most links joined flops on different leaves.
+     - medium
+     - Fixed (af2b483). A stage after the tree orders each chain by clock
+       leaf, keeping the chains' lengths. 5,657 of 6,948 links join flops
+       on one leaf, and the finished base has 241 hold cells on a scan
+       input against 1,490.
+     - the scan shift check on all eight chains; ``flow/hold_cells.py``,
+       which fails on an unparsed DEF
+   * - 5
+     - The hold repair pads an end one ``sg13g2_buf_1`` at a time and left
+       207 chains of two to four buffers where one delay cell does the
+       work.
+     - low
+     - Fixed. The fix stage turns each chain into one delay cell where the
+       loads keep their hold slack 10 ps above the margin and their setup
+       above the aim. 273 buffers went, and the placed cells are 31,268
+       against 33,498, within the target of 31,500.
+     - the target check's placed-cell row, seen failing on release 1.3's
+       layout (33,498) and on 2,000 planted buffers

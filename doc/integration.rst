@@ -106,11 +106,11 @@ uncertainty of the paths between the domains. In scan shift both clocks run
 at 25 MHz.
 
 The insertion delay of each clock is the mean arrival at its registers in the
-finished layout of run 41, the base of release 1.3 (runs/release-1.3.rst), read by the
+finished layout of run 46, the base of release 1.4 (runs/release-1.4.rst), read by the
 project's target check at the slow and fast corners on the flow's extraction,
-which is sign-off's. Both trees are built to about the same delay at the
-registers that cross between the domains: 1.838 ns (``clk_core``) and
-1.821 ns (``clk_axi``) there at the slow corner, 0.801 ns and 0.752 ns at the
+which is sign-off's. Both trees are built to within 0.18 ns of each other at
+the registers that cross between the domains: 1.916 ns (``clk_core``) and
+2.093 ns (``clk_axi``) there at the slow corner, 0.845 ns and 0.871 ns at the
 fast corner. The ECO revision keeps both trees and adds nine flops to existing
 ``clk_core`` leaves, and its figures differ from the base's by a few
 picoseconds.
@@ -122,14 +122,14 @@ picoseconds.
      - slow (ns)
      - fast (ns)
    * - ``clk_core``, earliest / mean / latest flop
-     - 1.756 / 1.899 / 2.024
-     - 0.771 / 0.848 / 0.902
+     - 1.838 / 1.936 / 2.072
+     - 0.814 / 0.859 / 0.896
    * - ``clk_axi``, earliest / mean / latest flop
-     - 1.816 / 1.821 / 1.826
-     - 0.746 / 0.752 / 0.756
+     - 2.065 / 2.092 / 2.102
+     - 0.858 / 0.871 / 0.881
 
-The SRAM macros are clocked 0.758 to 0.848 ns ahead of their own capture and
-staging flops at the slow corner, and 0.31 to 0.43 ns at the fast corner. The
+The SRAM macros are clocked 0.732 to 0.858 ns ahead of their own capture and
+staging flops at the slow corner, and 0.27 to 0.39 ns at the fast corner. The
 tree is built for the flops alone, and each macro hangs on a chain of tap
 buffers from an earlier tree net. A stage after detailed routing trims the
 chains on the extracted layout and fails when a macro lies outside 0.71 to
@@ -312,9 +312,10 @@ The mix follows the fixes that this block is most likely to need: the ECO
 revision's own change took an AND-OR level on the send decision, one more
 read-mux input and an 8-bit saturating counter with its clear, and the
 metal revision's clear takes a decode of five gates, two buffers and an AND
-on each count bit. One island serves a fix of about ten gates. The 24 islands
-give 1.7% of the 33,498 standard cells of the finished base in release 1.3
-(32,922 logic cells and the spares), inside the 1.5 to 2% that is usual for a block that
+on each count bit, and a buffer beside each AND that lies more than 300 um
+from its count bit (two in release 1.4). One island serves a fix of about ten gates. The 24 islands
+give 1.8% of the 31,268 standard cells of the finished base in release 1.4
+(30,692 logic cells and the spares), inside the 1.5 to 2% that is usual for a block that
 may take a late change. The stage's own report gives their share of the
 cells at placement (2.5% of 23,403), before the repair and the tree. They add
 6,530 um2, which moves the starting utilization from 52.1% to 52.3%.

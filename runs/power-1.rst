@@ -33,7 +33,9 @@ script fails when a pin lacks the workload's activity. The breakdown script
 then fails when the first pass differs from sign-off by more than 2% or a
 register's internal power from sign-off's table at all.
 
-Both revisions were run as follows, from the worktree::
+Both revisions were run as follows, from the project's root (``make
+power-breakdown`` now runs the same two steps on each revision's sign-off
+output)::
 
     POWER_SIGNOFF=<sign-off output>/twite_cce POWER_OUT=build/power/twite_cce.tsv \
       openroad -no_init -no_splash -threads 2 -exit flow/power_split.tcl
