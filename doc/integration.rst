@@ -106,7 +106,7 @@ uncertainty of the paths between the domains. In scan shift both clocks run
 at 25 MHz.
 
 The insertion delay of each clock is the mean arrival at its registers in the
-finished layout of run 46, the base of release 1.4 (runs/release-1.4.rst), read by the
+finished layout of run 48, the base of release 1.4 (runs/release-1.4.rst), read by the
 project's target check at the slow and fast corners on the flow's extraction,
 which is sign-off's. Both trees are built to within 0.18 ns of each other at
 the registers that cross between the domains: 1.916 ns (``clk_core``) and
@@ -237,8 +237,10 @@ block, because the drop of the chip's grid to our pins and the drop of our
 grid from the pins to the cells add. The block is checked with ideal sources
 at its TopMetal1 pins, and its measured drop is its share of the 3%. The chip
 must hold its own drop at our pins within the rest. The block's own drop is
-0.077% (0.9 mV) in all three revisions of release 1.3, against 0.11% in
-release 1.2 and 0.19% of VDD in release 1.0.
+0.109% (1.3 mV) in the base of release 1.4 and 0.108% in its ECO and metal
+revisions, against 0.077% in release 1.3, 0.11% in release 1.2 and 0.19% of
+VDD in release 1.0. The block draws 22.33 mW on the workload at the typical
+corner (runs/closure-1.4.rst gives it by class).
 
 Routing
 -------

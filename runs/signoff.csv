@@ -2,48 +2,48 @@ name,figure,value
 twite_cce,bench_cycles,73800
 twite_cce,bench_event_rate_pct,100
 twite_cce,bench_header_to_dma_cycles,5
-twite_cce,cell_area_um2,695505
+twite_cce,cell_area_um2,685041
 twite_cce,core_area_um2,4.16087e+06
 twite_cce,die_area_um2,4.27836e+06
 twite_cce,excepted_endpoints,16
 twite_cce,exceptions,8
-twite_cce,hold_slack_ns,0.11055
+twite_cce,hold_slack_ns,0.109128
 twite_cce,max_delays_ns,8
 twite_cce,period_ns,8.333
-twite_cce,power_mw,25.8082
-twite_cce,setup_slack_ns,0.800245
-twite_cce,synth_cells,21824
-twite_cce,timed_endpoints,31028
-twite_cce,wire_length_um,3.44645e+06
+twite_cce,power_mw,22.3324
+twite_cce,setup_slack_ns,0.857085
+twite_cce,synth_cells,21316
+twite_cce,timed_endpoints,31060
+twite_cce,wire_length_um,3.54343e+06
 twite_cce_eco,bench_cycles,73776
 twite_cce_eco,bench_event_rate_pct,100
 twite_cce_eco,bench_header_to_dma_cycles,5
-twite_cce_eco,cell_area_um2,698223
+twite_cce_eco,cell_area_um2,687168
 twite_cce_eco,core_area_um2,4.16087e+06
 twite_cce_eco,die_area_um2,4.27836e+06
 twite_cce_eco,excepted_endpoints,16
 twite_cce_eco,exceptions,8
-twite_cce_eco,hold_slack_ns,0.110619
+twite_cce_eco,hold_slack_ns,0.109115
 twite_cce_eco,max_delays_ns,8
 twite_cce_eco,period_ns,8.333
-twite_cce_eco,power_mw,25.4691
-twite_cce_eco,setup_slack_ns,1.05399
-twite_cce_eco,synth_cells,21910
-twite_cce_eco,timed_endpoints,31082
-twite_cce_eco,wire_length_um,3.46363e+06
+twite_cce_eco,power_mw,21.984
+twite_cce_eco,setup_slack_ns,1.03033
+twite_cce_eco,synth_cells,21348
+twite_cce_eco,timed_endpoints,31114
+twite_cce_eco,wire_length_um,3.55619e+06
 twite_cce_meco,bench_cycles,73776
 twite_cce_meco,bench_event_rate_pct,100
 twite_cce_meco,bench_header_to_dma_cycles,5
-twite_cce_meco,cell_area_um2,698223
+twite_cce_meco,cell_area_um2,687168
 twite_cce_meco,core_area_um2,4.16087e+06
 twite_cce_meco,die_area_um2,4.27836e+06
 twite_cce_meco,excepted_endpoints,16
 twite_cce_meco,exceptions,8
-twite_cce_meco,hold_slack_ns,0.110619
+twite_cce_meco,hold_slack_ns,0.109117
 twite_cce_meco,max_delays_ns,8
 twite_cce_meco,period_ns,8.333
-twite_cce_meco,power_mw,25.4704
-twite_cce_meco,setup_slack_ns,1.05399
-twite_cce_meco,synth_cells,21978
-twite_cce_meco,timed_endpoints,31082
-twite_cce_meco,wire_length_um,3.46883e+06
+twite_cce_meco,power_mw,21.9851
+twite_cce_meco,setup_slack_ns,1.03033
+twite_cce_meco,synth_cells,21298
+twite_cce_meco,timed_endpoints,31114
+twite_cce_meco,wire_length_um,3.55991e+06

@@ -646,6 +646,133 @@ and macros.
      - 2.282
      - release-1.3
 
+   * - 42, first gated RTL, buffer-only tree at 60 ps [#]_
+     - finish
+     - +0.850
+     - 0.000
+     - +0.130
+     - not kept
+     - 0
+     - -
+     - closure-1.4
+   * - 43, all sixteen gates, buffers from drive 2
+     - finish, after the SRAM trim failed once
+     - +0.857
+     - 0.000
+     - +0.128
+     - 16
+     - 0
+     - -
+     - closure-1.4
+   * - 44, delay-cell first hold pass
+     - finish
+     - +0.857
+     - 0.000
+     - +0.128
+     - 16
+     - 0
+     - -
+     - closure-1.4
+   * - 45, hold chains as delay cells
+     - finish
+     - +0.857
+     - 0.000
+     - +0.109
+     - 16
+     - 0
+     - 2.269
+     - closure-1.4
+   * - E12, ECO revision on 45
+     - finish; frozen placement fails (one cell)
+     - +1.030
+     - 0.000
+     - +0.109
+     - -
+     - 0
+     - 2.271
+     - closure-1.4
+   * - M6, metal revision on E12
+     - layout, 17 spares
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - closure-1.4
+   * - 46, release 1.4 attempt 1
+     - GDS, SIGNOFF PASS
+     - +0.857
+     - 0.000
+     - +0.109
+     - 16
+     - 0
+     - 2.269
+     - release-1.4
+   * - E13, ECO revision on 46
+     - GDS, frozen fails, stopped
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release-1.4
+   * - 47, release 1.4 attempt 2
+     - GDS, SIGNOFF PASS
+     - +0.857
+     - 0.000
+     - +0.109
+     - 16
+     - 0
+     - 2.269
+     - release-1.4
+   * - E14, ECO revision on 47
+     - GDS, SIGNOFF PASS, correlation check fails
+     - +1.030
+     - 0.000
+     - +0.109
+     - -
+     - 0
+     - 2.271
+     - release-1.4
+   * - M7, metal revision on E14
+     - GDS, SIGNOFF PASS
+     - +1.030
+     - 0.000
+     - +0.109
+     - -
+     - 0
+     - 2.271
+     - release-1.4
+
+   * - 48, release 1.4
+     - GDS, SIGNOFF PASS
+     - +0.857
+     - 0.000
+     - +0.109
+     - 16
+     - 0
+     - 2.269
+     - release-1.4
+   * - E15, ECO revision on 48, release 1.4
+     - GDS, SIGNOFF PASS
+     - +1.030
+     - 0.000
+     - +0.109
+     - -
+     - 0
+     - 2.271
+     - release-1.4
+   * - M8, metal revision on E15, release 1.4
+     - GDS, SIGNOFF PASS
+     - +1.030
+     - 0.000
+     - +0.109
+     - -
+     - 0
+     - 2.271
+     - release-1.4
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
    and 20 sign-off's worst over both modes and all corners, with propagated clocks. Hold is the worst over the
@@ -660,3 +787,6 @@ and macros.
    and all corners.
 .. [#] Runs N1 to M4 give sign-off's worst over both modes and all corners, from runs of its timing,
    layout and frozen groups alone (runs/closure-1.3.rst); runs 41, E11 and M5 from the whole run.
+.. [#] Runs 42 to 45 give the finish stage's own figures on extraction at slow (setup) and fast (hold);
+   runs 46 and later and E12 to M8 give sign-off's worst over both modes and all corners. Overflow is the last
+   global route's (runs/closure-1.4.rst).
