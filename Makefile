@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include eco/eco.mk
 -include meco/meco.mk
+-include grade/grade.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -11,7 +12,14 @@ BUILD = build/$(TOP)
 CONFIG = signoff/$(TOP).toml
 
 RTL = $(sort $(wildcard rtl/*.sv))
-SDC = constraints/func.sdc constraints/common.sdc
+
+# A speed grade runs these rules again in a make of its own, with its own sources, constraints, settings and
+# build folder (grade/grade.mk).
+SDC_DIR = constraints
+FUNC_SDC = $(SDC_DIR)/func.sdc
+SHIFT_SDC = $(SDC_DIR)/scan_shift.sdc
+SDC = $(FUNC_SDC) $(SDC_DIR)/common.sdc
+FLOW_GRADE =
 
 # DESIGN SETTINGS
 # PREFETCH_DEPTH=N overrides the RTL's default for a trial only, since the bench and sign-off read the default.
@@ -45,7 +53,7 @@ NETLIST = $(BUILD)/synth/$(TOP).v
 synth:
 	@$(call unchanged,synth,$(RTL) $(SDC) $(SYNTH_SCRIPTS) tools/tools.mk,$(SYNTH_PARAMETERS),$(NETLIST)) || { \
 	    rm -f $(BUILD)/synth/inputs.sha256 && \
-	    SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=constraints/func.sdc SYNTH_FILES="$(RTL)" \
+	    SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL)" \
 	    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_UNITS= \
 	    $(SYNTH) > $(BUILD)/synth/synth.log 2>&1 && \
 	    $(call stamp,synth) && grep FLOW-040 $(BUILD)/synth/synth.log; } || \
@@ -62,7 +70,7 @@ units:
 # LAYOUT
 # Each stage reads the database of the one before and writes its own as STAGE.odb and STAGE.def.
 LAYOUT = $(BUILD)/layout
-FLOW_SHARED = flow/settings.tcl flow/extract.tcl flow/macro_advance.tcl constraints/scan_shift.sdc $(PNR_OPTIONS)
+FLOW_SHARED = flow/settings.tcl flow/extract.tcl flow/macro_advance.tcl $(SHIFT_SDC) $(PNR_OPTIONS) $(FLOW_GRADE)
 
 # $(call layout_stage,STAGE,PREVIOUS)
 define layout_stage
@@ -70,7 +78,7 @@ define layout_stage
 stage-$1: $(if $2,stage-$2,synth)
 	@$$(call unchanged,$1,$(NETLIST) $(SDC) flow/$1.tcl $(FLOW_SHARED) $(if $2,$(LAYOUT)/$2.def),$(FLOW_THREADS),$(LAYOUT)/$1.odb $(LAYOUT)/$1.def) || { \
 	    rm -f $(BUILD)/$1/inputs.sha256 && mkdir -p $(LAYOUT) $(BUILD)/reports/$1 && \
-	    FLOW_NETLIST=$(NETLIST) FLOW_SDC=constraints/func.sdc FLOW_IN=$(if $2,$(LAYOUT)/$2.odb) \
+	    FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_IN=$(if $2,$(LAYOUT)/$2.odb) FLOW_GRADE=$(FLOW_GRADE) \
 	    FLOW_OUT=$(LAYOUT)/$1 FLOW_REPORTS=$(BUILD)/reports/$1 FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) \
 	    $(PNR) flow/$1.tcl > $(BUILD)/$1/$1.log 2>&1 && \
 	    test -s $(LAYOUT)/$1.odb && test -s $(LAYOUT)/$1.def && \
@@ -121,7 +129,19 @@ decap-cap:
 # SIGN-OFF
 # The sign-off command's own verdict stands as printed, and the project's checks run after it either way.
 # SIGNOFF_ARGS=--record has the command write its figures to runs/signoff.csv, as a release run does.
-signoff: gds
+# The 133 MHz grade is built and signed off beside the 120 MHz revisions, and its output is printed after theirs.
+GRADE_SIGNOFF_LOG = build/grade_signoff.log
+
+signoff:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-120 || status=1; \
+	wait $$grade || status=1; \
+	cat $(GRADE_SIGNOFF_LOG); \
+	exit $$status
+
+.PHONY: signoff-120
+signoff-120: gds
 	@status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
@@ -369,15 +389,15 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_VIEWS = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_scan_shift.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
 
-# $(call write_handoff,LAYOUT,HANDOFF,LOGS)
+# $(call write_handoff,LAYOUT,HANDOFF,LOGS,SDC,SETTINGS), where a speed grade gives the last two
 define write_handoff
 @test $1/finish.gds -nt $1/finish.def || { echo "handoff: the GDS in $1 is older than the layout, run make gds"; exit 1; }
 @rm -rf $2 && mkdir -p $2 $3 && cp $1/finish.gds $2/$(TOP).gds
-@FLOW_IN=$1/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$2 FLOW_REPORTS=$3 FLOW_THREADS=$(FLOW_THREADS) \
+@FLOW_IN=$1/finish.odb FLOW_SDC=$(or $4,constraints/func.sdc) FLOW_GRADE=$5 HANDOFF_DIR=$2 FLOW_REPORTS=$3 FLOW_THREADS=$(FLOW_THREADS) \
     FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/handoff.tcl > $3/views.log 2>&1 || \
 { tail -20 $3/views.log; exit 1; }
 @for corner in $(HANDOFF_CORNERS); do \
-    FLOW_IN=$1/finish.odb FLOW_SDC=constraints/func.sdc HANDOFF_DIR=$2 HANDOFF_CORNER=$$corner \
+    FLOW_IN=$1/finish.odb FLOW_SDC=$(or $4,constraints/func.sdc) FLOW_GRADE=$5 HANDOFF_DIR=$2 HANDOFF_CORNER=$$corner \
     FLOW_REPORTS=$3 FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) \
     $(PNR) flow/handoff_corner.tcl > $3/$$corner.log 2>&1 || \
     { tail -20 $3/$$corner.log; exit 1; }; \
@@ -388,12 +408,13 @@ done; \
 test $$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $2"
 endef
 
-# The three revisions' views, each in its own folder
+# The four configurations' views, each in its own folder
 .PHONY: handoff
-handoff: gds eco-gds meco-gds
+handoff: gds eco-gds meco-gds grade-gds
 	$(call write_handoff,$(LAYOUT),$(HANDOFF),$(HANDOFF_LOGS))
 	$(call write_handoff,$(ECO_LAYOUT),$(ECO_BUILD)/handoff,$(ECO_REPORTS)/handoff)
 	$(call write_handoff,$(MECO_LAYOUT),$(MECO_BUILD)/handoff,$(MECO_REPORTS)/handoff)
+	$(call write_handoff,$(GRADE_LAYOUT),$(GRADE_BUILD)/handoff,$(GRADE_REPORTS)/handoff,$(GRADE_SDC_DIR)/func.sdc,$(GRADE_SETTINGS))
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -401,7 +422,7 @@ bench:
 # POWER BY CLASS
 # From each revision's own sign-off output, after make signoff; the flops' clock pins come from a second
 # power run in OpenSTA on the same files.
-POWER_REVISIONS = $(TOP) $(TOP)_eco $(TOP)_meco
+POWER_REVISIONS = $(TOP) $(TOP)_eco $(TOP)_meco $(TOP)_133
 power-breakdown:
 	@mkdir -p build/power; for name in $(POWER_REVISIONS); do \
 	    POWER_SIGNOFF=$(SIGNOFF_OUT)/$$name POWER_OUT=build/power/$$name.tsv \

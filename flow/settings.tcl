@@ -355,3 +355,9 @@ set eco_setup_margin 0.0
 set eco_hold_margin 0.02
 set hold_chain_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_chain_guard 0.01              ;# ns, the routed wires of a delay cell that replaces a chain
+
+# SPEED GRADE
+# A speed grade's own file is read last, so that its figures take the place of those above.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $::env(FLOW_GRADE)
+}

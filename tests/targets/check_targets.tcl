@@ -3,10 +3,9 @@ source [file join [file dirname [info script]] .. .. flow macro_advance.tcl]
 
 set start_band {50.5 53.5}              ;# 52% within the floorplan check's band
 set aspect_range {3.6 4.5}              ;# the specification's table, depth 32 to depth 8
-set macro_advance_range {0.71 0.89}     ;# about 0.8 ns, where B_DIN hold needs 1.02 + 0.05 - 0.36 = 0.71 ns
+set macro_advance_range $macro_advance_band   ;# the specification's band, a speed grade's from its own settings
 set port_register_share 0.03            ;# port-register rule with macros, of the clk_core period
 set port_register_floor 0.5
-set core_period 8.333
 set clocks {clk_core clk_axi}
 set tree_skew_limit 0.3                 ;# the port-register rule's 300 ps, held over every flop
 set corners {slow fast}
@@ -60,6 +59,7 @@ foreach lib $fast_libs {
 read_def $::env(TARGET_DEF)
 read_sdc $::env(TARGET_SDC)
 set_propagated_clock [all_clocks]
+set core_period [get_property [get_clocks clk_core] period]
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(TARGET_SPEF)].$corner.spef
 }
@@ -329,6 +329,9 @@ foreach entry [macro_clock_sets $block] {
 # Every path into the registers that the send decision loads keeps the reserve that the credit rule's
 # revision will spend, at the slow corner in functional mode. The ECO revision's own run asks for 0 ns.
 set send_reserve [expr {[info exists ::env(TARGET_SEND_RESERVE)] ? $::env(TARGET_SEND_RESERVE) : 0.8}]
+if {$send_reserve eq "none"} {
+  report_only "send decision reserve" slow "not kept, the credit rule is built in"
+} else {
 set send_pins [get_pins -of_objects [get_cells $send_decision_endpoints] -filter "direction == input && is_clock == 0"]
 set send_pins [lmap pin $send_pins {expr {[get_property $pin lib_pin_name] eq "D" ? $pin : [continue]}}]
 if {![llength $send_pins]} {
@@ -338,6 +341,26 @@ if {![llength $send_pins]} {
   set slack [get_property $path slack]
   result "send decision reserve, [llength $send_pins] ends" slow [format "%+.3f ns" $slack] \
     [format ">= %.2f ns" $send_reserve] [expr {$slack >= $send_reserve}]
+}
+}
+
+# GLOBAL ROUTE OVERFLOW
+# Tracks over capacity in the final congestion table of the last global route in the stage's log, where
+# TARGET_ROUTE_LOG names that log. A log without the table fails.
+if {[info exists ::env(TARGET_ROUTE_LOG)] && $::env(TARGET_ROUTE_LOG) ne ""} {
+  set overflow_limit $::env(TARGET_OVERFLOW_LIMIT)
+  set overflow_rows {}
+  if {[file readable $::env(TARGET_ROUTE_LOG)]} {
+    set channel [open $::env(TARGET_ROUTE_LOG)]
+    set overflow_rows [regexp -all -inline {Final congestion report:[^\n]*\n(?:[^\n]*\n){2}(?:Metal\d[^\n]*\n)+-+\nTotal +\d+ +\d+ +[0-9.]+% +(\d+) */ *(\d+) */ *(\d+)} [read $channel]]
+    close $channel
+  }
+  if {![llength $overflow_rows]} {
+    result "global route overflow" - "no final congestion table" "<= $overflow_limit tracks" 0
+  } else {
+    set overflow [lindex $overflow_rows end]
+    result "global route overflow" - "$overflow tracks" "<= $overflow_limit tracks" [expr {$overflow <= $overflow_limit}]
+  }
 }
 
 # No max transition in the constraints reaches a clock pin. A limit on the design or on clock paths would

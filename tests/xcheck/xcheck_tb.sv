@@ -12,6 +12,7 @@ module tb;
   localparam real CLOCK_START = 40.0;
 
   initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
     #(CLOCK_START);
     forever begin
       #(period_ns / 2.0);
