@@ -1,7 +1,7 @@
 #!/bin/sh
 # Four-state poppy runs of tests/cases/launch_flops_tb.sv: exits 1 when a flop that launches into the
 # other domain changes between edges of its own clock, or a run fails.
-# LAUNCH_RTL, LAUNCH_TB and LAUNCH_OUT name another revision's sources and folder.
+# LAUNCH_RTL, LAUNCH_TB and LAUNCH_OUT name another revision's sources and folder, LAUNCH_PERIOD its clk_core period in ns.
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${LAUNCH_RTL:-$root/rtl}
 tb=${LAUNCH_TB:-$root/tb}
@@ -21,7 +21,7 @@ mkdir -p "$out"
 } > "$out/files.f"
 status=0
 for test in reset_core reset_axi reset_sweep workload; do
-  if poppy sim -f "$out/files.f" -nospecify --top twite_cce_launch_tb +test=$test > "$out/$test.log" 2>&1; then
+  if poppy sim -f "$out/files.f" -nospecify --top twite_cce_launch_tb +test=$test ${LAUNCH_PERIOD:+"+period_ns=$LAUNCH_PERIOD"} > "$out/$test.log" 2>&1; then
     echo "launch flops, $test: pass"
   else
     echo "launch flops, $test: FAIL (see $out/$test.log)"
