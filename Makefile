@@ -138,6 +138,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-120 || status=1; \
 	wait $$grade || status=1; \
 	cat $(GRADE_SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory sram-power || status=1; \
 	exit $$status
 
 .PHONY: signoff-120
@@ -431,6 +432,25 @@ power-breakdown:
 	        > build/power/$$name.rst || { tail -5 build/power/$$name.log build/power/$$name.rst; exit 1; }; \
 	    echo "power by class: build/power/$$name.rst"; \
 	done
+
+# SRAM POWER
+# Sign-off's timer takes a macro's tied enables as independent, so the SRAMs' access power is also counted
+# from the workload's clock edges in the simulator and the Liberty's energies (tests/sram_power), for each
+# configuration at its own period, beside sign-off's figure where its output is there. Planted faults follow.
+SRAM_CONFIGS = $(TOP):rtl:tb:8.333 $(TOP)_eco:$(ECO_SRC)/rtl:$(ECO_SRC)/tb:8.333 \
+    $(TOP)_meco:$(MECO_SRC)/rtl:$(MECO_SRC)/tb:8.333 $(GRADE):$(GRADE_SRC)/rtl:$(GRADE_SRC)/tb:$(GRADE_PERIOD)
+
+.PHONY: sram-power
+sram-power: eco-rtl meco-rtl grade-rtl
+	@for config in $(SRAM_CONFIGS); do \
+	    IFS=: read name rtl tb period <<< "$$config"; \
+	    signoff_out=$(SIGNOFF_OUT)/$$name; [ -d $$signoff_out ] || signoff_out=; \
+	    echo "sram power: $$name at $$period ns"; \
+	    SRAM_NAME=$$name SRAM_RTL=$$rtl SRAM_TB=$$tb SRAM_PERIOD=$$period SRAM_SIGNOFF=$$signoff_out \
+	        tests/sram_power/run.sh > build/sram_power_$$name.txt 2>&1 || { cat build/sram_power_$$name.txt; exit 1; }; \
+	    tail -8 build/sram_power_$$name.txt; \
+	done
+	tests/sram_power/run.sh faults
 
 model:
 	bash model/murphi/run.sh build/model
