@@ -21,3 +21,5 @@ SIM = poppy
 EQUIV = EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck/run
 EQUIV_NETLIST_OF = $(PNR) tools/eqcheck/netlist.tcl
 EQUIV_SCRIPTS = tools/eqcheck/run tools/eqcheck/job.yaml tools/eqcheck/drop_port.py tools/eqcheck/netlist.tcl
+# The 133 MHz grade's own options, read in place of the base's
+GRADE_PNR_OPTIONS = tools/layout_options_133.tcl
