@@ -129,6 +129,15 @@ odb::dbBlockage_create $block [um [expr {$center_x - $south_channel / 2.0}]] [um
 [odb::dbBlockage_create $block [um [expr {$center_x - $south_channel / 2.0 - $mouth_depth}]] [um $south_top] \
   [um [expr {$center_x + $south_channel / 2.0 + $mouth_depth}]] [um [expr {$south_top + $mouth_depth}]]] setSoft
 
+# A speed grade may keep the rows west of the mouth free too, where the TopMetal1 straps' via stacks take
+# horizontal tracks over bank 1's capture rows and the DMA buses turn into the channel.
+if {[info exists mouth_corner_keepout]} {
+  lassign $mouth_corner_keepout corner_width corner_height
+  set corner_east [expr {$center_x - $south_channel / 2.0 - $mouth_depth}]
+  [odb::dbBlockage_create $block [um [expr {$corner_east - $corner_width}]] [um $south_top] \
+    [um $corner_east] [um [expr {$south_top + $corner_height}]]] setSoft
+}
+
 # PINS
 set die_ury [expr {$core_ury + $core_lly}]
 proc port_names {pattern} {

@@ -2,6 +2,8 @@
 set shift_sdc [file join [file dirname [info script]] .. constraints twite_cce_133 scan_shift.sdc]
 
 # MACRO ADVANCE
+# The placed paths at 7.5 ns allow 0.54 to 1.35 ns with 0.10 ns of setup on every macro path (make
+# grade-advance), and the B_DIN hold sets 0.71 ns, so the grade keeps the base's band.
 set macro_advance 0.8
 set macro_advance_band {0.71 0.89}
 set macro_trim_guard {0.73 0.87}
@@ -10,3 +12,7 @@ set macro_trim_guard {0.73 0.87}
 # The grade carries the revised credit rule, so no reserve is kept for it. The aim leaves sign-off's
 # 0.10 ns and the correlation's 20 ps.
 set fix_setup_margin 0.15
+
+# FLOORPLAN
+# um west of the south mouth's keep-out and above the south strip, kept free of cells by global placement
+set mouth_corner_keepout {100.0 100.0}

@@ -20,7 +20,7 @@ GRADE_CHECKS = $(GRADE_BUILD)/verify
 GRADE_CELL_LIMIT = 33000
 GRADE_OVERFLOW_LIMIT = 6
 
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC_DIR) FLOW_GRADE=$(GRADE_SETTINGS) \
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC_DIR) FLOW_GRADE=$(GRADE_SETTINGS) PNR_OPTIONS=$(GRADE_PNR_OPTIONS) \
     RTL="$$(ls $(GRADE_SRC)/rtl/*.sv | tr '\n' ' ')"
 
 define grade_unchanged
@@ -31,7 +31,7 @@ cmp -s $(GRADE_BUILD)/$1/inputs.new $(GRADE_BUILD)/$1/inputs.sha256 && \
 rm $(GRADE_BUILD)/$1/inputs.new && echo "grade $1: inputs unchanged"
 endef
 
-.PHONY: grade-rtl grade-bench grade-synth grade-layout grade-gds grade-signoff grade-checks grade-trace
+.PHONY: grade-rtl grade-bench grade-synth grade-layout grade-gds grade-signoff grade-checks grade-advance grade-skew
 
 # A hunk that fails or needs fuzz fails the rule. The design file takes the grade's periods and constraints.
 grade-rtl:
@@ -91,3 +91,19 @@ grade-checks: grade-layout
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; tail -1 $(GRADE_CHECKS)/correlation.txt; \
 	echo "grade checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The advance that the placed paths allow, from the tree stage's database on the placement's wires
+grade-advance: grade-rtl
+	@$(GRADE_MAKE) stage-cts
+	FLOW_IN=$(GRADE_LAYOUT)/cts.odb FLOW_SDC=$(GRADE_SDC_DIR)/func.sdc FLOW_GRADE=$(GRADE_SETTINGS) ADVANCE_AIM=0.10 \
+	    ADVANCE_REPORT=$(GRADE_REPORTS)/advance_paths.rpt $(PNR) flow/advance_paths.tcl > $(GRADE_BUILD)/advance_paths.log 2>&1 || \
+	{ tail -20 $(GRADE_BUILD)/advance_paths.log; exit 1; }
+	cat $(GRADE_REPORTS)/advance_paths.rpt
+
+# What the clk_core skew costs the worst flop-to-flop paths at slow, and the hold cells by what they drive
+grade-skew: grade-layout
+	FLOW_SDC=$(GRADE_SDC_DIR)/func.sdc FLOW_GRADE=$(GRADE_SETTINGS) SKEW_DEF=$(GRADE_LAYOUT)/finish.def \
+	    SKEW_REPORT=$(GRADE_REPORTS)/skew_cost.rpt $(PNR) flow/skew_cost.tcl > $(GRADE_BUILD)/skew_cost.log 2>&1 || \
+	{ tail -20 $(GRADE_BUILD)/skew_cost.log; exit 1; }
+	cat $(GRADE_REPORTS)/skew_cost.rpt
+	python3 flow/hold_cells.py $(GRADE_LAYOUT)/finish.def
