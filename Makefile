@@ -43,7 +43,7 @@ mv $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs.sha256
 endef
 
 .PHONY: all synth units floorplan place cts route finish gds signoff bench model ci clean power-breakdown
-.PHONY: ci-bench ci-eco-bench ci-meco-bench ci-layout ci-layout-faults ci-equivalence ci-early ci-floorplan
+.PHONY: ci-bench ci-eco-bench ci-meco-bench ci-grade-bench ci-layout ci-layout-faults ci-equivalence ci-early ci-floorplan
 
 all: gds
 
@@ -461,7 +461,7 @@ clean:
 # CI
 # The flow is checked once placement has stitched the chains and legalized the cells.
 CI_STAGE = place_detail
-CI_CHECKS = bench eco-bench meco-bench layout layout-faults equivalence early floorplan
+CI_CHECKS = bench eco-bench meco-bench grade-bench layout layout-faults equivalence early floorplan
 
 # Every check runs even after one fails, and any failure fails the run.
 ci:
@@ -487,6 +487,9 @@ ci-eco-bench: eco-rtl
 
 ci-meco-bench: meco-rtl
 	signoff run $(MECO_CONFIG) -D build=$(MECO_BUILD) --only lock,design,bench -j 4 --out $(MECO_BUILD)/signoff/ci-bench
+
+ci-grade-bench: grade-rtl
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out $(GRADE_BUILD)/signoff/ci-bench
 
 # $(call layout_check,NAME,SDC,FAULT)
 define layout_check

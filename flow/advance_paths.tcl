@@ -3,7 +3,14 @@ source [file join [file dirname [info script]] macro_advance.tcl]
 read_stage_input_modes
 source $rc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# The paths are priced on fresh global routes of the stage's placement, before detailed routing.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
 set block [ord::get_db_block]
 register_tables {clk_core}
 set aim $::env(ADVANCE_AIM)

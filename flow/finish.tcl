@@ -26,6 +26,11 @@ detailed_route -check_only -output_drc $reports/final_drc.rpt
 write_stage_output
 
 # FINAL TIMING
+# The port budgets count from a register whose clock arrival the constraints pick when they are read, so they
+# are read again on the extracted wires, as sign-off reads them. Read before extraction, the pick put the
+# 133 MHz grade's input paths 31 ps ahead of sign-off's.
 extract_corners $::env(FLOW_OUT).def $::env(FLOW_OUT)
+read_sdc -mode func $::env(FLOW_SDC)
+read_sdc -mode scan_shift $shift_sdc
 report_stage_timing $reports/final_timing.rpt
 write_endpoint_slacks $reports/endpoints.tsv

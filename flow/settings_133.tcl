@@ -2,8 +2,8 @@
 set shift_sdc [file join [file dirname [info script]] .. constraints twite_cce_133 scan_shift.sdc]
 
 # MACRO ADVANCE
-# The placed paths at 7.5 ns allow 0.54 to 1.35 ns with 0.10 ns of setup on every macro path (make
-# grade-advance), and the B_DIN hold sets 0.71 ns, so the grade keeps the base's band.
+# The placed paths at 7.5 ns allow a wider advance than the B_DIN hold does (make grade-advance), so the
+# grade keeps the base's band.
 set macro_advance 0.8
 set macro_advance_band {0.71 0.89}
 set macro_trim_guard {0.73 0.87}

@@ -92,10 +92,10 @@ grade-checks: grade-layout
 	echo "grade checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The advance that the placed paths allow, from the tree stage's database on the placement's wires
+# The advance that the placed paths allow, from the global route stage's database on its global routes
 grade-advance: grade-rtl
-	@$(GRADE_MAKE) stage-cts
-	FLOW_IN=$(GRADE_LAYOUT)/cts.odb FLOW_SDC=$(GRADE_SDC_DIR)/func.sdc FLOW_GRADE=$(GRADE_SETTINGS) ADVANCE_AIM=0.10 \
+	@$(GRADE_MAKE) stage-route_global
+	FLOW_IN=$(GRADE_LAYOUT)/route_global.odb FLOW_SDC=$(GRADE_SDC_DIR)/func.sdc FLOW_GRADE=$(GRADE_SETTINGS) ADVANCE_AIM=0.10 \
 	    ADVANCE_REPORT=$(GRADE_REPORTS)/advance_paths.rpt $(PNR) flow/advance_paths.tcl > $(GRADE_BUILD)/advance_paths.log 2>&1 || \
 	{ tail -20 $(GRADE_BUILD)/advance_paths.log; exit 1; }
 	cat $(GRADE_REPORTS)/advance_paths.rpt

@@ -15,6 +15,22 @@ twite_cce,setup_slack_ns,0.857085
 twite_cce,synth_cells,21316
 twite_cce,timed_endpoints,31060
 twite_cce,wire_length_um,3.54343e+06
+twite_cce_133,bench_cycles,73776
+twite_cce_133,bench_event_rate_pct,100
+twite_cce_133,bench_header_to_dma_cycles,5
+twite_cce_133,cell_area_um2,693146
+twite_cce_133,core_area_um2,4.16087e+06
+twite_cce_133,die_area_um2,4.27836e+06
+twite_cce_133,excepted_endpoints,16
+twite_cce_133,exceptions,8
+twite_cce_133,hold_slack_ns,0.106592
+twite_cce_133,max_delays_ns,7
+twite_cce_133,period_ns,7.5
+twite_cce_133,power_mw,24.202
+twite_cce_133,setup_slack_ns,0.44364
+twite_cce_133,synth_cells,21436
+twite_cce_133,timed_endpoints,31114
+twite_cce_133,wire_length_um,3.5325e+06
 twite_cce_eco,bench_cycles,73776
 twite_cce_eco,bench_event_rate_pct,100
 twite_cce_eco,bench_header_to_dma_cycles,5
