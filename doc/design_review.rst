@@ -866,3 +866,204 @@ release 1.4 (runs/closure-1.4.rst), and the release run repeats them
        against 33,498, within the target of 31,500.
      - the target check's placed-cell row, seen failing on release 1.3's
        layout (33,498) and on 2,000 planted buffers
+
+Review of the 133 MHz grade plan
+--------------------------------
+
+The plan for ``twite_cce_133`` was read once against the requirements, the
+120 MHz release and the grade's locked limits, for faults in ordinary
+operation, at limits and mode changes, and against the budgets. Runs G1 and
+G2 are the grade's development layouts (runs/closure-1.5.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A change for the grade in ``rtl/`` or in the shared floorplan, grid
+       or settings rebuilds the 120 MHz base, so the ECO's frozen table
+       names gates that no longer exist and the metal revision is no longer
+       a metal-only change to masks already built.
+     - high
+     - The grade's RTL is a patched copy, and its constraints, settings and
+       tool options are files of its own. A shared script takes a grade's
+       figure only where its settings define it, and otherwise runs as
+       before.
+     - the release record's DEF and GDS checksums of the three 120 MHz
+       layouts against release 1.4's
+   * - 2
+     - Link budgets scaled with the period (2.97 and 3.375 ns) would sign
+       off the block with 0.33 to 0.375 ns more of each link than the
+       unchanged neighbours can give.
+     - high
+     - The time outside the pins stays at 3.3, 3.75 and 7.5 ns, so the
+       block's own share is 0.83 ns shorter.
+     - sign-off's port checks of ``twite_cce_133``
+   * - 3
+     - A design file copied from the base's keeps 8.333 ns, so the bench,
+       the gate simulations and the power activity run at 120 MHz, and the
+       project's checks read the base's period, band, cell limit and
+       reserve.
+     - high
+     - ``make grade-rtl`` writes the grade's design file at 7.5 and
+       15.0 ns. The target check takes the period from the grade's
+       constraints and the band from its settings, and the four-state and
+       launch-flop checks take the period.
+     - the grade's bench log (``+period_ns=7.5``); ``make grade-checks``
+   * - 4
+     - Four configurations to verdicts, and four extra-DRC runs of about
+       100 minutes, do not fit a session when run one after another.
+     - medium
+     - The grade is closed in development runs first. ``make signoff``
+       runs the grade beside the 120 MHz revisions, and the extra rules run
+       side by side on the release GDS, by checksum, outside the restart
+       rule.
+     - runs/release-1.5.rst
+   * - 5
+     - The overflow bound of 6 tracks had no check behind it.
+     - medium
+     - The grade's target check reads the final congestion table of the
+       global route stage's log and fails above 6 tracks. The base's row
+       in ``signoff/pending`` names the base.
+     - the target check, seen failing on release 1.4's 16 tracks
+   * - 6
+     - A data transition bound of 1.0 ns would hold the grade to a looser
+       rule than the base's eighth of the period.
+     - low
+     - The grade's constraints set 0.94 ns.
+     - sign-off's electrical check of ``twite_cce_133``
+
+The grade's own risks were read from release 1.4's paths at 8.333 ns and
+answered on the grade's layout. Figures are sign-off's on run G2 at the slow
+corner unless marked as the flow's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 7
+     - The chain sequencer's worst paths at 8.333 ns (``chain_pointer[2]``
+       to ``chain_evt_data[55]`` through about 25 cells behind a chain of
+       ``sg13g2_buf_2`` fan-out buffers, and ``open_state[1]`` to the
+       addresses of ``u_ram_desc3`` and ``u_ram_desc2``) would keep +0.02
+       to +0.15 ns at 7.5 ns as they are.
+     - high
+     - Synthesis and every repair stage work at 7.5 ns, and the fix stage
+       aims at 0.15 ns. The worst chain event bit keeps +0.489 ns and the
+       two banks' addresses +0.86 and +1.21 ns (the flow's).
+     - run G2; sign-off's setup of +0.444 ns
+   * - 8
+     - The context loop still runs along the six context macros, and
+       release 1.3's worst path was ``u_ram_ctx5`` ``A_ADDR[2]``.
+     - medium
+     - No change was needed. The loop's result register keeps +0.626 ns
+       and ``u_ram_ctx5``'s address +1.60 ns (the flow's).
+     - run G2
+   * - 9
+     - Address and write data to the two end macros cross about 2 mm in a
+       cycle that is 0.83 ns shorter.
+     - medium
+     - The staging copies sit beside the macros, so B_DIN and B_ADDR keep
+       over +3.0 ns. ``u_ram_ctx0``'s read address keeps +1.09 ns (the
+       flow's).
+     - run G2; ``make grade-advance``
+   * - 10
+     - The 128-bit and 64-bit buses pass the macro strips in a short
+       height, with 4.2 ns inside the block on the north links and 3.75 ns
+       on the south links.
+     - medium
+     - No change was needed. The header skid keeps +0.510 ns and the DMA
+       command's output register +0.595 ns against its ready input.
+     - sign-off's port budgets of ``twite_cce_133``
+   * - 11
+     - The core reset reaches the chain sequencer's far flops through about
+       30 buffers, many of drive 1 at 0.4 ns slew, with +1.73 ns of
+       recovery at 8.333 ns.
+     - low
+     - No change was needed. The worst recovery is +1.398 ns (the flow's),
+       and the 0.94 ns transition bound holds on the reset tree.
+     - sign-off's recovery slack and electrical check
+   * - 12
+     - Hold at the fast corner with the shorter period's tree.
+     - medium
+     - The fix stage keeps the base's margins. Fast hold ends at
+       +0.107 ns on ``u_ram_ctx0``'s B_DIN, with 1,064 hold cells.
+     - sign-off's hold slack; the correlation check
+
+Review of release 1.4
+---------------------
+
+Release 1.4 was read as landed, and a clean clone of it rebuilt its three
+layouts with the release's checksums. These cases failed. The answers are in
+release 1.5 (runs/closure-1.5.rst and runs/release-1.5.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Sign-off gives the six context banks 7.47 mW, where the Liberty's
+       36.0 pJ a read and 42.3 pJ a write at the workload's duty give about
+       20 mW. Its power run weights each ``when`` group of the clock pin by
+       the product of the pins' duties, although the wrappers drive
+       ``A_MEN`` and ``A_REN`` from one net, so a read at a duty of 0.356
+       is priced at 0.356 squared. A one-macro probe in OpenSTA gave
+       exactly that product.
+     - high
+     - Listed as ``sram-power-estimate`` with a 'tool:' reason.
+       ``make sram-power`` counts each port's edges by enable state in the
+       simulator and charges the Liberty's energies, and fails on a missing
+       count, pin, table or file. The base's eleven macros draw 20.11 mW,
+       against sign-off's 7.58 mW. On these totals the base's recovery
+       from release 1.3 is 9.0% (38.32 to 34.86 mW) and misses its 10%,
+       limited by the SRAMs, which no recovery changed.
+     - ``make sram-power`` with its four planted faults
+   * - 2
+     - The base's last global route ends 16 tracks over on 13 edges under
+       the TopMetal1 straps beside the south channel, where the straps' via
+       stacks take Metal3 tracks and bank 1's read data meet the DMA buses.
+     - medium
+     - Fixed in the grade: global placement keeps 100 x 100 um free west of
+       the south mouth, and the grade's route ends 1 track over on 1 edge
+       (6 on 5 in run G1). The base does not move, and its row stays.
+     - the grade's target check; ``base-route-global-overflow``
+   * - 3
+     - The kit's extra DRC rules were not run on release 1.4's GDS.
+     - low
+     - Run on the four GDS of release 1.5 after the verdicts, each
+       recorded with the checksum of the GDS it read.
+     - runs/release-1.5.rst
+   * - 4
+     - The README's first paragraph gave about 33,500 placed cells, where
+       release 1.4 has 31,268.
+     - low
+     - Fixed. Each figure of the README names its run.
+     - the README
+   * - 5
+     - ``clk_core`` skew of 0.233 ns and a mean insertion delay of
+       1.936 ns stayed open, and at 7.5 ns skew costs more. In the grade's
+       first layout (G1) skew was 0.246 ns, the latest flops (bank 1's
+       capture words) sat behind ``sg13g2_buf_2`` leaves 0.16 ns after the
+       mean, and 151 of the 200 worst flop-to-flop paths lost to skew, up
+       to 0.145 ns.
+     - medium
+     - Fixed in the grade at its cause: its tree takes drive 4 and up. Run
+       G2 has 0.174 ns of skew, and 61 of the 200 worst paths lose at most
+       0.054 ns. Its hold cells rose from 821 to 1,064 and its mean
+       insertion delay is 2.296 ns. The 120 MHz revisions keep theirs.
+     - ``make grade-skew``; the target check's skew rows

@@ -559,11 +559,121 @@ timing models and parasitics belong together. The metal revision can follow
 a tape-out of the ECO revision with new metal and via masks only. The ECO revision waits on the host vendor's interoperability
 qualification, so the base revision stays the default.
 
+133 MHz grade
+-------------
+
+``twite_cce_133`` is the block at 133.33 MHz for a new mask set, with the
+metal revision's function, in the same outline, with the same pins, supply
+straps, macros and neighbours (Twite-CCE specification, section 133 MHz
+grade). Its views are written by ``make handoff`` into
+``build/twite_cce_133/handoff`` under the same file names, and must not be
+mixed with a 120 MHz revision's.
+
+Clocks
+~~~~~~
+
+``clk_core`` runs at 7.5 ns and ``clk_axi`` at 15.0 ns, divided by two from
+the same source with rising edges aligned at our pins. Scan shift stays at
+25 MHz. Insertion delays are the mean arrival at the flops of the grade's
+finished layout (run G2), read by the target check at the slow and fast
+corners and by sign-off at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``, earliest / mean / latest flop
+     - 2.193 / 2.296 / 2.366
+     - 1.476 (mean)
+     - 0.959 / 1.006 / 1.056
+   * - ``clk_axi``, earliest / mean / latest flop
+     - 2.237 / 2.245 / 2.254
+     - 1.402 (mean)
+     - 0.934 / 0.943 / 0.949
+
+The grade's tree is built from ``sg13g2_buf_4`` up, and its insertion delay
+is 0.36 ns longer at slow than the base's. At the crossing registers the two
+clocks arrive within 0.06 ns of each other at both corners. The SRAMs are
+clocked 0.771 to 0.883 ns ahead of their own flops at slow, inside the same
+band of 0.71 to 0.89 ns as the base. No other skew is used on purpose.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets outside our pins are those of the 120 MHz revisions, so the
+neighbours need no change. They count from the mean clock arrival, as in the
+base, and the block's own share is 0.83 ns shorter at 7.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - input and output delay
+     - inside the block at 7.5 ns
+   * - north links (``hdr_``, ``crd_``)
+     - 3.3 ns
+     - 4.2 ns
+   * - south links (``dma_cmd_``, ``dma_cpl_``)
+     - 3.75 ns
+     - 3.75 ns
+   * - AXI4-Lite and ``irq``
+     - 7.5 ns (``clk_axi``)
+     - 7.5 ns
+   * - scan ports in scan shift
+     - 16 ns
+     - 24 ns
+
+The port registers lie within 0.103 ns of the mean arrival (sign-off's port
+skew, run G2).
+
+Power
+~~~~~
+
+On the workload at 7.5 ns, typical corner, sign-off gives 24.20 mW. The
+chip's power budget should take the SRAMs from the project's own count,
+since sign-off's timer prices the macros' tied enables as independent
+(``sram-power-estimate`` in ``signoff/pending``). With the eleven SRAMs at
+22.61 mW instead of sign-off's 8.14 mW, the grade draws about 38.67 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (run G2)
+     - mW
+   * - clock network (buffers, gates, SRAM taps, flop clock pins)
+     - 11.40
+   * - registers
+     - 2.47
+   * - logic, repair and hold buffers
+     - 2.18
+   * - SRAMs, sign-off's figure
+     - 8.14
+   * - SRAMs, counted from the workload
+     - 22.61
+   * - total, sign-off's figure
+     - 24.20
+   * - total with the counted SRAMs
+     - 38.67
+
+The block's own static IR drop is 0.148% (1.8 mV), measured as in the base.
+
+Spares
+~~~~~~
+
+The grade has the base's spare plan: 24 islands, each of 24 cells with a
+spare scan flop, 576 cells in all, placed after global placement with their
+inputs tied, and clock leaves that keep two of their eight fanout slots free.
+None is in use. A metal fix of the grade is made from them as for the metal
+revision (section Spare cells).
+
 Hand-off views
 --------------
 
-All three revisions are handed over with these views, built by make from
-the block's checkout, each revision into its own folder:
+All three revisions and the 133 MHz grade are handed over with these views,
+built by make from the block's checkout, each into its own folder:
 
 .. list-table::
    :header-rows: 1
@@ -590,9 +700,10 @@ tools folder.
 
 ``make handoff`` writes the base's views from its finished layout into
 ``build/twite_cce/handoff``, the ECO revision's into
-``build/twite_cce_eco/handoff`` and the metal revision's into
-``build/twite_cce_meco/handoff``, building the layouts and GDS first. The
-rule fails if any file of any revision is missing or empty.
+``build/twite_cce_eco/handoff``, the metal revision's into
+``build/twite_cce_meco/handoff`` and the grade's into
+``build/twite_cce_133/handoff``, building the layouts and GDS first. The
+rule fails if any file of any configuration is missing or empty.
 
 .. list-table::
    :header-rows: 1

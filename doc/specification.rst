@@ -1207,6 +1207,156 @@ bit's next value with the inverted clear. The pulse is wired through the top
 level into both revisions of the context pipeline, so the port trace check
 compares the patched pair as before.
 
+133 MHz grade
+-------------
+
+``twite_cce_133`` is a faster speed grade of the block for a new mask set. It
+runs ``clk_core`` at 133.33 MHz (7.5 ns) at the slow corner, in the same
+outline, with the same pins, macros and neighbours as the 120 MHz revisions.
+It carries the latest function, the metal revision's: the base RTL with
+``eco/`` and then ``meco/`` applied. It is synthesized and laid out on its
+own and not by ECO on a 120 MHz database. The base, ECO and metal revisions
+stay as they are, with their RTL, constraints, floorplan, grid and settings,
+and their layouts come out byte for byte those of release 1.4.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 42
+
+   * - clock
+     - func period
+     - scan_shift period
+     - note
+   * - ``clk_core``
+     - 7.5 ns
+     - 40 ns
+     - 8.333 ns in the 120 MHz revisions
+   * - ``clk_axi``
+     - 15.0 ns
+     - 40 ns
+     - divided by two from the core's source, rising edges aligned
+
+The modes, resets, reset lengths in cycles and scan structure are those of
+the 120 MHz revisions. The uncertainty stays at 250 ps for setup and 50 ps
+for hold. The data transition bound is an eighth of the functional period, as
+in the base, so the grade's constraints set 0.94 ns. The wires into the
+crossing synchronizers and from the reset pins are bounded to 7.0 ns, under
+one core cycle, where the base has 8.0 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+The FC-2 block and the DMA engine keep their floorplans and their timing, so
+the time outside our pins stays what it is at 120 MHz. The block's own share
+of each link is 0.83 ns shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - interface
+     - outside the pins
+     - inside, 7.5 ns
+     - inside, 8.333 ns
+   * - north links (``hdr_``, ``crd_``)
+     - 3.3 ns
+     - 4.2 ns
+     - 5.033 ns
+   * - south links (``dma_cmd_``, ``dma_cpl_``)
+     - 3.75 ns
+     - 3.75 ns
+     - 4.583 ns
+   * - AXI4-Lite and ``irq`` (``clk_axi``)
+     - 7.5 ns
+     - 7.5 ns
+     - 9.166 ns
+   * - scan ports in scan_shift
+     - 16 ns
+     - 24 ns
+     - 24 ns
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The macros are clocked ahead of their own capture and staging flops as in the
+base (section Macro timing). At 7.5 ns the two sides of the band were read
+from the grade's placed paths after the tree and the repair on global routes,
+before detailed routing, with ``make grade-advance`` (layout run G2):
+
+- Each macro's inputs keep 0.10 ns of setup up to an advance of 1.48 ns. The
+  tightest is descriptor bank 0, whose address, enables and write data come
+  from the chain sequencer and the register block.
+- Each DOUT capture keeps 0.10 ns of setup down to an advance of 0.33 ns. The
+  tightest is ``u_ram_ctx4``, whose clock-to-DOUT of about 7.0 ns with derate
+  leaves little of the shorter period.
+- The B_DIN hold at the slow corner needs 1.02 + 0.05 - 0.36 = 0.71 ns, as at
+  120 MHz, since hold does not depend on the period.
+
+So the grade keeps the band of 0.71 to 0.89 ns, which lies inside the 0.33 to
+1.48 ns that setup allows. The macro trim after detailed routing holds each
+macro to it, and the target check fails outside it. No other skew is used on
+purpose.
+
+Closure settings
+~~~~~~~~~~~~~~~~
+
+- The fix stage repairs setup to 0.15 ns on the extracted wires, against
+  0.8 ns in the base, which keeps the reserve for the credit rule's ECO. The
+  grade already carries the revised rule, so it keeps no reserve, and the aim
+  leaves sign-off's 0.10 ns and the correlation check's 20 ps.
+- The hold margins of the fix stage are the base's, 0.2 ns at slow and
+  0.11 ns at fast, with the scan inputs timed.
+- The clock tree is built from ``sg13g2_buf_4`` up. In the first grade layout
+  the latest flops, bank 1's capture words, sat behind ``sg13g2_buf_2``
+  leaves 0.16 ns after the mean, and the context loop's result register lost
+  up to 0.09 ns to skew.
+- Global placement keeps 100 x 100 um free west of the south mouth's
+  keep-out, above the east end of descriptor bank 1. There the TopMetal1
+  straps' via stacks take Metal3 tracks over bank 1's capture rows while the
+  DMA buses turn into the south channel, and the first grade layout's global
+  route ended 6 tracks over on 5 edges there.
+- The spares (24 islands of 24 cells, 576 in all) and the decap follow the
+  base's plan.
+
+No grade-only RTL change was needed, since the grade closed at 7.5 ns with
+the metal revision's RTL. The grade's RTL is therefore the metal revision's,
+and the port trace and mutants are those of that revision.
+
+What differs from the 120 MHz revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - 120 MHz revisions
+     - 133 MHz grade
+   * - function
+     - base, ECO or metal revision
+     - the metal revision's
+   * - build
+     - base from synthesis, ECO and metal revision by script on it
+     - from synthesis, on its own
+   * - data transition bound
+     - 1.0 ns
+     - 0.94 ns
+   * - fix stage's setup aim
+     - 0.8 ns (reserve for the ECO)
+     - 0.15 ns
+   * - clock tree cells
+     - ``sg13g2_buf_2`` and up
+     - ``sg13g2_buf_4`` and up
+   * - keep-out west of the south mouth
+     - none
+     - 100 x 100 um
+   * - placed standard cells
+     - at most 31,500 (base) and 31,800 (ECO and metal)
+     - at most 33,000
+
 Known limits
 ------------
 

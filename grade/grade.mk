@@ -31,7 +31,7 @@ cmp -s $(GRADE_BUILD)/$1/inputs.new $(GRADE_BUILD)/$1/inputs.sha256 && \
 rm $(GRADE_BUILD)/$1/inputs.new && echo "grade $1: inputs unchanged"
 endef
 
-.PHONY: grade-rtl grade-bench grade-synth grade-layout grade-gds grade-signoff grade-checks grade-advance grade-skew
+.PHONY: grade-rtl grade-bench grade-synth grade-layout grade-gds grade-signoff grade-checks grade-advance grade-skew grade-picture
 
 # A hunk that fails or needs fuzz fails the rule. The design file takes the grade's periods and constraints.
 grade-rtl:
@@ -107,3 +107,9 @@ grade-skew: grade-layout
 	{ tail -20 $(GRADE_BUILD)/skew_cost.log; exit 1; }
 	cat $(GRADE_REPORTS)/skew_cost.rpt
 	python3 flow/hold_cells.py $(GRADE_LAYOUT)/finish.def
+
+# The picture of the grade's finished layout, with its spare islands drawn as boxes
+grade-picture: grade-gds
+	PICTURE_DEF=$(GRADE_LAYOUT)/finish.def PICTURE_PNG=$(GRADE_REPORTS)/layout.png FLOW_GRADE=$(GRADE_SETTINGS) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(GRADE_REPORTS)/picture.log 2>&1 || \
+	{ tail -20 $(GRADE_REPORTS)/picture.log; exit 1; }

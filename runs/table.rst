@@ -773,6 +773,42 @@ and macros.
      - 0
      - 2.271
      - release-1.4
+   * - G1, 133 MHz grade, base's flow at 7.5 ns [#]_
+     - GDS, SIGNOFF FAIL (record only)
+     - +0.360
+     - 0.000
+     - +0.102
+     - 6
+     - 0
+     - 2.267
+     - closure-1.5
+   * - T2a, G1 with the tree from drive 4
+     - GDS, flow only
+     - +0.289
+     - 0.000
+     - +0.096
+     - 4
+     - 0
+     - 2.276
+     - closure-1.5
+   * - T2b, T2a with the keep-out west of the south mouth
+     - GDS, flow only
+     - +0.442
+     - 0.000
+     - +0.107
+     - 1
+     - 0
+     - 2.277
+     - closure-1.5
+   * - G2, the grade as committed (T2b rebuilt)
+     - GDS, SIGNOFF PASS
+     - +0.444
+     - 0.000
+     - +0.107
+     - 1
+     - 0
+     - 2.277
+     - closure-1.5
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
    and 20 sign-off's worst over both modes and all corners, with propagated clocks. Hold is the worst over the
@@ -790,3 +826,6 @@ and macros.
 .. [#] Runs 42 to 45 give the finish stage's own figures on extraction at slow (setup) and fast (hold);
    runs 46 and later and E12 to M8 give sign-off's worst over both modes and all corners. Overflow is the last
    global route's (runs/closure-1.4.rst).
+.. [#] Runs G1 to G2 are the 133 MHz grade at 7.5 ns. G1 and G2 give sign-off's worst over both modes and all
+   corners; T2a and T2b the finish stage's own figures on extraction at slow (setup) and fast (hold). Overflow
+   is the last global route's, and area the flow's design area with the macros.
