@@ -239,8 +239,14 @@ at its TopMetal1 pins, and its measured drop is its share of the 3%. The chip
 must hold its own drop at our pins within the rest. The block's own drop is
 0.109% (1.3 mV) in the base of release 1.4 and 0.108% in its ECO and metal
 revisions, against 0.077% in release 1.3, 0.11% in release 1.2 and 0.19% of
-VDD in release 1.0. The block draws 22.33 mW on the workload at the typical
-corner (runs/closure-1.4.rst gives it by class).
+VDD in release 1.0. Sign-off gives the block 22.33 mW on the workload at the
+typical corner (runs/closure-1.4.rst gives it by class), but its timer
+prices the SRAMs' tied enables as independent and takes the eleven macros at
+7.58 mW. Counted from the workload's clock edges with the Liberty's energies
+(``make sram-power``), they draw 20.11 mW, so the chip's power budget should
+take the block at about 34.86 mW in the base and 35.00 mW in the ECO and
+metal revisions (sign-off: 21.98 and 21.99 mW with the SRAMs at 7.33 mW,
+counted 20.34 mW). Section 133 MHz grade gives the grade's.
 
 Routing
 -------
@@ -575,8 +581,9 @@ Clocks
 ``clk_core`` runs at 7.5 ns and ``clk_axi`` at 15.0 ns, divided by two from
 the same source with rising edges aligned at our pins. Scan shift stays at
 25 MHz. Insertion delays are the mean arrival at the flops of the grade's
-finished layout (run G2), read by the target check at the slow and fast
-corners and by sign-off at the typical corner.
+finished layout (run G2, which release 1.5's run G3 repeats byte for byte),
+read by the target check at the slow and fast corners and by sign-off at the
+typical corner.
 
 .. list-table::
    :header-rows: 1

@@ -809,6 +809,42 @@ and macros.
      - 0
      - 2.277
      - closure-1.5
+   * - 49, release 1.5 (run 48 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +0.857
+     - 0.000
+     - +0.109
+     - 16
+     - 0
+     - 2.269
+     - release-1.5
+   * - E16, ECO revision on 49, release 1.5
+     - GDS, SIGNOFF PASS
+     - +1.030
+     - 0.000
+     - +0.109
+     - -
+     - 0
+     - 2.271
+     - release-1.5
+   * - M9, metal revision on E16, release 1.5
+     - GDS, SIGNOFF PASS
+     - +1.030
+     - 0.000
+     - +0.109
+     - -
+     - 0
+     - 2.271
+     - release-1.5
+   * - G3, 133 MHz grade, release 1.5 (G2 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +0.444
+     - 0.000
+     - +0.107
+     - 1
+     - 0
+     - 2.277
+     - release-1.5
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
    and 20 sign-off's worst over both modes and all corners, with propagated clocks. Hold is the worst over the
@@ -826,6 +862,6 @@ and macros.
 .. [#] Runs 42 to 45 give the finish stage's own figures on extraction at slow (setup) and fast (hold);
    runs 46 and later and E12 to M8 give sign-off's worst over both modes and all corners. Overflow is the last
    global route's (runs/closure-1.4.rst).
-.. [#] Runs G1 to G2 are the 133 MHz grade at 7.5 ns. G1 and G2 give sign-off's worst over both modes and all
+.. [#] Runs G1 to G3 are the 133 MHz grade at 7.5 ns. G1, G2 and G3 give sign-off's worst over both modes and all
    corners; T2a and T2b the finish stage's own figures on extraction at slow (setup) and fast (hold). Overflow
    is the last global route's, and area the flow's design area with the macros.

@@ -1,0 +1,138 @@
+Release 1.5
+===========
+
+Release 1.5 adds the 133 MHz grade ``twite_cce_133``, the metal revision's
+function at 7.5 ns in the same outline (runs/closure-1.5.rst), and keeps the
+three 120 MHz revisions of release 1.4 as they are. It also answers the
+review of release 1.4 (Twite-CCE design review, section Review of release
+1.4): the SRAMs' power is counted from the workload beside sign-off's figure,
+the grade fixes the overflow and the skew at their causes, and the kit's
+extra DRC rules run on the release GDS. The benches are the locked ones.
+
+The attempt took a clean clone of main, with an empty build folder, and ran
+``make signoff SIGNOFF_ARGS=--record`` and then ``make handoff`` from
+synthesis on, with no commit between the clone and the verdicts. ``make
+signoff`` builds and signs off the grade beside the 120 MHz revisions, and
+then counts the SRAMs' power of all four (``make sram-power``).
+
+A rehearsal of ``make signoff`` without ``--record`` ran first on a clean
+clone of e3da054, which differs from the release commit only in documents and
+in the make rule of the grade's picture. It ran from
+16:21 to 18:31 UTC, beside development work, and ended with every
+configuration signed off and every project check passing::
+
+    SIGNOFF PASS twite_cce: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    checks: 5 passed, 0 failed
+    SIGNOFF PASS twite_cce_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    eco checks: 11 passed, 0 failed
+    SIGNOFF PASS twite_cce_meco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    meco checks: 12 passed, 0 failed
+    SIGNOFF PASS twite_cce_133: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    grade checks: 5 passed, 0 failed
+    SRAM POWER PASS (all four configurations, four planted faults caught)
+
+Its clone lay outside the project's parent folder, so sign-off's lock check
+had nothing to compare there (the release's clone does). Its layouts have
+the release's checksums below.
+
+Attempt 1
+---------
+
+Commit 6ca3054, cloned into a folder beside the project's own checkout so
+that sign-off's lock check compared the locked files, with an empty build
+folder. ``make signoff SIGNOFF_ARGS=--record`` ran from
+2026-12-25T17:13:01Z to 2026-12-25T19:31:14Z, beside the rehearsal's last hour
+and the extra DRC rules, so it took longer than a run alone. ``make handoff``
+followed and ended at 2026-12-25T19:35:04Z. The base is
+layout run 49, the ECO revision run E16, the metal revision run M9 and the
+grade run G3::
+
+    SIGNOFF PASS twite_cce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    checks: 5 passed, 0 failed
+    SIGNOFF PASS twite_cce_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    eco checks: 11 passed, 0 failed
+    SIGNOFF PASS twite_cce_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+    meco checks: 12 passed, 0 failed
+    SIGNOFF PASS twite_cce_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    grade checks: 5 passed, 0 failed
+    all eleven macros  this check 20.107 mW, sign-off 7.578 mW   (base)
+    all eleven macros  this check 20.344 mW, sign-off 7.330 mW   (ECO and metal revisions)
+    all eleven macros  this check 22.605 mW, sign-off 8.142 mW   (grade)
+    signoff exit 0
+    handoff: 11 views in build/twite_cce/handoff
+    handoff: 11 views in build/twite_cce_eco/handoff
+    handoff: 11 views in build/twite_cce_meco/handoff
+    handoff: 11 views in build/twite_cce_133/handoff
+    handoff exit 0
+
+The ``runs/signoff.csv`` that the run wrote is byte for byte the committed
+one. All four configurations end ``SIGNOFF PASS`` with every project check
+passing, so all four are signed off in release 1.5. The figures are those of
+the README's targets table.
+
+120 MHz layouts against release 1.4
+-----------------------------------
+
+Release 1.4's commit f417f95 was rebuilt in a clean clone with an empty build
+folder (``make gds meco-gds``), and its six files are the reference. Release
+1.5's layouts are byte for byte the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, release 1.4 rebuilt
+     - sha256, release 1.5
+   * - base DEF
+     - ``332ae543419c6b13``
+     - ``332ae543419c6b13``
+   * - base GDS
+     - ``c461391cb50a1458``
+     - ``c461391cb50a1458``
+   * - ECO revision DEF
+     - ``7c1f6cf07109ce0c``
+     - ``7c1f6cf07109ce0c``
+   * - ECO revision GDS
+     - ``8f6128d0d9df2e81``
+     - ``8f6128d0d9df2e81``
+   * - metal revision DEF
+     - ``bbd95b6f7b0db1c6``
+     - ``bbd95b6f7b0db1c6``
+   * - metal revision GDS
+     - ``6e76c0f8d6b1ab89``
+     - ``6e76c0f8d6b1ab89``
+
+The base's DEF and GDS and the ECO revision's DEF also have release 1.4's
+recorded checksums (``332ae543``, ``c461391c`` and ``7c1f6cf0``). The
+grade's DEF and GDS have sha256 ``c9c12c75c683fb5b`` and ``1da2c86aec53326b``,
+the same as development run G2's and the rehearsal's. Checksums are the first
+16 hex digits of sha256.
+
+Extra DRC rules
+---------------
+
+The kit's extra rules ran with ``make extra-drc-X`` in the rehearsal's clone,
+on its four GDS, whose checksums are those of the release's GDS above, so each
+result holds for the release GDS of the same checksum. The base's and the
+grade's started at 2026-12-25T17:13:10Z, as soon as the rehearsal had their
+verdicts, and the ECO and metal revisions' at 18:00:46Z, to finish within the
+session. They ran on one core each beside the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - sha256
+     - extra rules
+   * - base
+     - ``c461391cb50a1458``
+     - running when this record was written; a later session finishes it on the same GDS
+   * - ECO revision
+     - ``8f6128d0d9df2e81``
+     - running when this record was written; a later session finishes it on the same GDS
+   * - metal revision
+     - ``6e76c0f8d6b1ab89``
+     - running when this record was written; a later session finishes it on the same GDS
+   * - 133 MHz grade
+     - ``1da2c86aec53326b``
+     - running when this record was written; a later session finishes it on the same GDS
