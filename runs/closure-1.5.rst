@@ -50,6 +50,10 @@ Two of the review's open items read worse at the shorter period.
   to skew, up to 0.145 ns, most of them the context loop's result register,
   whose launch flops arrive 0.05 ns late.
 
+G1's floorplan is the base's, macros, pins, grid and keep-outs alike. The
+grade's picture (``make grade-picture``, ``doc/layout_133.png``) is of G2,
+whose floorplan differs only by the keep-out below.
+
 T2a and T2b: the tree and the mouth
 -----------------------------------
 
