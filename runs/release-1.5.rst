@@ -126,7 +126,7 @@ session. They ran on one core each beside the sign-off runs.
      - extra rules
    * - base
      - ``c461391cb50a1458``
-     - running when this record was written; a later session finishes it on the same GDS
+     - PASS, 3 of 3, 8953 s (ran 862 KLayout rules; GDS read c461391cb50a1458)
    * - ECO revision
      - ``8f6128d0d9df2e81``
      - running when this record was written; a later session finishes it on the same GDS
