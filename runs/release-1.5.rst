@@ -135,4 +135,4 @@ session. They ran on one core each beside the sign-off runs.
      - running when this record was written; a later session finishes it on the same GDS
    * - 133 MHz grade
      - ``1da2c86aec53326b``
-     - running when this record was written; a later session finishes it on the same GDS
+     - PASS, 3 of 3, 9381 s (ran 862 KLayout rules; GDS read 1da2c86aec53326b)
