@@ -129,10 +129,12 @@ session. They ran on one core each beside the sign-off runs.
      - PASS, 3 of 3, 8953 s (ran 862 KLayout rules; GDS read c461391cb50a1458)
    * - ECO revision
      - ``8f6128d0d9df2e81``
-     - running when this record was written; a later session finishes it on the same GDS
+     - PASS, 3 of 3, 8172 s (ran 862 KLayout rules; GDS read 8f6128d0d9df2e81)
    * - metal revision
      - ``6e76c0f8d6b1ab89``
-     - running when this record was written; a later session finishes it on the same GDS
+     - PASS, 3 of 3, 8328 s (ran 862 KLayout rules; GDS read 6e76c0f8d6b1ab89)
    * - 133 MHz grade
      - ``1da2c86aec53326b``
      - PASS, 3 of 3, 9381 s (ran 862 KLayout rules; GDS read 1da2c86aec53326b)
+
+All four pass, with density left to the chip's fill as in release 1.3.
