@@ -407,6 +407,7 @@ done
     test -s $2/$$view || { echo "handoff: $$view missing or empty in $2"; missing=$$((missing + 1)); }; \
 done; \
 test $$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $2"
+@python3 tests/views/check_views.py $(foreach corner,$(HANDOFF_CORNERS),$2/$(TOP)_$(corner).lib) | tee $3/views_check.log
 endef
 
 # The four configurations' views, each in its own folder
@@ -461,7 +462,7 @@ clean:
 # CI
 # The flow is checked once placement has stitched the chains and legalized the cells.
 CI_STAGE = place_detail
-CI_CHECKS = bench eco-bench meco-bench grade-bench layout layout-faults equivalence early floorplan
+CI_CHECKS = bench eco-bench meco-bench grade-bench layout layout-faults equivalence early floorplan views
 
 # Every check runs even after one fails, and any failure fails the run.
 ci:
@@ -534,3 +535,9 @@ ci-early: stage-$(CI_STAGE)
 
 ci-floorplan: stage-$(CI_STAGE)
 	python3 tests/check_floorplan.py $(LAYOUT)/$(CI_STAGE).def $(LAYOUT)/scan_swap.def
+
+# The hand-off's view check passes on three views of one arc and fails when the slow view stands
+# in for the fast one, as a view written with both corners loaded would.
+ci-views:
+	python3 tests/views/check_views.py tests/views/cases/slow.lib tests/views/cases/typ.lib tests/views/cases/fast.lib
+	! python3 tests/views/check_views.py tests/views/cases/slow.lib tests/views/cases/typ.lib tests/views/cases/slow.lib

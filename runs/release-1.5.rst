@@ -138,3 +138,40 @@ session. They ran on one core each beside the sign-off runs.
      - PASS, 3 of 3, 9381 s (ran 862 KLayout rules; GDS read 1da2c86aec53326b)
 
 All four pass, with density left to the chip's fill as in release 1.3.
+
+Timing views by corner
+----------------------
+
+Each corner's timing view is written by ``make handoff`` in a session of its
+own, with only that corner's libraries loaded, since a view written with
+several corners loaded can carry the slow corner's clock-to-output into the
+fast view and hide hold misses at the chip's top level. After the release,
+the view check (``tests/views/check_views.py``, since added to ``make
+handoff``) was run by hand on the twelve views that the release's ``make
+handoff`` wrote (2026-12-25T19:32Z, in the release's clone): PASS on all four
+configurations, 540 delay tables each falling from slow to typical to fast.
+With the slow view given as the fast one it fails on all 1,080 comparisons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - view sha256 (slow, typ, fast)
+     - ``clk_core`` insertion, smallest (slow, typ, fast)
+     - ``hdr_ready`` clock-to-output, smallest (slow, typ, fast)
+   * - base
+     - ``3e9f0f1262b4e554``, ``848f9b33e0b2d72e``, ``99206824831bc834``
+     - 1.987, 1.272, 0.870 ns
+     - 2.983, 1.873, 1.247 ns
+   * - ECO revision
+     - ``0dea24010588585a``, ``dec64a94004a0691``, ``ff4d8eff27f4cae5``
+     - 1.987, 1.272, 0.870 ns
+     - 2.983, 1.874, 1.247 ns
+   * - metal revision
+     - ``90a821a1618ebecd``, ``3cb5d8c658a3ac46``, ``2e3a6783300f2fbb``
+     - 1.987, 1.272, 0.870 ns
+     - 2.983, 1.874, 1.247 ns
+   * - 133 MHz grade
+     - ``6a749ee7fdf628d2``, ``5ca685b8a9a1e75c``, ``badc291e554914f6``
+     - 2.305, 1.486, 1.037 ns
+     - 3.473, 2.180, 1.448 ns
