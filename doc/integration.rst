@@ -740,7 +740,11 @@ insertion delay of both clocks. Scan shift has no model. The bounds on the
 wires into the crossing synchronizers are left out, so the model can be
 tighter than the block there. The chip should also read one model per
 session, because OpenSTA applied the slow insertion delay at every corner
-when all three were read into one session.
+when all three were read into one session. ``make handoff`` then checks
+that every delay arc falls from the slow model to the typical to the fast
+(``tests/views/check_views.py``, which fails when the slow model stands in for
+the fast); release 1.5's twelve models pass it (Release 1.5 record, section
+Timing views by corner).
 
 The kit gives the SRAM macros slow, typical and fast Liberty views, so no
 figure of either revision rests on a typical-only macro view, and the block is
