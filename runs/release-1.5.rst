@@ -175,3 +175,13 @@ With the slow view given as the fast one it fails on all 1,080 comparisons.
      - ``6a749ee7fdf628d2``, ``5ca685b8a9a1e75c``, ``badc291e554914f6``
      - 2.305, 1.486, 1.037 ns
      - 3.473, 2.180, 1.448 ns
+
+SRAM power, tried again
+-----------------------
+
+After the release, sign-off's power check ran again on release 1.5's base
+(``signoff run signoff/twite_cce.toml --only power`` in the release's clone,
+sign-off 1.6d, 2026-12-25T20:36Z, 190 s). It gives the same figures as the
+release run: 22.332 mW in all, 7.578 mW for the eleven macros, with the same
+instance table, so the row ``sram-power-estimate`` stays open and ``make
+sram-power`` still stands in for it.
