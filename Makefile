@@ -2,6 +2,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include meco/meco.mk
 -include grade/grade.mk
+-include derivative/derivative.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -72,15 +73,18 @@ units:
 LAYOUT = $(BUILD)/layout
 FLOW_SHARED = flow/settings.tcl flow/extract.tcl flow/macro_advance.tcl $(SHIFT_SDC) $(PNR_OPTIONS) $(FLOW_GRADE)
 
+# A configuration in another outline may give a stage a script of its own (FLOW_SCRIPT_floorplan=FILE).
+stage_script = $(or $(FLOW_SCRIPT_$1),flow/$1.tcl)
+
 # $(call layout_stage,STAGE,PREVIOUS)
 define layout_stage
 .PHONY: stage-$1
 stage-$1: $(if $2,stage-$2,synth)
-	@$$(call unchanged,$1,$(NETLIST) $(SDC) flow/$1.tcl $(FLOW_SHARED) $(if $2,$(LAYOUT)/$2.def),$(FLOW_THREADS),$(LAYOUT)/$1.odb $(LAYOUT)/$1.def) || { \
+	@$$(call unchanged,$1,$(NETLIST) $(SDC) $(call stage_script,$1) $(FLOW_SHARED) $(if $2,$(LAYOUT)/$2.def),$(FLOW_THREADS),$(LAYOUT)/$1.odb $(LAYOUT)/$1.def) || { \
 	    rm -f $(BUILD)/$1/inputs.sha256 && mkdir -p $(LAYOUT) $(BUILD)/reports/$1 && \
 	    FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_IN=$(if $2,$(LAYOUT)/$2.odb) FLOW_GRADE=$(FLOW_GRADE) \
 	    FLOW_OUT=$(LAYOUT)/$1 FLOW_REPORTS=$(BUILD)/reports/$1 FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) \
-	    $(PNR) flow/$1.tcl > $(BUILD)/$1/$1.log 2>&1 && \
+	    $(PNR) $(call stage_script,$1) > $(BUILD)/$1/$1.log 2>&1 && \
 	    test -s $(LAYOUT)/$1.odb && test -s $(LAYOUT)/$1.def && \
 	    $$(call stamp,$1) && echo "$1: done"; } || \
 	{ tail -20 $(BUILD)/$1/$1.log; exit 1; }
@@ -129,18 +133,49 @@ decap-cap:
 # SIGN-OFF
 # The sign-off command's own verdict stands as printed, and the project's checks run after it either way.
 # SIGNOFF_ARGS=--record has the command write its figures to runs/signoff.csv, as a release run does.
-# The 133 MHz grade is built and signed off beside the 120 MHz revisions, and its output is printed after theirs.
+# The 133 MHz grade and the 2:1 derivative are built and signed off in build folders of their own beside
+# the 120 MHz revisions. Those three layouts are built first, one after the other, since each starts from
+# the one before; then their sign-off runs go side by side, each with its checks, whose own prerequisites
+# are left out so that no two makes judge one stage's inputs at once. Each output is printed at the end.
 GRADE_SIGNOFF_LOG = build/grade_signoff.log
+DERIV_SIGNOFF_LOG = build/derivative_signoff.log
+SIGNOFF_LOGS = build/signoff_base.log build/signoff_eco.log build/signoff_meco.log $(GRADE_SIGNOFF_LOG) $(DERIV_SIGNOFF_LOG)
 
 signoff:
 	@mkdir -p build; status=0; \
 	$(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory signoff-120 || status=1; \
-	wait $$grade || status=1; \
-	cat $(GRADE_SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory derivative-signoff > $(DERIV_SIGNOFF_LOG) 2>&1 & derivative=$$!; \
+	if $(MAKE) --no-print-directory gds eco-gds meco-gds meco-synth; then \
+	    $(MAKE) --no-print-directory signoff-base > build/signoff_base.log 2>&1 & base=$$!; \
+	    $(MAKE) --no-print-directory signoff-eco > build/signoff_eco.log 2>&1 & eco=$$!; \
+	    $(MAKE) --no-print-directory signoff-meco > build/signoff_meco.log 2>&1 & meco=$$!; \
+	    wait $$base || status=1; wait $$eco || status=1; wait $$meco || status=1; \
+	else \
+	    status=1; \
+	fi; \
+	wait $$grade || status=1; wait $$derivative || status=1; \
+	for log in $(SIGNOFF_LOGS); do test -s $$log && cat $$log; done; \
 	$(MAKE) --no-print-directory sram-power || status=1; \
 	exit $$status
 
+# One revision's sign-off run and checks on layouts already built
+.PHONY: signoff-base signoff-eco signoff-meco
+signoff-base:
+	@status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_PREREQUISITES= || status=1; \
+	exit $$status
+
+signoff-eco:
+	@status=0; signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks ECO_CHECKS_PREREQUISITES= || status=1; \
+	exit $$status
+
+signoff-meco:
+	@status=0; signoff run $(MECO_CONFIG) -D build=$(MECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory meco-checks MECO_CHECKS_PREREQUISITES= || status=1; \
+	exit $$status
+
+# The 120 MHz revisions alone, one after the other
 .PHONY: signoff-120
 signoff-120: gds
 	@status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -153,9 +188,10 @@ signoff-120: gds
 # even after one fails.
 CHECKS = build/verify/checks
 SIGNOFF_OUT = build/signoff
+CHECKS_PREREQUISITES = stage-finish
 
 .PHONY: checks
-checks: stage-finish
+checks: $(CHECKS_PREREQUISITES)
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
 	echo "checks: scan shift"; \
 	if SCAN_DEF=$(LAYOUT)/finish.def SCAN_NETLIST=$(CHECKS)/finish.v $(PNR) tests/scan/netlist.tcl > $(CHECKS)/netlist.log 2>&1 && \
@@ -241,8 +277,9 @@ eco-signoff: eco-gds
 
 # The same for the ECO, with its equivalence to the patched RTL, its instance count and the base left unchanged
 ECO_CHECKS = $(ECO_BUILD)/verify
+ECO_CHECKS_PREREQUISITES = eco-layout
 
-eco-checks: eco-layout
+eco-checks: $(ECO_CHECKS_PREREQUISITES)
 	@mkdir -p $(ECO_CHECKS); passed=0; failed=0; \
 	echo "eco checks: scan shift"; \
 	if FLOW_IN=$(ECO_LAYOUT)/finish.odb FLOW_OUT=$(ECO_CHECKS)/finish.v $(PNR) flow/netlist.tcl > $(ECO_CHECKS)/netlist.log 2>&1 && \
@@ -331,7 +368,8 @@ meco-signoff: meco-gds meco-synth
 	exit $$status
 
 # The ECO revision's checks on the metal revision, with its own: spares, mutants of the new logic and traces
-meco-checks: meco-layout meco-synth
+MECO_CHECKS_PREREQUISITES = meco-layout meco-synth
+meco-checks: $(MECO_CHECKS_PREREQUISITES)
 	@mkdir -p $(MECO_CHECKS); passed=0; failed=0; \
 	echo "meco checks: scan shift"; \
 	if FLOW_IN=$(MECO_LAYOUT)/finish.odb FLOW_OUT=$(MECO_CHECKS)/finish.v $(PNR) flow/netlist.tcl > $(MECO_CHECKS)/netlist.log 2>&1 && \
@@ -462,7 +500,8 @@ clean:
 # CI
 # The flow is checked once placement has stitched the chains and legalized the cells.
 CI_STAGE = place_detail
-CI_CHECKS = bench eco-bench meco-bench grade-bench layout layout-faults equivalence early floorplan views
+CI_CHECKS = bench eco-bench meco-bench grade-bench derivative-bench layout layout-faults equivalence early floorplan views \
+    derivative-floorplan
 
 # Every check runs even after one fails, and any failure fails the run.
 ci:
@@ -491,6 +530,9 @@ ci-meco-bench: meco-rtl
 
 ci-grade-bench: grade-rtl
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out $(GRADE_BUILD)/signoff/ci-bench
+
+ci-derivative-bench: derivative-rtl
+	signoff run $(DERIV_CONFIG) -D build=$(DERIV_BUILD) --only lock,design,bench -j 4 --out $(DERIV_BUILD)/signoff/ci-bench
 
 # $(call layout_check,NAME,SDC,FAULT)
 define layout_check
@@ -535,6 +577,12 @@ ci-early: stage-$(CI_STAGE)
 
 ci-floorplan: stage-$(CI_STAGE)
 	python3 tests/check_floorplan.py $(LAYOUT)/$(CI_STAGE).def $(LAYOUT)/scan_swap.def
+
+# The 2:1 derivative's placement, held to its own floorplan, and sign-off's early check on it
+ci-derivative-floorplan: derivative-place
+	python3 tests/check_floorplan.py $(DERIV_LAYOUT)/$(CI_STAGE).def $(DERIV_LAYOUT)/scan_swap.def \
+	    --more-settings $(DERIV_SETTINGS) --plan two_row
+	signoff run $(DERIV_CONFIG) -D build=$(DERIV_BUILD) --early $(DERIV_LAYOUT)/$(CI_STAGE).def --out $(DERIV_BUILD)/signoff/early
 
 # The hand-off's view check passes on three views of one arc and fails when the slow view stands
 # in for the fast one, as a view written with both corners loaded would.

@@ -100,8 +100,9 @@ foreach inst [$block getInsts] {
     set strip_top [expr {max($strip_top, [[$inst getBBox] yMax] + [um $macro_halo])}]
   }
 }
+set channel_x [expr {[info exists south_mouth_x] ? [um $south_mouth_x] : $center_x}]
 set channel_half [um [expr {$south_channel / 2.0 + [lindex $decap_channel_keepout 0]}]]
-set channel_box [list [expr {$center_x - $channel_half}] $strip_top [expr {$center_x + $channel_half}] \
+set channel_box [list [expr {$channel_x - $channel_half}] $strip_top [expr {$channel_x + $channel_half}] \
   [expr {$strip_top + [um [lindex $decap_channel_keepout 1]]}]]
 proc in_channel_box {x y} {
   lassign $::channel_box llx lly urx ury

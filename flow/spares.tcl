@@ -56,9 +56,17 @@ foreach inst [$block getInsts] {
     set band_ury [expr {min($band_ury, [$box yMin] - [um $macro_halo])}]
   }
 }
+set channel_x [expr {[info exists south_mouth_x] ? [um $south_mouth_x] : $center_x}]
 set channel_half [um [expr {$south_channel / 2.0 + [lindex $spare_channel_keepout 0]}]]
-lappend keepouts [list [expr {$center_x - $channel_half}] $band_lly [expr {$center_x + $channel_half}] \
+lappend keepouts [list [expr {$channel_x - $channel_half}] $band_lly [expr {$channel_x + $channel_half}] \
   [expr {$band_lly + [um [lindex $spare_channel_keepout 1]]}]]
+
+# An outline with more than two macro rows names its bands.
+if {[info exists spare_bands]} {
+  set bands [lmap band $spare_bands {lmap y $band {um $y}}]
+} else {
+  set bands [list [list $band_lly $band_ury]]
+}
 
 proc overlaps {llx lly urx ury boxes} {
   foreach box $boxes {
@@ -140,13 +148,16 @@ set targets {}
 set pitch_x [um [lindex $spare_pitch 0]]
 set pitch_y [um [lindex $spare_pitch 1]]
 set columns [expr {int(([$core xMax] - [$core xMin]) / $pitch_x)}]
-set lines [expr {max(1, int(($band_ury - $band_lly) / $pitch_y))}]
-for {set line 0} {$line < $lines} {incr line} {
-  set y [expr {$band_lly + ($line + 0.5) * ($band_ury - $band_lly) / $lines}]
-  set shift [expr {$line % 2 ? 1.0 : 0.5}]
-  for {set column 0} {$column < $columns - ($line % 2)} {incr column} {
-    set x [expr {[$core xMin] + ($column + $shift) * ([$core xMax] - [$core xMin]) / $columns}]
-    lappend targets [list grid $x $y]
+foreach band $bands {
+  lassign $band band_lly band_ury
+  set lines [expr {max(1, int(($band_ury - $band_lly) / $pitch_y))}]
+  for {set line 0} {$line < $lines} {incr line} {
+    set y [expr {$band_lly + ($line + 0.5) * ($band_ury - $band_lly) / $lines}]
+    set shift [expr {$line % 2 ? 1.0 : 0.5}]
+    for {set column 0} {$column < $columns - ($line % 2)} {incr column} {
+      set x [expr {[$core xMin] + ($column + $shift) * ([$core xMax] - [$core xMin]) / $columns}]
+      lappend targets [list grid $x $y]
+    }
   }
 }
 lassign $guide_box gllx glly gurx gury

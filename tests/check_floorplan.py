@@ -95,6 +95,10 @@ def main():
     parser.add_argument("placed", help="DEF after detailed placement")
     parser.add_argument("start", help="DEF after the scan swap, before placement")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--more-settings", action="append", default=[],
+                        help="a configuration's own settings, read after the base's")
+    parser.add_argument("--plan", choices=("strips", "three_row", "two_row"), default="strips",
+                        help="the 4:1 outline's two strips, or the 2:1 derivative's macro rows")
     args = parser.parse_args()
 
     failures = []
@@ -107,6 +111,8 @@ def main():
     cells = lef_cells([os.path.join(pdk, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
                       + [os.path.join(pdk, "sg13g2_sram", "lef", m + ".lef") for m in (CONTEXT, DESCRIPTOR, STATUS)])
     flow = settings(args.settings)
+    for path in args.more_settings:
+        flow.update(settings(path))
     placed = read_def(args.placed)
     start = read_def(args.start)
 
@@ -135,6 +141,62 @@ def main():
     if (len(context), len(descriptor), len(status)) == (6, 4, 1):
         boxes = {n: bbox(placed, cells, n) for n in macros}
         orients = {n: placed["components"][n][1][2] for n in macros}
+        centre = lambda span: (span[0] + span[1]) / 2
+        halo = float(flow["macro_halo"]) - TOLERANCE
+    if (len(context), len(descriptor), len(status)) == (6, 4, 1) and args.plan == "three_row":
+        north = context[:3] + [descriptor[3]]
+        check("north row in R0", all(orients[n] == "N" for n in north))
+        check("north row flush with the core top", all(abs(boxes[n][3] - core[3]) < TOLERANCE for n in north))
+        xs = [boxes[n][0] for n in north]
+        check("north row in order, bank 3 at the east end", xs == sorted(xs) and abs(boxes[descriptor[3]][2] - core[2]) < TOLERANCE)
+        middle = context[3:]
+        check("middle row in MX", all(orients[n] == "FS" for n in middle))
+        check("middle row under banks 0 to 2", all(abs(boxes[m][0] - boxes[n][0]) < TOLERANCE for m, n in zip(middle, context[:3])))
+        band_a = boxes[context[0]][1] - boxes[middle[0]][3] - 2 * float(flow["macro_halo"])
+        check("band A", band_a >= float(flow["band_a_rows"]) - TOLERANCE, "%.2f um" % band_a)
+        south = [status[0]] + descriptor[:3]
+        check("south row in MX", all(orients[n] == "FS" for n in south))
+        check("south row flush with the core bottom", all(abs(boxes[n][1] - core[1]) < TOLERANCE for n in south))
+        xs = [boxes[n][0] for n in south]
+        check("south row in order, bank 2 at the east end", xs == sorted(xs) and abs(boxes[descriptor[2]][2] - core[2]) < TOLERANCE)
+        south_gap = boxes[descriptor[2]][0] - boxes[descriptor[1]][2]
+        check("south channel", abs(south_gap - float(flow["south_channel"])) < TOLERANCE, "%.2f um" % south_gap)
+        north_mouth = (boxes[context[2]][2], boxes[descriptor[3]][0])
+        south_mouth = (boxes[descriptor[1]][2], boxes[descriptor[2]][0])
+        check("mouths one above the other", abs(centre(north_mouth) - centre(south_mouth)) < 50.0,
+              "%.2f and %.2f um" % (centre(north_mouth), centre(south_mouth)))
+        north_edge = boxes[context[2]][1] - halo
+        south_edge = boxes[descriptor[1]][3] + halo
+        south_pin_span = south_mouth
+    elif (len(context), len(descriptor), len(status)) == (6, 4, 1) and args.plan == "two_row":
+        north = context[:3]
+        check("north row in R0", all(orients[n] == "N" for n in north))
+        check("north row flush with the core top", all(abs(boxes[n][3] - core[3]) < TOLERANCE for n in north))
+        xs = [boxes[n][0] for n in north]
+        check("north row in order", xs == sorted(xs))
+        south = context[3:]
+        check("south row in MX", all(orients[n] == "FS" for n in south))
+        check("south row flush with the core bottom", all(abs(boxes[n][1] - core[1]) < TOLERANCE for n in south))
+        check("south row under banks 0 to 2", all(abs(boxes[m][0] - boxes[n][0]) < TOLERANCE for m, n in zip(south, north)))
+        column = [descriptor[3], descriptor[2], descriptor[1], descriptor[0], status[0]]
+        check("east column flush with the core's east edge, the status macro on its west side",
+              all(abs(boxes[n][2] - core[2]) < TOLERANCE for n in column[:4])
+              and abs(boxes[status[0]][0] - boxes[descriptor[0]][0]) < TOLERANCE)
+        ys = [boxes[n][1] for n in column]
+        check("east column from bank 3 down to the status macro", ys == sorted(ys, reverse=True)
+              and abs(boxes[descriptor[3]][3] - core[3]) < TOLERANCE)
+        facing = [("N", "FS"), ("N", "FS"), ("N",)]
+        pairs = [column[0:2], column[2:4], column[4:5]]
+        check("east column pairs facing their bands",
+              all(tuple(orients[n] for n in pair) == face for pair, face in zip(pairs, facing)))
+        north_mouth = (boxes[context[2]][2], boxes[descriptor[3]][0])
+        south_mouth = (boxes[context[5]][2], boxes[descriptor[0]][0])
+        check("mouths one above the other", abs(centre(north_mouth) - centre(south_mouth)) < 50.0,
+              "%.2f and %.2f um" % (centre(north_mouth), centre(south_mouth)))
+        north_edge = boxes[context[2]][1] - halo
+        south_edge = boxes[context[5]][3] + halo
+        south_pin_span = (south_mouth[0], core[2])
+    elif (len(context), len(descriptor), len(status)) == (6, 4, 1):
         check("north strip in R0", all(orients[n] == "N" for n in context))
         check("north strip flush with the core top", all(abs(boxes[n][3] - core[3]) < TOLERANCE for n in context))
         xs = [boxes[n][0] for n in context]
@@ -150,11 +212,13 @@ def main():
         check("south channel", abs(south_gap - float(flow["south_channel"])) < TOLERANCE, "%.2f um" % south_gap)
         north_mouth = (boxes[context[2]][2], boxes[context[3]][0])
         south_mouth = (boxes[descriptor[1]][2], boxes[descriptor[2]][0])
-        centre = lambda span: (span[0] + span[1]) / 2
         check("south channel below the north channel", abs(centre(north_mouth) - centre(south_mouth)) < 1.0)
+        north_edge = boxes[context[2]][1] - halo
+        south_edge = boxes[descriptor[1]][3] + halo
+        south_pin_span = south_mouth
 
+    if (len(context), len(descriptor), len(status)) == (6, 4, 1):
         # KEEP-OUTS
-        halo = float(flow["macro_halo"]) - TOLERANCE
         intrusions = []
         for name, (master, location) in placed["components"].items():
             if name in macros or location is None:
@@ -164,7 +228,7 @@ def main():
                 if x1 > a0 - halo and x0 < a1 + halo and y1 > b0 - halo and y0 < b1 + halo:
                     intrusions.append("%s by %s" % (name, macro))
             for mouth, top in ((north_mouth, True), (south_mouth, False)):
-                edge = boxes[context[2]][1] - halo if top else boxes[descriptor[1]][3] + halo
+                edge = north_edge if top else south_edge
                 inside = y1 > edge if top else y0 < edge
                 if x1 > mouth[0] and x0 < mouth[1] and inside:
                     intrusions.append("%s in a channel" % name)
@@ -183,7 +247,7 @@ def main():
         for i, pin in enumerate(south_pins):
             info = placed["pins"][pin]
             layer = "Metal2" if i % 2 == 0 else "Metal4"
-            if abs(info["xy"][1] - die[1]) > 2 or info["layer"] != layer or not south_mouth[0] <= info["xy"][0] <= south_mouth[1]:
+            if abs(info["xy"][1] - die[1]) > 2 or info["layer"] != layer or not south_pin_span[0] <= info["xy"][0] <= south_pin_span[1]:
                 wrong.append(pin)
         for pin, info in placed["pins"].items():
             if pin.startswith(("hdr_", "crd_", "dma_")) or info["net"] in ("VDD", "VSS"):

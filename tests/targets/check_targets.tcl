@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] .. .. flow macro_advance.tcl]
 
 set start_band {50.5 53.5}              ;# 52% within the floorplan check's band
 set aspect_range {3.6 4.5}              ;# the specification's table, depth 32 to depth 8
+if {[info exists ::env(TARGET_ASPECT)] && $::env(TARGET_ASPECT) ne ""} {
+  set aspect_range $::env(TARGET_ASPECT)   ;# another outline's, from its own make rules
+}
 set macro_advance_range $macro_advance_band   ;# the specification's band, a speed grade's from its own settings
 set port_register_share 0.03            ;# port-register rule with macros, of the clk_core period
 set port_register_floor 0.5
@@ -140,6 +143,10 @@ set aspect [expr {$core_width / $core_height}]
 result "core aspect ratio" - [format "%.2f:1 (%.0f x %.0f um)" $aspect $core_width $core_height] \
   [format "%.1f to %.1f" {*}$aspect_range] \
   [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}]
+
+set die [$block getDieArea]
+report_only "die" - [format "%.2f x %.2f um, %.0f um2" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+  [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]]
 
 # CLOCK TREES
 # Insertion delay and skew over the flops of each clock. The macros are clocked early on purpose.
