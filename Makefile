@@ -462,7 +462,7 @@ bench:
 # POWER BY CLASS
 # From each revision's own sign-off output, after make signoff; the flops' clock pins come from a second
 # power run in OpenSTA on the same files.
-POWER_REVISIONS = $(TOP) $(TOP)_eco $(TOP)_meco $(TOP)_133
+POWER_REVISIONS = $(TOP) $(TOP)_eco $(TOP)_meco $(TOP)_133 $(TOP)_2x1
 power-breakdown:
 	@mkdir -p build/power; for name in $(POWER_REVISIONS); do \
 	    POWER_SIGNOFF=$(SIGNOFF_OUT)/$$name POWER_OUT=build/power/$$name.tsv \
@@ -477,10 +477,11 @@ power-breakdown:
 # from the workload's clock edges in the simulator and the Liberty's energies (tests/sram_power), for each
 # configuration at its own period, beside sign-off's figure where its output is there. Planted faults follow.
 SRAM_CONFIGS = $(TOP):rtl:tb:8.333 $(TOP)_eco:$(ECO_SRC)/rtl:$(ECO_SRC)/tb:8.333 \
-    $(TOP)_meco:$(MECO_SRC)/rtl:$(MECO_SRC)/tb:8.333 $(GRADE):$(GRADE_SRC)/rtl:$(GRADE_SRC)/tb:$(GRADE_PERIOD)
+    $(TOP)_meco:$(MECO_SRC)/rtl:$(MECO_SRC)/tb:8.333 $(GRADE):$(GRADE_SRC)/rtl:$(GRADE_SRC)/tb:$(GRADE_PERIOD) \
+    $(DERIV):$(DERIV_SRC)/rtl:$(DERIV_SRC)/tb:8.333
 
 .PHONY: sram-power
-sram-power: eco-rtl meco-rtl grade-rtl
+sram-power: eco-rtl meco-rtl grade-rtl derivative-rtl
 	@for config in $(SRAM_CONFIGS); do \
 	    IFS=: read name rtl tb period <<< "$$config"; \
 	    signoff_out=$(SIGNOFF_OUT)/$$name; [ -d $$signoff_out ] || signoff_out=; \
@@ -490,6 +491,16 @@ sram-power: eco-rtl meco-rtl grade-rtl
 	    tail -8 build/sram_power_$$name.txt; \
 	done
 	tests/sram_power/run.sh faults
+
+# STATIC DROP AT THE COUNTED SRAM POWER
+# Sign-off's static drop is run again from its own power run's activity, once as it is and once with each
+# macro's power set to its figure from make sram-power, on the base's and the derivative's layouts.
+.PHONY: ir-counted
+ir-counted:
+	IR_SIGNOFF=$(SIGNOFF_OUT)/$(TOP) tests/ir_counted/run.sh
+	IR_LAYOUT=$(DERIV_LAYOUT)/finish.def IR_SPEF=$(DERIV_LAYOUT)/finish.spef IR_SOURCES=signoff/power_sources_2x1.toml \
+	    IR_SRAM_REPORT=build/sram_power_$(DERIV).txt IR_SIGNOFF=$(SIGNOFF_OUT)/$(DERIV) IR_OUT=build/ir_counted/$(DERIV) \
+	    tests/ir_counted/run.sh
 
 model:
 	bash model/murphi/run.sh build/model

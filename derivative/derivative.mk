@@ -128,9 +128,10 @@ derivative-picture:
 	    FLOW_GRADE=$(DERIV_SETTINGS) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
 	    > $(DERIV_REPORTS)/picture.log 2>&1 || { tail -20 $(DERIV_REPORTS)/picture.log; exit 1; }
 
-# The pin map of the integration notes, written from the finished DEF
+# The pin map of the integration notes, written from the finished DEF and committed as doc/pin_map_2x1.rst
 derivative-pins: derivative-layout
-	python3 flow/pin_map.py $(DERIV_LAYOUT)/finish.def > $(DERIV_REPORTS)/pin_map.rst
+	python3 flow/pin_map.py $(DERIV_LAYOUT)/finish.def "~" > $(DERIV_REPORTS)/pin_map.rst
+	cmp -s $(DERIV_REPORTS)/pin_map.rst doc/pin_map_2x1.rst || { echo "derivative-pins: doc/pin_map_2x1.rst differs from the layout's"; exit 1; }
 
 derivative-handoff: derivative-gds
 	$(call write_handoff,$(DERIV_LAYOUT),$(DERIV_BUILD)/handoff,$(DERIV_REPORTS)/handoff,,$(DERIV_SETTINGS))

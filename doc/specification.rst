@@ -1357,6 +1357,258 @@ What differs from the 120 MHz revisions
      - at most 31,500 (base) and 31,800 (ECO and metal)
      - at most 33,000
 
+2:1 derivative
+--------------
+
+``twite_cce_2x1`` is the block for a second adapter chip, whose slot between
+the same FC-2 block and DMA engine is about 2:1. It is a new mask set, so it
+carries the latest function, the metal revision's: the base RTL with
+``eco/`` and then ``meco/`` applied, at 120 MHz at the slow corner. It is
+synthesized and laid out on its own, with the base's clocks, modes,
+constraints, port names, port budgets, eleven macros and grid layers. Only
+the outline, the macro placement, the pins' positions along their edges, the
+grid's straps and the layout settings are its own. The base, ECO and metal
+revisions and the 133 MHz grade do not move.
+
+Outline
+~~~~~~~
+
+The die keeps the base's area at the same starting utilization of 52%. The
+base's core of 4,300.0 x 967.68 um holds 4,161,024 um2. A core of 2:1 at that
+area would be about 2,885 x 1,443 um, but three context banks, a channel
+and one descriptor bank need 2,961 um in a row (below), so the core is
+3,000.0 um wide and 367 rows (1,387.26 um) high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - derivative
+     - limit
+   * - core
+     - 3,000.00 x 1,387.26 um, 4,161,780 um2, 2.16:1
+     - 
+   * - die, 10 um margin
+     - 3,020.16 x 1,409.94 um, 4,258,244 um2, 2.14:1
+     - at most 3,070 x 1,545 um and 4,280,000 um2, 1.8 to 2.2:1
+   * - utilization at start
+     - 51.9% (the metal revision's netlist with scan flops)
+     - 52%
+
+Macro plan
+~~~~~~~~~~
+
+Six context macros of 685.49 um no longer fit in one row, and four
+descriptor macros of 784.48 um no longer fit in one row with the status
+macro and a channel. Two plans were judged side by side at placement and
+global route in the same outline (runs/closure-1.6.rst), and the two-row
+plan was taken.
+
+- North row, along the north edge in R0 with the pins facing south: context
+  banks 0 to 2 from the west edge, 10 um apart, 2,076.47 um in all.
+- South row, along the south edge in MX with the pins facing north: context
+  banks 3 to 5 under banks 0 to 2.
+- East column, flush with the east edge: descriptor bank 3 (R0) over bank 2
+  (MX), facing band E1 between them; bank 1 (R0) over bank 0 (MX), facing
+  band E2; and the status macro (R0) at the column's west side, facing band
+  E3 along the south edge. Banks 2 and 1 stand back to back, 20 um apart,
+  as do bank 0 and the status macro.
+- Header channel: the 139.05 um between context bank 2 and descriptor bank 3,
+  from 2,086.6 to 2,225.6 um. It sets the width: 2,076.47 + 139.05 + 784.48
+  = 3,000.0 um.
+- Main band: 907.72 um of height between the two context rows' halos (251.1
+  to 1,158.8 um), open to the east through the passage below the header
+  channel.
+
+.. list-table:: Macro positions (lower-left corner, um, die coordinates)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - macro
+     - x
+     - y
+     - orientation
+   * - context banks 0, 1, 2
+     - 10.16, 705.68, 1,401.20
+     - 1,178.83
+     - R0
+   * - context banks 3, 4, 5
+     - 10.16, 705.68, 1,401.20
+     - 11.34
+     - MX
+   * - descriptor bank 3
+     - 2,225.70
+     - 1,207.26
+     - R0
+   * - descriptor bank 2
+     - 2,225.70
+     - 885.74
+     - MX
+   * - descriptor bank 1
+     - 2,225.70
+     - 674.40
+     - R0
+   * - descriptor bank 0
+     - 2,225.70
+     - 352.87
+     - MX
+   * - status
+     - 2,225.70
+     - 141.53
+     - R0
+
+The column holds 5 x 191.34 = 956.7 um of macros and 8 halos of 20 um, which
+leaves three bands: E1 and E2 of 90.2 um and E3 of 110.2 um. Each band opens
+to the west alone.
+
+The first plan, with a third macro row of context banks 3 to 5 in the middle
+and descriptor bank 3 at the north row's east end, was not taken. A macro row
+blocks Metal1 to Metal4, and Metal5 runs east to west, so nothing crosses it.
+Band A above it (the context pipeline) and band B below it (the chain
+sequencer, the register slave and the west pins) were joined only past the
+row's ends. Their traffic went round the row, and the global route ended
+1,993 tracks over with -1.99 ns of setup. A 100 um passage at the row's west
+end still left 1,113 tracks over. The two-row plan's single band has no such
+cut.
+
+Placement
+~~~~~~~~~
+
+- A row of capture and staging flops, 20 um deep, lies along each context
+  macro's pin edge.
+- The update loop's guide is 420 x 286 um, the base's area, at the centroid
+  of the six banks (x = 1,048 um) in the middle of the band, with a 15 um
+  moat on all four sides, since the buses enter it from both rows. The
+  farthest context bank pin is about 1.5 mm from the guide's centre, against
+  2.0 mm in the 4:1 outline.
+- The ingress and pacing units sit at the header channel's mouth, and the
+  chain sequencer at the east end of the band, beside the column's bands and
+  the DMA mouth. The status unit and the register slave sit at the west
+  end, near their pins.
+- The passage between the two mouths, 139 um wide between context banks 2
+  and 5 and the column's halo, is kept free of cells in global placement.
+  The header bus comes down and the DMA buses go down through it, and the
+  column's three bands open into it. Without this keep-out the global route
+  ended 16 tracks over, most of them on Metal2 in the passage.
+- Spares: 21 islands of the base's 24 cells (504 in all), 13 of them on a
+  grid of four lines over the main band, 716 um apart along a line and
+  200 um between lines, four in the loop's guide and four around the
+  register read mux.
+
+Pins
+~~~~
+
+Each link keeps the base's order, pitch and layers, and moves as a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - link
+     - edge
+     - span (um)
+     - pitch and layers
+   * - header and credit, 92 pins
+     - north
+     - 2,112.48 to 2,199.84, centred on the header channel
+     - 0.96 um, Metal2 and Metal4 alternating
+   * - DMA command and completion, 180 pins
+     - south
+     - 2,091.36 to 2,263.20
+     - 0.96 um, Metal2 and Metal4 alternating
+   * - AXI4-Lite, ``irq``, clocks, resets and test, 143 pins
+     - west
+     - 240 um, centred on the main band
+     - 1.68 um, Metal3
+
+The 180 DMA pins need 172.8 um, more than the 139 um channel. They start
+4.8 um east of context bank 5 and run on under band E3, since the column's
+lowest macro stands 110 um above the south edge. The two mouths' centres lie
+at x = 2,156 and 2,177 um, one above the other. The integration notes give
+the full pin map.
+
+Power
+~~~~~
+
+The grid is built as in the base. Metal1 rails run in every row, TopMetal1
+straps run north to south over the whole block as its supply pins (10 um
+wide at a 100 um pitch, 30 a rail), and Metal5 straps cross the macros alone
+(2 um at a 30 um pitch) to take their Metal4 supply pins to TopMetal1. The
+rails in the main band, the passage and the column's bands connect to
+TopMetal1 directly, so Metal5 there is left to signals. Nothing is drawn on
+TopMetal2.
+
+The static drop is held to 3% on each rail at the TopMetal1 pins. The figure
+assumes the same chip feed as the base: TopMetal2 straps east to west every
+200 um for each rail (VDD at y = 50 um, VSS at y = 150 um), which give 210
+feed points a rail.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The two sides of the band were read from the derivative's placed paths after
+the tree and the repair on global routes, before detailed routing, with
+``make derivative-advance``:
+
+- Each macro's inputs keep 0.10 ns of setup up to an advance of 1.98 ns. The
+  tightest is descriptor bank 3 at the column's top, whose address comes
+  from the chain sequencer.
+- Each DOUT capture keeps 0.10 ns of setup down to an advance of -0.27 ns.
+  The tightest is context bank 0, at the north row's west end.
+- The B_DIN hold at the slow corner needs 1.02 + 0.05 - 0.36 = 0.71 ns, as in
+  the base.
+
+So the derivative keeps the base's band of 0.71 to 0.89 ns, well inside the
+-0.27 to 1.98 ns that setup allows. The macro trim holds each macro to it,
+and the target check fails outside it.
+
+Closure settings
+~~~~~~~~~~~~~~~~
+
+- The fix stage repairs setup to 0.15 ns on the extracted wires. The
+  derivative carries the revised credit rule, so no reserve is kept.
+- The fix stage's hold margins are 0.25 ns at slow and 0.13 ns at fast,
+  0.05 and 0.02 ns above the base's. On the two-row trial the context banks'
+  B_DIN nets lost up to 0.05 ns of hold from the repair's estimate to the
+  extracted wires.
+- The clock tree is the base's, from ``sg13g2_buf_2`` up.
+- The target check holds the placed standard cells to 33,000, with the
+  spares and without decap and fill, and the last global route to 6 tracks
+  over.
+
+What differs from the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - metal revision
+     - 2:1 derivative
+   * - build
+     - by script on the ECO revision
+     - from synthesis, on its own
+   * - outline
+     - 4,320.16 x 990.36 um, 4.36:1
+     - 3,020.16 x 1,409.94 um, 2.14:1
+   * - macros
+     - context strip north, descriptor and status strip south
+     - context rows north and south, descriptor and status column east
+   * - mouths
+     - at x = 2,160 um
+     - at x = 2,156 and 2,177 um
+   * - fix stage's aims
+     - setup 0.8 ns (reserve for the ECO), hold 0.2 and 0.11 ns
+     - setup 0.15 ns, hold 0.25 and 0.13 ns
+   * - keep-outs
+     - both channels, the south mouth
+     - the header channel, the DMA channel, both mouths, the passage
+   * - placed standard cells
+     - at most 31,800
+     - at most 33,000
+
 Known limits
 ------------
 

@@ -130,6 +130,14 @@ if {$macro_plan eq "three_row"} {
   set south_mouth [list $context_east [expr {$core_urx}]]
   set south_top [expr {$core_lly + $context_height + $macro_halo}]
   odb::dbBlockage_create $block [um $context_east] [um $core_lly] [um $east_x] [um $south_top]
+
+  # The header and DMA buses run north and south between the context rows and the column, where the
+  # column's bands also open, so global placement may keep that passage free.
+  if {$passage_keepout} {
+    [odb::dbBlockage_create $block [um $context_east] [um $south_top] [um [expr {$east_x - $macro_halo}]] \
+      [um $north_bottom]] setSoft
+  }
+
   set bands [list [list $south_top $north_bottom]]
   set loop_band [lindex $bands 0]
   set west_band $loop_band

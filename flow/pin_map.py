@@ -4,9 +4,11 @@ import re
 import sys
 import textwrap
 
-if len(sys.argv) != 2:
-    sys.exit("usage: pin_map.py LAYOUT.def > pin_map.rst")
+# The heading's underline character fits the document that includes the map.
+if len(sys.argv) not in (2, 3) or (len(sys.argv) == 3 and len(sys.argv[2]) != 1):
+    sys.exit("usage: pin_map.py LAYOUT.def [UNDERLINE] > pin_map.rst")
 path = sys.argv[1]
+underline = sys.argv[2] if len(sys.argv) == 3 else "-"
 
 
 def fail(problems):
@@ -319,7 +321,7 @@ def simple_table(heads, body, right):
     out.extend([rule, row_text(heads), rule] + [row_text(row) for row in body] + [rule])
 
 
-out += ["Pin map", "-------", ""]
+out += ["Pin map", underline * len("Pin map"), ""]
 paragraph(f"The die is {um(urx - llx)} x {um(ury - lly)} um, "
           f"DIEAREA ({um(llx)}, {um(lly)}) to ({um(urx)}, {um(ury)}).")
 paragraph(f"This map was written by flow/pin_map.py from {os.path.basename(path)}.")
