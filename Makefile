@@ -448,13 +448,14 @@ test $$missing -eq 0 && echo "handoff: $(words $(HANDOFF_VIEWS)) views in $2"
 @python3 tests/views/check_views.py $(foreach corner,$(HANDOFF_CORNERS),$2/$(TOP)_$(corner).lib) | tee $3/views_check.log
 endef
 
-# The four configurations' views, each in its own folder
+# The five configurations' views, each in its own folder
 .PHONY: handoff
-handoff: gds eco-gds meco-gds grade-gds
+handoff: gds eco-gds meco-gds grade-gds derivative-gds
 	$(call write_handoff,$(LAYOUT),$(HANDOFF),$(HANDOFF_LOGS))
 	$(call write_handoff,$(ECO_LAYOUT),$(ECO_BUILD)/handoff,$(ECO_REPORTS)/handoff)
 	$(call write_handoff,$(MECO_LAYOUT),$(MECO_BUILD)/handoff,$(MECO_REPORTS)/handoff)
 	$(call write_handoff,$(GRADE_LAYOUT),$(GRADE_BUILD)/handoff,$(GRADE_REPORTS)/handoff,$(GRADE_SDC_DIR)/func.sdc,$(GRADE_SETTINGS))
+	$(call write_handoff,$(DERIV_LAYOUT),$(DERIV_BUILD)/handoff,$(DERIV_REPORTS)/handoff,,$(DERIV_SETTINGS))
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -35,7 +35,7 @@ endef
 
 .PHONY: derivative-rtl derivative-bench derivative-synth derivative-floorplan derivative-place derivative-route-global
 .PHONY: derivative-layout derivative-gds derivative-signoff derivative-checks derivative-advance derivative-skew
-.PHONY: derivative-picture derivative-pins derivative-handoff
+.PHONY: derivative-picture derivative-pins derivative-handoff derivative-hold-paths
 
 # A hunk that fails or needs fuzz fails the rule. The design file names the patched copy and keeps the
 # base's periods and constraints.
@@ -135,3 +135,15 @@ derivative-pins: derivative-layout
 
 derivative-handoff: derivative-gds
 	$(call write_handoff,$(DERIV_LAYOUT),$(DERIV_BUILD)/handoff,$(DERIV_REPORTS)/handoff,,$(DERIV_SETTINGS))
+
+# The hold repair's cells by the path that each serves, in both modes at both corners, with the skew at each
+# end, read before the tree's buffers are chosen
+derivative-hold-paths: derivative-layout
+	@for mode in func scan_shift; do \
+	    FLOW_SDC=$(DERIV_SDC_DIR)/$$mode.sdc FLOW_GRADE=$(DERIV_SETTINGS) HOLD_DEF=$(DERIV_LAYOUT)/finish.def HOLD_MODE=$$mode \
+	        HOLD_REPORT=$(DERIV_REPORTS)/hold_paths.$$mode.txt openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	        flow/hold_paths.tcl > $(DERIV_BUILD)/hold_paths.$$mode.log 2>&1 || \
+	    { tail -20 $(DERIV_BUILD)/hold_paths.$$mode.log; exit 1; }; \
+	done
+	python3 flow/hold_paths.py $(DERIV_REPORTS)/hold_paths.func.txt $(DERIV_REPORTS)/hold_paths.scan_shift.txt \
+	    --cells $(DERIV_REPORTS)/hold_paths.tsv | tee $(DERIV_REPORTS)/hold_paths.rpt

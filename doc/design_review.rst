@@ -1067,3 +1067,218 @@ release 1.5 (runs/closure-1.5.rst and runs/release-1.5.rst).
        0.054 ns. Its hold cells rose from 821 to 1,064 and its mean
        insertion delay is 2.296 ns. The 120 MHz revisions keep theirs.
      - ``make grade-skew``; the target check's skew rows
+
+Review of the 2:1 derivative plan
+---------------------------------
+
+One reading of the plan for ``twite_cce_2x1`` against the requirements, the
+released 4:1 block and the kit's macro sizes, hunting faults in ordinary
+operation, at limits and mode changes, and against the budgets. The plan was
+fixed as below before layout. Figures are sign-off's on layout run D8 unless
+marked as the flow's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The header channel lay between context banks 1 and 2 and the DMA
+       channel at the east end of the south row, about 1.45 mm apart. The
+       reused FC-2 block and DMA engine keep their pin groups, and a chip
+       that places them to meet one mouth may find the other link against a
+       macro row, where nothing enters below Metal5.
+     - high
+     - Both mouths lie one above the other: the header channel between
+       context bank 2 and the east column, and the DMA pins between context
+       bank 5 and the column's lowest band, with centres at x = 2,156 and
+       2,177 um. Each link keeps the base's pin order, pitch and layers.
+     - the pin map written from run D8's DEF (integration notes); the
+       floorplan check's row on the mouths; sign-off's port checks
+   * - D2
+     - Metal5 straps across the bands kept the rail vias to TopMetal1 out of
+       about 8 um on each side in the base, and would take Metal5 from the
+       buses running to the passage.
+     - high
+     - Metal5 straps cross the macros alone. The rails in the band, the
+       passage and the column's bands connect to TopMetal1 directly.
+     - sign-off's grid and IR checks; the global route ends 3 tracks over
+   * - D3
+     - In the three-row plan, band A needs two facing 20 um capture rows, the
+       300 um guide and its moat, at least 355 um, where the plan gave
+       330 um.
+     - medium
+     - The three-row trial was built with band A at 366 um and band B at
+       310 um. The two-row plan, which was taken, has one band of 908 um.
+     - runs D1 and D2 (runs/closure-1.6.rst); the floorplan check
+   * - D4
+     - The three-row plan needs a die at least 2,981 um wide, about
+       2.08:1; no outline from 1.8 to 2.08:1 holds it.
+     - medium
+     - Both plans were judged in the same die of 3,020.16 x 1,409.94 um
+       (2.14:1), and the two-row plan was taken for its routing, not its
+       width.
+     - the target check's outline and aspect rows, seen failing on the
+       4:1 base's outline
+   * - D5
+     - The static drop budget of 3% was tied to the base chip's TopMetal2
+       feed pitch, which belongs to the old chip.
+     - low
+     - The block is held to 3% at its TopMetal1 pins, and the integration
+       notes state the feed that the figure assumes (TopMetal2 straps every
+       200 um for each rail, 210 feed points a rail).
+     - sign-off's IR check; integration notes
+
+The derivative's own risks were answered on its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D6
+     - Three macro rows cut the core into two bands joined only past the
+       middle row's ends, since a macro row blocks Metal1 to Metal4 and
+       Metal5 runs east to west. Every signal between the context pipeline
+       and the chain sequencer, register slave and west pins goes round.
+     - high
+     - Found at global route on the three-row trial: 1,993 tracks over and
+       -1.99 ns (1,113 tracks with a 100 um west passage). The two-row plan
+       was taken.
+     - runs D1, D1b and D2
+   * - D7
+     - The loop at the centroid of two rows: the banks' transports come from
+       both rows, the farthest pin about 1.5 mm away.
+     - medium
+     - The guide sits at the banks' centroid with a moat on four sides. The
+       loop's result register is the block's worst path at +1.181 ns, against
+       the metal revision's +1.030 ns.
+     - run D8; ``make derivative-skew``
+   * - D8
+     - The DMA command path turns through the passage to the south mouth, and
+       the header bus comes down the same passage.
+     - medium
+     - The passage between the mouths, and the first 40 um of each column
+       band behind its mouth, are kept free of cells in global placement. The
+       DMA command's output register keeps +1.38 ns and the ports +2.16 ns
+       (the flow's).
+     - runs D2 to D8; sign-off's port budgets
+   * - D9
+     - Descriptor bank 3, at the column's top, is read from the chain
+       sequencer across the passage (band B in the three-row plan).
+     - medium
+     - Its address keeps +1.47 ns (the flow's), and its advance is within
+       the band.
+     - run D8; ``make derivative-advance``
+   * - D10
+     - The 128-bit and 64-bit buses at the two mouths, 180 DMA pins wider
+       than the 139 um channel.
+     - medium
+     - The DMA pins run on under the column's lowest band, which stands
+       110 um above the south edge. The header skid keeps +1.19 ns (the
+       flow's), and the port registers lie within 0.090 ns of the mean
+       arrival.
+     - sign-off's port budgets and port skew
+   * - D11
+     - The reset's and the clock tree's spread over a squarer die.
+     - medium
+     - ``clk_core`` skew is 0.181 ns at slow, against the aim of 0.15 ns, and
+       the worst recovery keeps +3.39 ns (the flow's). The skew costs the
+       worst paths up to 0.13 ns, with over a nanosecond of setup left.
+     - the target check's skew rows; ``make derivative-skew``
+   * - D12
+     - Hold at the fast corner on the context banks' B_DIN nets, which lost
+       up to 0.05 ns from the repair's estimate to the extracted wires on
+       the two-row trial (+0.104 ns at fast, +0.165 ns at slow).
+     - medium
+     - The fix stage's margins are 0.25 and 0.13 ns. Hold ends at +0.291 ns
+       at slow and +0.116 ns at fast.
+     - sign-off's hold slack
+   * - D13
+     - A macro's pin edge 0.26 to 0.30 um from the next Metal1 track lets the
+       router take the track at 0.18 um from the edge shapes, where rule
+       M1.e asks 0.22 um beside a wide line, and the router's checker does
+       not read that rule.
+     - high
+     - Found by sign-off's DRC on run D5: 60 faults under descriptor bank 1
+       (edge 0.295 um above a track). The floorplan moves a macro out of
+       that window, so bank 1 rose by 0.025 um.
+     - sign-off's DRC on runs D6 to D8
+
+Review of release 1.5
+---------------------
+
+Release 1.5 was read as landed, and a clean clone of it rebuilt and signed
+off its four configurations with the recorded checksums. These cases failed.
+The answers are in release 1.6 (runs/closure-1.6.rst and
+runs/release-1.6.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Sign-off's static drop is computed at its own power, in which the
+       SRAMs are about 12.5 mW short, and no run was made at the counted
+       power.
+     - medium
+     - ``make ir-counted`` runs OpenROAD's static drop twice on sign-off's
+       activity and supply points: once as sign-off does, and once with each
+       macro's power set to its figure from ``make sram-power``
+       (``set_pdnsim_inst_power``). It fails on a missing macro row, an
+       unread report or a missing figure. On the base the counted run moves
+       the worst drop by less than 1 uV (VDD 1.13 mV, VSS 1.31 mV at the
+       typical 1.20 V), because the worst points lie in the standard-cell
+       band and the macros' own pins drop 0.16 mV at most. The derivative's
+       figures are in the integration notes.
+     - ``make ir-counted``, seen failing on a report without
+       ``u_ram_desc2`` (tests/cases)
+   * - 2
+     - The grade's drive-4 tree added 243 hold cells, and their cause was
+       read only by the kind of pin they end on.
+     - medium
+     - Each hold cell is now read by the path it serves, with the clock
+       arrival at each end, in both modes at both corners
+       (``flow/hold_paths.tcl``). Of the grade's 1,064 cells, 792 lie on
+       paths whose capture clock is later than the launch clock, by 68 ps on
+       average, but on register paths the trees' mean arrivals differ by
+       8 ps, and the rest is the 5% derate on the clock branches after they
+       part. Against the aim without the hold cells, 13 are owed to tree skew
+       alone. The grade's 271 cells over the base's 793 lie on flop-to-flop
+       (+231) and port paths (+41) behind its deeper tree, whose launch
+       clocks arrive 0.14 ns later at fast. 262 cells in both are flop to
+       SRAM input paths, where the macro's hold time outweighs its early
+       clock. Balancing the tree's arrivals frees few cells, so the
+       derivative keeps the base's tree from drive 2; its 1,423 cells read
+       the same way (48 owed to tree skew alone).
+     - ``make grade-hold-paths``, ``make derivative-hold-paths``
+   * - 3
+     - Fast hold ends at +0.107 ns in the grade and +0.109 ns in the 120 MHz
+       revisions, under the fix stage's aim of 0.11 ns.
+     - low
+     - The released layouts do not move, so their figures stand. In the
+       derivative the B_DIN nets' loss from the repair's estimate to the
+       extracted wires was read (up to 0.05 ns on run D2), and its margins
+       are 0.25 and 0.13 ns, so that it meets the aims of 0.2 and 0.11 ns.
+     - sign-off's hold slack of ``twite_cce_2x1``
+   * - 4
+     - Release 1.5's clean-clone run of four configurations took 2 hours
+       18 minutes, and a fifth would add to it.
+     - medium
+     - The derivative was closed in development runs first. ``make
+       signoff`` now builds the three 120 MHz layouts and then runs their
+       sign-off runs side by side with the grade's and the derivative's.
+     - runs/release-1.6.rst timings

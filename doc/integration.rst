@@ -676,10 +676,129 @@ inputs tied, and clock leaves that keep two of their eight fanout slots free.
 None is in use. A metal fix of the grade is made from them as for the metal
 revision (section Spare cells).
 
+2:1 derivative
+--------------
+
+``twite_cce_2x1`` is the block for a second adapter chip, in an outline of
+about 2:1 between the same FC-2 block and DMA engine, with the metal
+revision's function at 120 MHz and the same ports, clocks, modes, port
+budgets and macros (Twite-CCE specification, section 2:1 derivative). Its
+views are written by ``make handoff`` into ``build/twite_cce_2x1/handoff``
+under the same file names, and must not be mixed with another
+configuration's. Figures are of layout run D8, which the release run repeats
+(Release 1.6 record).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 3,020.16 x 1,409.94 um. The six context macros stand in two rows
+along the north and south edges, and the descriptor and status macros in a
+column at the east end, so the links enter at two mouths one above the
+other. The header and credit pins sit on the north edge between context
+bank 2 and the column, centred at x = 2,156.16 um. The DMA pins sit on the
+south edge from just east of context bank 5 to under the column's lowest
+band, centred at x = 2,177.28 um. Each link keeps the base's pin order,
+pitch (0.96 um) and alternation of Metal2 and Metal4, so the FC-2 block and
+the DMA engine need only move their pin groups to meet the new mouths. The
+west pins keep the base's order at 1.68 um on Metal3, centred on the main
+band. The table below is written from the finished DEF by
+``flow/pin_map.py`` (``make derivative-pins`` fails where the committed map
+differs from the layout's).
+
+.. include:: pin_map_2x1.rst
+
+Supply
+~~~~~~
+
+The supply pins are the TopMetal1 straps, 10 um wide, north to south at a
+100 um pitch, 30 for each rail. The static drop of 0.118% (1.41 mV, sign-off)
+assumes the chip's TopMetal2 straps run east to west every 200 um for each
+rail, VDD at y = 50 um and VSS at y = 150 um from the block's lower edge, and
+feed our straps where they cross them (210 points a rail,
+``signoff/power_sources_2x1.toml``). A coarser feed must be agreed. With each
+SRAM's power set to the figure counted from the workload (``make
+ir-counted``), the worst drop stays 1.41 mV on VDD and 1.27 mV on VSS, and
+the macros' own supply pins drop 0.16 mV at most.
+
+Clocks
+~~~~~~
+
+Insertion delays are the mean arrival at the flops of run D8, read by the
+target check at the slow and fast corners and by sign-off at the typical
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``, earliest / mean / latest flop
+     - 2.031 / 2.121 / 2.211
+     - 1.363 (mean)
+     - 0.886 / 0.928 / 0.967
+   * - ``clk_axi``, earliest / mean / latest flop
+     - 2.126 / 2.141 / 2.167
+     - 1.332 (mean)
+     - 0.877 / 0.886 / 0.891
+
+The tree is the base's, from ``sg13g2_buf_2`` up. At the crossing registers
+the two clocks arrive within 0.074 ns of each other at both corners. The
+SRAMs are clocked 0.787 to 0.847 ns ahead of their own flops at slow, inside
+the base's band of 0.71 to 0.89 ns. No other skew is used on purpose.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets outside our pins are the base's: 3.3 ns on the north links,
+3.75 ns on the south links and 7.5 ns on AXI4-Lite and ``irq``, from the mean
+clock arrival, with 16 ns on the scan ports in scan shift. The port
+registers lie within 0.090 ns of the mean arrival (sign-off's port skew).
+
+Power
+~~~~~
+
+On the workload at 8.333 ns, typical corner, sign-off gives 21.42 mW. The
+chip's power budget should take the SRAMs from the project's own count
+(``sram-power-estimate`` in ``signoff/pending``): with the eleven SRAMs at
+20.34 mW instead of sign-off's 7.34 mW, the derivative draws about
+34.43 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (run D8, ``make power-breakdown``)
+     - mW
+   * - clock network (buffers, gates, SRAM taps, flop clock pins)
+     - 10.08
+   * - registers
+     - 2.25
+   * - logic, repair and hold buffers
+     - 1.74
+   * - SRAMs, sign-off's figure
+     - 7.34
+   * - SRAMs, counted from the workload
+     - 20.34
+   * - total, sign-off's figure
+     - 21.42
+   * - total with the counted SRAMs
+     - 34.43
+
+Spares
+~~~~~~
+
+The derivative has 504 spare cells in 21 islands of the base's 24 cells,
+1.6% of its 31,428 placed cells: 13 islands on a grid over the main band,
+four in the loop's guide and four around the register read mux. None is in
+use. A metal fix of the derivative is made from them as for the metal
+revision (section Spare cells).
+
 Hand-off views
 --------------
 
-All three revisions and the 133 MHz grade are handed over with these views,
+All three revisions, the 133 MHz grade and the 2:1 derivative are handed over
+with these views,
 built by make from the block's checkout, each into its own folder:
 
 .. list-table::
@@ -708,8 +827,9 @@ tools folder.
 ``make handoff`` writes the base's views from its finished layout into
 ``build/twite_cce/handoff``, the ECO revision's into
 ``build/twite_cce_eco/handoff``, the metal revision's into
-``build/twite_cce_meco/handoff`` and the grade's into
-``build/twite_cce_133/handoff``, building the layouts and GDS first. The
+``build/twite_cce_meco/handoff``, the grade's into
+``build/twite_cce_133/handoff`` and the derivative's into
+``build/twite_cce_2x1/handoff``, building the layouts and GDS first. The
 rule fails if any file of any configuration is missing or empty.
 
 .. list-table::

@@ -43,10 +43,32 @@ proc macros_of {master_name} {
   return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
 }
 
+# A macro's pin edge must not stand 0.26 to 0.30 um from the next Metal1 track beyond it. The router then
+# takes the track, since its wire keeps Metal1's 0.18 um from the macro's edge shapes, but the kit's rule
+# M1.e asks 0.22 um beside a line wider than 0.15 um, which the router's checker does not read. Run D5 left
+# 60 such faults under descriptor bank 1, whose edge stood 0.295 um above a track.
+proc clear_of_track {y height orientation} {
+  set pitch 0.42
+  if {$orientation eq "R0"} {
+    set gap [expr {$y - floor($y / $pitch + 1e-9) * $pitch}]
+    set sign 1
+  } else {
+    set edge [expr {$y + $height}]
+    set gap [expr {ceil($edge / $pitch - 1e-9) * $pitch - $edge}]
+    set sign -1
+  }
+  if {$gap >= 0.26 && $gap < 0.30} {
+    set y [expr {$y + $sign * (0.32 - $gap)}]
+  }
+  return $y
+}
+
 proc place_at {inst x y orientation} {
   set grid 0.005
   set x [expr {round($x / $grid) * $grid}]
   set y [expr {round($y / $grid) * $grid}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $::dbu}]
+  set y [expr {round([clear_of_track $y $height $orientation] / $grid) * $grid}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus LOCKED
 }
@@ -132,9 +154,10 @@ if {$macro_plan eq "three_row"} {
   odb::dbBlockage_create $block [um $context_east] [um $core_lly] [um $east_x] [um $south_top]
 
   # The header and DMA buses run north and south between the context rows and the column, where the
-  # column's bands also open, so global placement may keep that passage free.
+  # column's bands also open, so global placement may keep that passage free, and the first rows of each
+  # band behind its mouth, where the band's buses turn west.
   if {$passage_keepout} {
-    [odb::dbBlockage_create $block [um $context_east] [um $south_top] [um [expr {$east_x - $macro_halo}]] \
+    [odb::dbBlockage_create $block [um $context_east] [um $south_top] [um [expr {$east_x + $band_mouth_depth}]] \
       [um $north_bottom]] setSoft
   }
 

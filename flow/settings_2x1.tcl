@@ -9,6 +9,9 @@ set south_channel 185.0                 ;# the three-row plan's, which holds the
 set loop_guide {420.0 286.0}            ;# the base's area, flatter, so that a moat fits above and below
 set loop_moat_sides {west east north south}
 set passage_keepout 1                   ;# the passage between the two mouths is kept free of cells
+if {![info exists band_mouth_depth]} {
+  set band_mouth_depth 40.0             ;# um into each column band behind its mouth, kept free as well
+}
 
 # Three-row plan only
 set band_a_rows 366.0                   ;# um between the north row's halo and the middle row's

@@ -31,7 +31,7 @@ cmp -s $(GRADE_BUILD)/$1/inputs.new $(GRADE_BUILD)/$1/inputs.sha256 && \
 rm $(GRADE_BUILD)/$1/inputs.new && echo "grade $1: inputs unchanged"
 endef
 
-.PHONY: grade-rtl grade-bench grade-synth grade-layout grade-gds grade-signoff grade-checks grade-advance grade-skew grade-picture
+.PHONY: grade-rtl grade-bench grade-synth grade-layout grade-gds grade-signoff grade-checks grade-advance grade-skew grade-picture grade-hold-paths
 
 # A hunk that fails or needs fuzz fails the rule. The design file takes the grade's periods and constraints.
 grade-rtl:
@@ -113,3 +113,14 @@ grade-picture: grade-gds
 	PICTURE_DEF=$(GRADE_LAYOUT)/finish.def PICTURE_PNG=$(GRADE_REPORTS)/layout.png FLOW_GRADE=$(GRADE_SETTINGS) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(GRADE_REPORTS)/picture.log 2>&1 || \
 	{ tail -20 $(GRADE_REPORTS)/picture.log; exit 1; }
+
+# The hold repair's cells by the path that each serves, in both modes at both corners
+grade-hold-paths: grade-layout
+	@for mode in func scan_shift; do \
+	    FLOW_SDC=$(GRADE_SDC_DIR)/$$mode.sdc FLOW_GRADE=$(GRADE_SETTINGS) HOLD_DEF=$(GRADE_LAYOUT)/finish.def HOLD_MODE=$$mode \
+	        HOLD_REPORT=$(GRADE_REPORTS)/hold_paths.$$mode.txt openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	        flow/hold_paths.tcl > $(GRADE_BUILD)/hold_paths.$$mode.log 2>&1 || \
+	    { tail -20 $(GRADE_BUILD)/hold_paths.$$mode.log; exit 1; }; \
+	done
+	python3 flow/hold_paths.py $(GRADE_REPORTS)/hold_paths.func.txt $(GRADE_REPORTS)/hold_paths.scan_shift.txt \
+	    --cells $(GRADE_REPORTS)/hold_paths.tsv | tee $(GRADE_REPORTS)/hold_paths.rpt

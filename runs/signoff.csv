@@ -31,6 +31,22 @@ twite_cce_133,setup_slack_ns,0.44364
 twite_cce_133,synth_cells,21436
 twite_cce_133,timed_endpoints,31114
 twite_cce_133,wire_length_um,3.5325e+06
+twite_cce_2x1,bench_cycles,73776
+twite_cce_2x1,bench_event_rate_pct,100
+twite_cce_2x1,bench_header_to_dma_cycles,5
+twite_cce_2x1,cell_area_um2,685023
+twite_cce_2x1,core_area_um2,4.16178e+06
+twite_cce_2x1,die_area_um2,4.25824e+06
+twite_cce_2x1,excepted_endpoints,16
+twite_cce_2x1,exceptions,8
+twite_cce_2x1,hold_slack_ns,0.116444
+twite_cce_2x1,max_delays_ns,8
+twite_cce_2x1,period_ns,8.333
+twite_cce_2x1,power_mw,21.4183
+twite_cce_2x1,setup_slack_ns,1.18141
+twite_cce_2x1,synth_cells,21298
+twite_cce_2x1,timed_endpoints,31114
+twite_cce_2x1,wire_length_um,3.47541e+06
 twite_cce_eco,bench_cycles,73776
 twite_cce_eco,bench_event_rate_pct,100
 twite_cce_eco,bench_header_to_dma_cycles,5

@@ -845,6 +845,87 @@ and macros.
      - 0
      - 2.277
      - release-1.5
+   * - D1, 2:1 derivative, three-row plan [#]_
+     - global route
+     - -1.994
+     - -3.702
+     - -0.665
+     - 1,993
+     - not run
+     - 2.291
+     - closure-1.6
+   * - D1b, D1 with a 100 um passage west of the middle row
+     - global route
+     - +0.072
+     - 0.000
+     - -0.528
+     - 1,113
+     - not run
+     - 2.272
+     - closure-1.6
+   * - D2, two-row plan
+     - GDS, flow only
+     - +0.694
+     - 0.000
+     - +0.104
+     - 16
+     - 0
+     - 2.264
+     - closure-1.6
+   * - D3, D2 with 80 um free west of each column band
+     - global route
+     - +1.106
+     - 0.000
+     - +0.097
+     - 18
+     - not run
+     - 2.258
+     - closure-1.6
+   * - D4, D2 with the passage between the mouths free
+     - global route
+     - +1.022
+     - 0.000
+     - +0.092
+     - 0
+     - not run
+     - 2.255
+     - closure-1.6
+   * - D5, D4 with the hold margins and spare pitch
+     - GDS, SIGNOFF FAIL (DRC M1.e)
+     - +1.119
+     - 0.000
+     - +0.122
+     - 3
+     - 60
+     - 2.272
+     - closure-1.6
+   * - D6, D5 with bank 1 off the track window
+     - GDS, SIGNOFF PASS, overflow over
+     - +0.791
+     - 0.000
+     - +0.126
+     - 7
+     - 0
+     - 2.270
+     - closure-1.6
+   * - D7, D6 with the column bands' mouths free
+     - GDS, SIGNOFF PASS
+     - +1.181
+     - 0.000
+     - +0.116
+     - 2
+     - 0
+     - 2.270
+     - closure-1.6
+   * - D8, the derivative as committed (D7 byte for byte)
+     - GDS, checks 5/5
+     - +1.181
+     - 0.000
+     - +0.116
+     - 2
+     - 0
+     - 2.270
+     - closure-1.6
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
    and 20 sign-off's worst over both modes and all corners, with propagated clocks. Hold is the worst over the
@@ -865,3 +946,7 @@ and macros.
 .. [#] Runs G1 to G3 are the 133 MHz grade at 7.5 ns. G1, G2 and G3 give sign-off's worst over both modes and all
    corners; T2a and T2b the finish stage's own figures on extraction at slow (setup) and fast (hold). Overflow
    is the last global route's, and area the flow's design area with the macros.
+.. [#] Runs D1 to D8 are the 2:1 derivative at 8.333 ns. Runs reaching global route give the global route
+   stage's own figures on the global routes after the tree and its repair (hold at the fast corner); runs D2, D6
+   and D8 the finish stage's own figures on extraction; runs D5 and D7 sign-off's worst over both modes and all
+   corners. Overflow is the last global route's, and area the flow's design area with the macros.
