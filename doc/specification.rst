@@ -1447,7 +1447,7 @@ plan was taken.
      - MX
    * - descriptor bank 1
      - 2,225.70
-     - 674.40
+     - 674.42
      - R0
    * - descriptor bank 0
      - 2,225.70
@@ -1461,6 +1461,13 @@ plan was taken.
 The column holds 5 x 191.34 = 956.7 um of macros and 8 halos of 20 um, which
 leaves three bands: E1 and E2 of 90.2 um and E3 of 110.2 um. Each band opens
 to the west alone.
+
+A macro's pin edge must not stand 0.26 to 0.30 um from the next Metal1 track
+beyond it. There the router takes the track, since its wire keeps Metal1's
+0.18 um from the macro's edge shapes, but the kit's rule M1.e asks 0.22 um
+beside a line wider than 0.15 um, which the router's own check does not
+read. The floorplan moves such a macro by the least amount out of that
+window, which raised descriptor bank 1 by 0.025 um.
 
 The first plan, with a third macro row of context banks 3 to 5 in the middle
 and descriptor bank 3 at the north row's east end, was not taken. A macro row
@@ -1487,14 +1494,27 @@ Placement
   the DMA mouth. The status unit and the register slave sit at the west
   end, near their pins.
 - The passage between the two mouths, 139 um wide between context banks 2
-  and 5 and the column's halo, is kept free of cells in global placement.
-  The header bus comes down and the DMA buses go down through it, and the
-  column's three bands open into it. Without this keep-out the global route
-  ended 16 tracks over, most of them on Metal2 in the passage.
+  and 5 and the column, and the first 40 um of each column band behind its
+  mouth, are kept free of cells in global placement. The header bus comes
+  down and the DMA buses go down through the passage, and the column's three
+  bands open into it and turn their buses west there. Without the passage's
+  keep-out the global route ended 16 tracks over, most of them on Metal2 in
+  the passage, and without the bands' 7 tracks over on Metal3 at their
+  mouths.
 - Spares: 21 islands of the base's 24 cells (504 in all), 13 of them on a
   grid of four lines over the main band, 716 um apart along a line and
   200 um between lines, four in the loop's guide and four around the
   register read mux.
+- Decap is placed as in the base, after global routing and from its map,
+  near the macros' clock and enable pins and the tree's large buffers first,
+  with half of each window's free sites left to the fix stage. Run D8 has
+  17,866 cells (about 548 pF at slow), against the base's 16,906.
+
+The header channel and the passage below it are 139 um wide, 289 tracks on
+each of Metal2 and Metal4. The header and credit links take 92 of them, and
+the 180 DMA signals run down the same passage from the chain sequencer to the
+south mouth. The global route of run D8 ends 2 tracks over, one at the DMA
+pins by the column's corner and one in the passage at band E2's mouth.
 
 Pins
 ~~~~
@@ -1549,18 +1569,18 @@ SRAM clock advance
 
 The two sides of the band were read from the derivative's placed paths after
 the tree and the repair on global routes, before detailed routing, with
-``make derivative-advance``:
+``make derivative-advance`` (layout run D8; run D5 gave -0.27 to 1.98 ns):
 
-- Each macro's inputs keep 0.10 ns of setup up to an advance of 1.98 ns. The
+- Each macro's inputs keep 0.10 ns of setup up to an advance of 1.64 ns. The
   tightest is descriptor bank 3 at the column's top, whose address comes
   from the chain sequencer.
-- Each DOUT capture keeps 0.10 ns of setup down to an advance of -0.27 ns.
-  The tightest is context bank 0, at the north row's west end.
+- Each DOUT capture keeps 0.10 ns of setup down to an advance of -0.32 ns.
+  The tightest is context bank 1, in the middle of the north row.
 - The B_DIN hold at the slow corner needs 1.02 + 0.05 - 0.36 = 0.71 ns, as in
   the base.
 
 So the derivative keeps the base's band of 0.71 to 0.89 ns, well inside the
--0.27 to 1.98 ns that setup allows. The macro trim holds each macro to it,
+-0.32 to 1.64 ns that setup allows. The macro trim holds each macro to it,
 and the target check fails outside it.
 
 Closure settings
