@@ -135,26 +135,32 @@ decap-cap:
 # SIGNOFF_ARGS=--record has the command write its figures to runs/signoff.csv, as a release run does.
 # The 133 MHz grade and the 2:1 derivative are built and signed off in build folders of their own beside
 # the 120 MHz revisions. Those three layouts are built first, one after the other, since each starts from
-# the one before; then their sign-off runs go side by side, each with its checks, whose own prerequisites
-# are left out so that no two makes judge one stage's inputs at once. Each output is printed at the end.
+# the one before; then their sign-off runs join the grade's and the derivative's, each with its checks, whose
+# own prerequisites are left out so that no two makes judge one stage's inputs at once. Each output is
+# printed at the end. In release 1.6's first attempt five runs on all cores together ran the machine out
+# of memory and the metal revision's run was killed, so each run takes SIGNOFF_JOBS cores and at most
+# SIGNOFF_RUNS run at once: the metal revision's starts when another run ends.
 GRADE_SIGNOFF_LOG = build/grade_signoff.log
 DERIV_SIGNOFF_LOG = build/derivative_signoff.log
 SIGNOFF_LOGS = build/signoff_base.log build/signoff_eco.log build/signoff_meco.log $(GRADE_SIGNOFF_LOG) $(DERIV_SIGNOFF_LOG)
+SIGNOFF_JOBS = 3
+SIGNOFF_RUNS = 4
+SIGNOFF_RUN_ARGS = -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff:
 	@mkdir -p build; status=0; \
-	$(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory derivative-signoff > $(DERIV_SIGNOFF_LOG) 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory grade-signoff SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)" > $(GRADE_SIGNOFF_LOG) 2>&1 & \
+	$(MAKE) --no-print-directory derivative-signoff SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)" > $(DERIV_SIGNOFF_LOG) 2>&1 & \
 	if $(MAKE) --no-print-directory gds eco-gds meco-gds meco-synth; then \
-	    $(MAKE) --no-print-directory signoff-base > build/signoff_base.log 2>&1 & base=$$!; \
-	    $(MAKE) --no-print-directory signoff-eco > build/signoff_eco.log 2>&1 & eco=$$!; \
-	    $(MAKE) --no-print-directory signoff-meco > build/signoff_meco.log 2>&1 & meco=$$!; \
-	    wait $$base || status=1; wait $$eco || status=1; wait $$meco || status=1; \
+	    $(MAKE) --no-print-directory signoff-base SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)" > build/signoff_base.log 2>&1 & \
+	    $(MAKE) --no-print-directory signoff-eco SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)" > build/signoff_eco.log 2>&1 & \
+	    while [ $$(jobs -r | wc -l) -ge $(SIGNOFF_RUNS) ]; do wait -n || status=1; done; \
+	    $(MAKE) --no-print-directory signoff-meco SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)" > build/signoff_meco.log 2>&1 & \
 	else \
 	    status=1; \
 	fi; \
-	wait $$grade || status=1; wait $$derivative || status=1; \
-	for log in $(SIGNOFF_LOGS); do test -s $$log && cat $$log; done; \
+	while [ $$(jobs -r | wc -l) -gt 0 ]; do wait -n || status=1; done; \
+	for log in $(SIGNOFF_LOGS); do test -s $$log && cat $$log; grep -q "checks: [0-9]* passed, 0 failed" $$log || status=1; done; \
 	$(MAKE) --no-print-directory sram-power || status=1; \
 	exit $$status
 
