@@ -139,7 +139,8 @@ decap-cap:
 # own prerequisites are left out so that no two makes judge one stage's inputs at once. Each output is
 # printed at the end. In release 1.6's first attempt five runs on all cores together ran the machine out
 # of memory and the metal revision's run was killed, so each run takes SIGNOFF_JOBS cores and at most
-# SIGNOFF_RUNS run at once: the metal revision's starts when another run ends.
+# SIGNOFF_RUNS run at once: the metal revision's starts when another run ends. Each log must show its
+# verdict and its checks passing, whatever the exit codes that the waits collect.
 GRADE_SIGNOFF_LOG = build/grade_signoff.log
 DERIV_SIGNOFF_LOG = build/derivative_signoff.log
 SIGNOFF_LOGS = build/signoff_base.log build/signoff_eco.log build/signoff_meco.log $(GRADE_SIGNOFF_LOG) $(DERIV_SIGNOFF_LOG)
@@ -160,7 +161,10 @@ signoff:
 	    status=1; \
 	fi; \
 	while [ $$(jobs -r | wc -l) -gt 0 ]; do wait -n || status=1; done; \
-	for log in $(SIGNOFF_LOGS); do test -s $$log && cat $$log; grep -q "checks: [0-9]* passed, 0 failed" $$log || status=1; done; \
+	for log in $(SIGNOFF_LOGS); do \
+	    test -s $$log && cat $$log; \
+	    grep -q "^SIGNOFF PASS" $$log && grep -q "checks: [0-9]* passed, 0 failed" $$log || status=1; \
+	done; \
 	$(MAKE) --no-print-directory sram-power || status=1; \
 	exit $$status
 
