@@ -1280,5 +1280,9 @@ runs/release-1.6.rst).
      - medium
      - The derivative was closed in development runs first. ``make
        signoff`` now builds the three 120 MHz layouts and then runs their
-       sign-off runs side by side with the grade's and the derivative's.
+       sign-off runs side by side with the grade's and the derivative's. The
+       first attempt took 85 minutes to the verdicts, but five runs on all
+       cores together ran the machine out of memory and the metal revision's
+       run was killed; each run now takes 3 cores and at most four run at
+       once.
      - runs/release-1.6.rst timings

@@ -926,6 +926,51 @@ and macros.
      - 0
      - 2.270
      - closure-1.6
+   * - 50, release 1.6 attempt 1 (run 49 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +0.857
+     - 0.000
+     - +0.109
+     - 16
+     - 0
+     - 2.269
+     - release-1.6
+   * - E17, ECO revision on 50, release 1.6 attempt 1
+     - GDS, SIGNOFF PASS
+     - +1.030
+     - 0.000
+     - +0.109
+     - -
+     - 0
+     - 2.271
+     - release-1.6
+   * - M10, metal revision on E17, release 1.6 attempt 1 (M9 byte for byte)
+     - GDS, sign-off killed (out of memory)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2.271
+     - release-1.6
+   * - G4, 133 MHz grade, release 1.6 attempt 1 (G3 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +0.444
+     - 0.000
+     - +0.107
+     - 1
+     - 0
+     - 2.277
+     - release-1.6
+   * - D9, 2:1 derivative, release 1.6 attempt 1 (D8 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +1.181
+     - 0.000
+     - +0.116
+     - 2
+     - 0
+     - 2.270
+     - release-1.6
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
    and 20 sign-off's worst over both modes and all corners, with propagated clocks. Hold is the worst over the
