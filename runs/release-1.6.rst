@@ -98,7 +98,16 @@ same build folder, from 03:11:39Z (``signoff run signoff/twite_cce_meco.toml
 -D build=build/twite_cce_meco --record``). That run is not part of ``make
 signoff``, and release 1.6 is not recorded from one run::
 
-    (running when this record was written; its verdict follows in the next commit)
+    start 2026-12-26T03:11:39Z
+    SIGNOFF PASS twite_cce_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... power_mw=21.985 period_ns=8.333 setup_slack_ns=1.0303 hold_slack_ns=0.10912 ...
+    exit 0 end 2026-12-26T03:31:07Z
+
+It wrote ``runs/signoff.csv`` byte for byte the committed one, so its figures
+are release 1.5's. The metal revision is therefore signed off on its
+unchanged layout, but by a run of its own and not by the release's one
+``make signoff``, which stays open in ``signoff/pending`` for a second
+attempt with the corrected schedule.
 
 Extra DRC rules
 ---------------
