@@ -77,6 +77,8 @@ module cce_axi_regs (
   logic        local_done;
   logic        start_remove;
   logic        remove_end;
+  logic [1:0]  remove_age;
+  logic        remove_ready;
   logic        load_rdata;
   logic [31:0] next_rdata;
 
@@ -152,7 +154,7 @@ module cce_axi_regs (
   assign local_done   = (state == DECODE) & ~core_hit;
   assign refuse       = ((state == DECODE) & core_hit & axi_copy_n & ~core_usable) |
                         ((state == WAIT) & ~core_usable);
-  assign issue        = (((state == DECODE) & core_hit) | (state == REMOVE)) &
+  assign issue        = (((state == DECODE) & core_hit) | ((state == REMOVE) & remove_ready)) &
                         ~handshake_down & core_up_sync;
   assign answer       = ((state == WAIT) | (state == REMOVE_WAIT)) & ~handshake_down &
                         core_up_sync & (rsp_toggle != rsp_seen);
@@ -235,6 +237,25 @@ module cce_axi_regs (
           end
         end
       endcase
+    end
+  end
+
+  // REMOVAL DELAY
+  // The removal request waits two clk_axi edges in REMOVE, so it goes out no
+  // sooner than the third edge after the R handshake. A fall of rst_axi_n
+  // before that handshake has by then reset this slave through its
+  // synchronizer, also with a metastable first stage, and the removal is
+  // abandoned: a response that a master in reset takes in the edges before
+  // this slave enters reset leaves its entry to be read again.
+  assign remove_ready = remove_age[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remove_age <= 2'd0;
+    end else if (state != REMOVE) begin
+      remove_age <= 2'd0;
+    end else if (!remove_ready) begin
+      remove_age <= remove_age + 2'd1;
     end
   end
 
