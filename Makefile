@@ -539,22 +539,22 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Mutants joined CI once every bench run passed.
+# Mutants joined CI once every bench run passed, and coverage runs on every bench since RTL freeze.
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
 # Each revision's bench runs, on its patched copy of the RTL and bench
 ci-eco-bench: eco-rtl
-	signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) --only lock,design,bench -j 4 --out $(ECO_BUILD)/signoff/ci-bench
+	signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) --only lock,design,bench,coverage -j 4 --out $(ECO_BUILD)/signoff/ci-bench
 
 ci-meco-bench: meco-rtl
-	signoff run $(MECO_CONFIG) -D build=$(MECO_BUILD) --only lock,design,bench -j 4 --out $(MECO_BUILD)/signoff/ci-bench
+	signoff run $(MECO_CONFIG) -D build=$(MECO_BUILD) --only lock,design,bench,coverage -j 4 --out $(MECO_BUILD)/signoff/ci-bench
 
 ci-grade-bench: grade-rtl
-	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out $(GRADE_BUILD)/signoff/ci-bench
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage -j 4 --out $(GRADE_BUILD)/signoff/ci-bench
 
 ci-derivative-bench: derivative-rtl
-	signoff run $(DERIV_CONFIG) -D build=$(DERIV_BUILD) --only lock,design,bench -j 4 --out $(DERIV_BUILD)/signoff/ci-bench
+	signoff run $(DERIV_CONFIG) -D build=$(DERIV_BUILD) --only lock,design,bench,coverage -j 4 --out $(DERIV_BUILD)/signoff/ci-bench
 
 # $(call layout_check,NAME,SDC,FAULT)
 define layout_check
