@@ -503,6 +503,13 @@ sram-power: eco-rtl meco-rtl grade-rtl derivative-rtl
 	done
 	tests/sram_power/run.sh faults
 
+# IRQ LATENCY
+# The bench's status and register-reset runs under a probe that times irq in clk_core cycles from the
+# handshake that posts into an empty queue, and from the R handshake of the pop that takes the last entry.
+.PHONY: irq-latency
+irq-latency:
+	@status=0; tools/irq_latency.sh > build/irq_latency.txt || status=1; cat build/irq_latency.txt; exit $$status
+
 # STATIC DROP AT THE COUNTED SRAM POWER
 # Sign-off's static drop is run again from its own power run's activity, once as it is and once with each
 # macro's power set to its figure from make sram-power, on the base's and the derivative's layouts.

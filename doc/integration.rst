@@ -212,7 +212,9 @@ If the AXI4-Lite interconnect's ARESETn and ``rst_axi_n`` are one net,
 ``axi_bvalid`` or ``axi_rvalid`` of a waiting response stays high for two or
 three ``clk_axi`` edges into the reset (Twite-CCE interface, section Clocks,
 resets and test). A protocol checker on that link must allow it, and the
-master must drop any response that it sees while it is itself in reset. Where
+master must drop any response that it sees while it is itself in reset. A
+response that the master takes in those edges changes nothing in the block,
+and a STAT_POP so taken leaves its entry to be read again after the reset. Where
 that cannot be allowed, ``rst_axi_n`` must fall at least three ``clk_axi``
 edges before ARESETn.
 

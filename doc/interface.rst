@@ -210,7 +210,9 @@ A DATA request of length L against a current residual R is placed as follows.
    and bit 1 (incorrect length) of the accumulated status is set, unless the
    current CCW has SLI set. If R is 0 as well, nothing is sent, the request is
    dropped, and bit 1 is set on the same terms. A dropped request needs no
-   credit and no queue space and gives no DMA command.
+   credit and no queue space and gives no DMA command. Bit 1 is set when the
+   shortened IU is sent or its request dropped, so a request that STATUS
+   cancels first sets only bit 3.
 
 The length of an IU as sent is the sum of its commands' lengths, and the
 ``offset`` of its second command is the first command's length.
@@ -236,8 +238,9 @@ bits       field       meaning
 
 The CCW index is 11 bits (2,048 descriptors). Descriptor bank is index[1:0]
 and the row in the bank is index[10:2]. The CCW after index i is i + 1 modulo
-2,048. SLI acts only in case 4 of the placement and at the end of a split. Chain-command ends the data chain like a CCW without
-chain-data. The engine does not act on it further.
+2,048. SLI acts only in case 4 of the placement and at the end of a split.
+The engine ignores chain-command; chain-data alone decides whether the data
+chain goes on, also where both are set.
 
 DMA command link
 ----------------
@@ -273,7 +276,7 @@ DMA completion link
 =========  ========  ====================================
 bits       field     meaning
 =========  ========  ====================================
-[15:0]     length    bytes moved
+[15:0]     length    bytes moved; not used by the engine
 [24:16]    xid       exchange
 [28:25]    gen       generation from the command
 [29]       error     the transfer failed
@@ -310,7 +313,8 @@ bits       field       meaning
                        request cancelled by status)
 [24:16]    xid         exchange
 [28:25]    gen         generation of the open
-[31]       valid       1 for an entry, 0 when the queue was empty
+[31]       valid       1 for an entry, 0 when the queue was empty,
+                       and then the whole word is 0
 =========  ==========  ==============================================
 
 Each successful open reserves one entry in the 512-entry queue. The
@@ -356,6 +360,9 @@ address     name       access  core  contents
                                      the write, and the base reads 0
 ==========  =========  ======  ====  ============================================
 
+Core registers read 0 after ``rst_core_n``, and CTRL reads 0 after
+``rst_axi_n``.
+
 A write to OPEN gets SLVERR and changes nothing when the exchange is not
 CLOSED, or when no status entry is free. Otherwise its response comes after
 the context of the new open has been written, so a header sent after the
@@ -364,10 +371,10 @@ context is CLOSED. A write to DESC_HI responds once the descriptor is written.
 
 A read of STAT_POP returns the entry at the head of the queue. The entry is
 removed only after the R handshake of that read, by a second request that the
-slave sends to the core on its own. An entry is therefore never lost to
-``rst_axi_n``. When the reset falls between the R handshake and the removal,
-the same entry is read again, and firmware tells the copies apart by xid and
-generation. A read of a write-only register (OPEN, CLOSE, DESC_HI) returns 0 and a write
+slave sends to the core on its own, no sooner than the third ``clk_axi`` edge
+after the handshake. An entry is therefore never lost to ``rst_axi_n``. When
+the reset falls before the removal, the same entry is read again, and
+firmware tells the copies apart by xid and generation. A read of a write-only register (OPEN, CLOSE, DESC_HI) returns 0 and a write
 to a read-only one is ignored, both with OKAY, except that an access to a
 core register gets SLVERR while the core is in reset or clearing. An address
 with bits [1:0] not 0 is an address that is not listed.
@@ -385,7 +392,12 @@ data, and ends with OKAY. Twite-CCE specification, section HELD clear, gives
 the order of a clear and a hold in the same cycle.
 
 ``irq`` is high while CTRL bit 0 is set and at least one status entry waits.
-It is registered on ``clk_axi``.
+It is registered on ``clk_axi``. It rises 8 ``clk_core`` cycles after the
+handshake of the header or completion that posts the first waiting entry (7
+at the other phase of ``clk_axi``, and later where that event waits at the
+arbiter). It falls 12 ``clk_core`` cycles after the R handshake of the
+STAT_POP that takes the last entry. A handler may therefore see ``irq`` high
+once more with the queue empty.
 
 AXI4-Lite handling
 ------------------
@@ -505,9 +517,11 @@ A response that waits when ``rst_axi_n`` falls keeps ``axi_bvalid`` or
 the third where the first stage goes metastable. This is an exception to the
 AMBA AXI and ACE Protocol Specification, section Reset, which asks a slave to
 hold its valids low during reset. It is seen only where the interconnect's
-ARESETn and ``rst_axi_n`` are one net. A master in reset takes no response,
-and the valids are low long before a reset of the minimum length ends. The
-integration rule is given in Twite-CCE integration notes, section Resets.
+ARESETn and ``rst_axi_n`` are one net. A response that a master in reset
+takes in those edges changes nothing in the block, and a STAT_POP so taken
+leaves its entry to be read again. The valids are low long before a reset of
+the minimum length ends. The integration rule is given in Twite-CCE
+integration notes, section Resets.
 
 Because the generations restart at 0 after ``rst_core_n``, the DMA engine must
 be reset or drained with the core. A completion that still arrives for a

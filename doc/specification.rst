@@ -133,8 +133,10 @@ Cycles are counted from the header handshake on ``hdr_``.
      - ``dma_cmd_valid`` at the port
 
 A header accepted in cycle 0 therefore shows its DMA command at the port in
-cycle 6 when nothing contends, one cycle inside the bound of 7. The testbench
-reports this as ``header_to_dma_cycles``.
+cycle 6 when nothing contends. The testbench reports
+``header_to_dma_cycles`` as the number of ``clk_core`` edges from the header
+handshake to the edge that raises ``dma_cmd_valid``, which is 5 here, two
+inside the bound of 7.
 
 Bypass
 ~~~~~~
@@ -766,6 +768,14 @@ The core answers with the toggle value it took at acceptance. After a reset of
 the slave that value has been reloaded from the cleared toggle, so the answer
 of an abandoned access changes nothing, and the core takes no new request
 until the abandoned operation has ended.
+
+A read of STAT_POP removes its entry by a second request, which the slave
+sends from its REMOVE state. The request waits there for two ``clk_axi``
+edges, so it goes out no sooner than the third edge after the R handshake. A
+fall of ``rst_axi_n`` before the handshake has by then reset the slave, also
+where the first stage went metastable, and the removal is abandoned. A pop
+whose response a master in reset takes in the edges before the slave enters
+reset therefore leaves its entry at the head.
 
 Each side also sees whether the other is up, through a two-stage synchronizer
 in its own domain. The core's flag (``core_up``, set once the context clear
