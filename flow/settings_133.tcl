@@ -16,3 +16,8 @@ set fix_setup_margin 0.15
 # FLOORPLAN
 # um west of the south mouth's keep-out and above the south strip, kept free of cells by global placement
 set mouth_corner_keepout {100.0 100.0}
+
+# CLOCK TREE
+# The grade's tree reaches the east end late, and u_ram_ctx5's nearest net early enough for its advance
+# lay 1,532 um away, past the base's reach, after three other macros had taken the nets within it.
+set macro_tap_reach 2000.0
