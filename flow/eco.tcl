@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [$inst getPlacementStatus]
   dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
+set base_nets [dict create]
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -378,8 +382,9 @@ legalize_new_cells
 
 # REPAIR
 # The patch puts two more levels on the send decision, so its own cells are sized, buffered and rebuilt
-# there, with every base cell untouched. The last steps of the repair are left out because they change
-# the clock tree.
+# there, with every base cell and net untouched. Base paths read far worse on the placement's wires than
+# routed (reset recovery at u_reg_core.alive by 0.67 ns), and buffering them took 269 cells on one base.
+# The last steps of the repair are left out because they change the clock tree.
 estimate_parasitics -placement
 set base_names {}
 foreach inst [$block getInsts] {
@@ -389,8 +394,18 @@ foreach inst [$block getInsts] {
 }
 set base_insts [get_cells $base_names]
 set_dont_touch $base_insts
+set held_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $base_nets [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 repair_timing -setup -setup_margin $eco_repair_margin -skip_last_gasp
 unset_dont_touch $base_insts
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # The repair can still shift a base buffer by a site or two beside a cell that it rebuilds, so every base
 # cell goes back to its place before the patch's cells are legalized around it.

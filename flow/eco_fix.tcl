@@ -34,10 +34,24 @@ foreach inst [$block getInsts] {
   dict set stage_cells [$inst getName] [list {*}[lrange [$inst getLocation] 0 1] [$inst getOrient]]
 }
 
+# On the ECO revision the repair buffers and never resizes a cell of the stage, since a base cell made
+# larger in its place overlapped its neighbour or left its row once returned there.
+set held_cells {}
+if {!$base} {
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
 
 # HOLD CHAINS
 # The repair pads an end one sg13g2_buf_1 at a time, which leaves chains where one delay cell would do.

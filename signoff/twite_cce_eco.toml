@@ -19,8 +19,8 @@ gds = "$build/layout/finish.gds"
 [frozen]
 start = "$base/layout/finish.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_ctx_pipe.held_count*", "u_ctx_pipe.held_pulse*", "_18767_", "_18779_", "_18789_", "_18790_", "_18801_", "_18802_", "_18817_", "_18818_", "_20101_"]
-reason = "the patch's nine flops (the held count and its pulse) join existing clk_core leaves, and the nine gates that the patched netlist replaces leave the base logic; the ECO stage's report (eco.rpt) lists both"
+except = ["u_ctx_pipe.held_count*", "u_ctx_pipe.held_pulse*", "_17408_", "_17486_", "_18884_", "_18885_", "_18888_", "_18890_", "_18891_", "_18892_", "_18894_", "_18895_", "_18899_", "_18900_", "_18901_", "_18902_", "_18904_", "_18905_", "_18909_", "_18910_", "_18915_", "_18916_", "_18920_", "_18921_", "_20108_", "fanout50952", "load_slew50953"]
+reason = "the patch's nine flops (the held count and its pulse) join existing clk_core leaves, and the 25 cells that the patched netlist replaces leave the base logic, 23 gates and two buffers of the base's repair on the nets that the patch rebuilds; the ECO stage's report (eco.rpt) lists both"
 
 # ECO TARGETS
 [[goal]]
