@@ -18,6 +18,8 @@ set fix_setup_margin 0.15
 set mouth_corner_keepout {100.0 100.0}
 
 # CLOCK TREE
-# The grade's tree reaches the east end late, and u_ram_ctx5's nearest net early enough for its advance
-# lay 1,532 um away, past the base's reach, after three other macros had taken the nets within it.
-set macro_tap_reach 2000.0
+# The grade's tree reaches the east end late. u_ram_ctx5's clock pins lie 1,890 um from the nearest net
+# early enough for its advance (clkbuf_3_2__f), whose chain of two taps arrives 0.14 ns past the target and
+# left the macro at 0.709 ns after the trim, and 2,680 um from clkbuf_2_0_0, 0.32 ns earlier, from which
+# delay cells can bring it to the target.
+set macro_tap_reach 2700.0
