@@ -21,5 +21,7 @@ set mouth_corner_keepout {100.0 100.0}
 # The grade's tree reaches the east end late. u_ram_ctx5's clock pins lie 1,890 um from the nearest net
 # early enough for its advance (clkbuf_3_2__f), whose chain of two taps arrives 0.14 ns past the target and
 # left the macro at 0.709 ns after the trim, and 2,680 um from clkbuf_2_0_0, 0.32 ns earlier, from which
-# delay cells can bring it to the target.
+# delay cells can bring it to the target. clkbuf_leaf_0 lies nearer than clkbuf_2_0_0 and arrives later,
+# so four of the nearest nets are tried.
 set macro_tap_reach 2700.0
+set macro_tap_trials 4
