@@ -1017,6 +1017,14 @@ and the patches of the ECO and metal revisions carry the same changes at
 their new lines. The RTL of the base revision is frozen again at 8606f18,
 with the same outline.
 
+The register slave changed once after that freeze (commit 14f6d0e), for a
+case of the bench that failed. A STAT_POP whose response a master in reset
+took, in the edges before the slave entered reset, removed its entry, so the
+removal now waits two more ``clk_axi`` edges (section Resets). The mend reaches the base, both revisions,
+the 133 MHz grade and the 2:1 derivative, each of which was laid out again
+with the same outline, and the patches of the ECO and metal revisions apply
+to it unchanged. The RTL of the base revision is frozen at 14f6d0e.
+
 Floorplan
 ---------
 
