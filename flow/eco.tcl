@@ -382,7 +382,7 @@ legalize_new_cells
 
 # REPAIR
 # The patch puts two more levels on the send decision, so its own cells are sized, buffered and rebuilt
-# there, with every base cell and net untouched. Base paths read far worse on the placement's wires than
+# there, on the nets they join, with every other net and every base cell untouched. Base paths read far worse on the placement's wires than
 # routed (reset recovery at u_reg_core.alive by 0.67 ns), and buffering them took 269 cells on one base.
 # The last steps of the repair are left out because they change the clock tree.
 estimate_parasitics -placement
@@ -394,9 +394,18 @@ foreach inst [$block getInsts] {
 }
 set base_insts [get_cells $base_names]
 set_dont_touch $base_insts
+set patch_nets [dict create]
+foreach name $new_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set patch_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
 set held_nets {}
 foreach net [$block getNets] {
-  if {[dict exists $base_nets [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+  if {[dict exists $base_nets [$net getName]] && ![dict exists $patch_nets [$net getName]] &&
+      [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
