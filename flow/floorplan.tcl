@@ -137,6 +137,12 @@ if {[info exists mouth_corner_keepout]} {
   [odb::dbBlockage_create $block [um [expr {$corner_east - $corner_width}]] [um $south_top] \
     [um $corner_east] [um [expr {$south_top + $corner_height}]]] setSoft
 }
+if {[info exists mouth_east_keepout]} {
+  lassign $mouth_east_keepout corner_width corner_height
+  set corner_west [expr {$center_x + $south_channel / 2.0 + $mouth_depth}]
+  [odb::dbBlockage_create $block [um $corner_west] [um $south_top] \
+    [um [expr {$corner_west + $corner_width}]] [um [expr {$south_top + $corner_height}]]] setSoft
+}
 
 # PINS
 set die_ury [expr {$core_ury + $core_lly}]

@@ -12,10 +12,19 @@ set macro_trim_guard {0.73 0.87}
 # The grade carries the revised credit rule, so no reserve is kept for it. The aim leaves sign-off's
 # 0.10 ns and the correlation's 20 ps.
 set fix_setup_margin 0.15
+# The fast aim is the derivative's, since the chains that one delay cell replaces left the trial with the
+# keep-outs below at +0.099 ns on u_ram_ctx0's B_DIN[23] under the base's aim of 0.11 ns.
+set fix_hold_margins {slow 0.2 fast 0.13}
 
 # FLOORPLAN
 # um west of the south mouth's keep-out and above the south strip, kept free of cells by global placement
 set mouth_corner_keepout {100.0 100.0}
+# With the STAT_POP mend the grade's global route ran 62 tracks over on the east side of the south mouth,
+# at x = 2,100 to 2,500 um and y = 200 to 450 um, on nets of the repair's buffers, the DMA request buses
+# and bank 2's capture words. Keeping 150 x 150 um east of the mouth free took it to 31 tracks, and a
+# mouth keep-out 80 um deep to 16, 12 of them in one column at x = 2,250 to 2,300 um.
+set mouth_east_keepout {150.0 150.0}
+set mouth_depth 80.0
 
 # CLOCK TREE
 # The grade's tree reaches the east end late. u_ram_ctx5's clock pins lie 1,890 um from the nearest net
