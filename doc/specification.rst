@@ -1325,17 +1325,27 @@ Closure settings
   0.8 ns in the base, which keeps the reserve for the credit rule's ECO. The
   grade already carries the revised rule, so it keeps no reserve, and the aim
   leaves sign-off's 0.10 ns and the correlation check's 20 ps.
-- The hold margins of the fix stage are the base's, 0.2 ns at slow and
-  0.11 ns at fast, with the scan inputs timed.
+- The hold margins of the fix stage are 0.2 ns at slow, the base's, and
+  0.13 ns at fast, the derivative's, with the scan inputs timed. With the
+  base's 0.11 ns the chains that one delay cell replaces left a macro input
+  at +0.099 ns, under the 0.10 ns kept.
 - The clock tree is built from ``sg13g2_buf_4`` up. In the first grade layout
   the latest flops, bank 1's capture words, sat behind ``sg13g2_buf_2``
   leaves 0.16 ns after the mean, and the context loop's result register lost
   up to 0.09 ns to skew.
+- A macro hangs on a tree net up to 2,700 um from its clock pins, against
+  1,500 um in the base, and four of the nearest early nets are tried. The
+  grade's tree reaches the east end late, and the nearest net early enough
+  for ``u_ram_ctx5`` lies 1,890 um away and arrives too late through its two
+  taps, so it hangs on a net 2,680 um away.
 - Global placement keeps 100 x 100 um free west of the south mouth's
   keep-out, above the east end of descriptor bank 1. There the TopMetal1
   straps' via stacks take Metal3 tracks over bank 1's capture rows while the
   DMA buses turn into the south channel, and the first grade layout's global
-  route ended 6 tracks over on 5 edges there.
+  route ended 6 tracks over on 5 edges there. It also keeps 150 x 150 um free
+  east of the mouth, and the mouth's own keep-out is 80 um deep against the
+  base's 40 um. With the STAT_POP mend the grade's route ran 62 tracks over
+  east of the mouth, and these take it to 16, still over the bound of 6.
 - The spares (24 islands of 24 cells, 576 in all) and the decap follow the
   base's plan.
 
