@@ -106,14 +106,14 @@ uncertainty of the paths between the domains. In scan shift both clocks run
 at 25 MHz.
 
 The insertion delay of each clock is the mean arrival at its registers in the
-finished layout of run 48, the base of release 1.4 (runs/release-1.4.rst), read by the
-project's target check at the slow and fast corners on the flow's extraction,
-which is sign-off's. Both trees are built to within 0.18 ns of each other at
-the registers that cross between the domains: 1.916 ns (``clk_core``) and
-2.093 ns (``clk_axi``) there at the slow corner, 0.845 ns and 0.871 ns at the
-fast corner. The ECO revision keeps both trees and adds nine flops to existing
-``clk_core`` leaves, and its figures differ from the base's by a few
-picoseconds.
+finished layout of run 52, the base with the STAT_POP mend (STAT_POP mend
+record), read by the project's target check at the slow and
+fast corners on the flow's extraction, which is sign-off's. Both trees are
+built to within 0.16 ns of each other at the registers that cross between the
+domains: 2.052 ns (``clk_core``) and 2.206 ns (``clk_axi``) there at the slow
+corner, 0.908 ns and 0.922 ns at the fast corner. The ECO revision keeps both
+trees and adds nine flops to existing ``clk_core`` leaves, and its figures
+differ from the base's by a few picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +122,14 @@ picoseconds.
      - slow (ns)
      - fast (ns)
    * - ``clk_core``, earliest / mean / latest flop
-     - 1.838 / 1.936 / 2.072
-     - 0.814 / 0.859 / 0.896
+     - 1.978 / 2.089 / 2.167
+     - 0.883 / 0.923 / 0.954
    * - ``clk_axi``, earliest / mean / latest flop
-     - 2.065 / 2.092 / 2.102
-     - 0.858 / 0.871 / 0.881
+     - 2.198 / 2.205 / 2.213
+     - 0.908 / 0.920 / 0.929
 
-The SRAM macros are clocked 0.732 to 0.858 ns ahead of their own capture and
-staging flops at the slow corner, and 0.27 to 0.39 ns at the fast corner. The
+The SRAM macros are clocked 0.732 to 0.852 ns ahead of their own capture and
+staging flops at the slow corner, and 0.30 to 0.41 ns at the fast corner. The
 tree is built for the flops alone, and each macro hangs on a chain of tap
 buffers from an earlier tree net. A stage after detailed routing trims the
 chains on the extracted layout and fails when a macro lies outside 0.71 to
@@ -239,16 +239,16 @@ block, because the drop of the chip's grid to our pins and the drop of our
 grid from the pins to the cells add. The block is checked with ideal sources
 at its TopMetal1 pins, and its measured drop is its share of the 3%. The chip
 must hold its own drop at our pins within the rest. The block's own drop is
-0.109% (1.3 mV) in the base of release 1.4 and 0.108% in its ECO and metal
+0.108% (1.3 mV) in the base of run 52 and 0.109% in its ECO and metal
 revisions, against 0.077% in release 1.3, 0.11% in release 1.2 and 0.19% of
-VDD in release 1.0. Sign-off gives the block 22.33 mW on the workload at the
-typical corner (runs/closure-1.4.rst gives it by class), but its timer
+VDD in release 1.0. Sign-off gives the block 21.28 mW on the workload at the
+typical corner (``make power-breakdown`` gives it by class), but its timer
 prices the SRAMs' tied enables as independent and takes the eleven macros at
-7.58 mW. Counted from the workload's clock edges with the Liberty's energies
-(``make sram-power``), they draw 20.11 mW, so the chip's power budget should
-take the block at about 34.86 mW in the base and 35.00 mW in the ECO and
-metal revisions (sign-off: 21.98 and 21.99 mW with the SRAMs at 7.33 mW,
-counted 20.34 mW). Section 133 MHz grade gives the grade's.
+7.13 mW. Counted from the workload's clock edges with the Liberty's energies
+(``make sram-power``), they draw 19.63 mW, so the chip's power budget should
+take the block at about 33.78 mW in the base and 33.87 mW in the ECO and
+metal revisions (sign-off: 21.18 mW with the SRAMs at 7.01 mW, counted
+19.70 mW). Section 133 MHz grade gives the grade's.
 
 Routing
 -------
@@ -324,8 +324,8 @@ read-mux input and an 8-bit saturating counter with its clear, and the
 metal revision's clear takes a decode of five gates, two buffers and an AND
 on each count bit, and a buffer beside each AND that lies more than 300 um
 from its count bit (two in release 1.4). One island serves a fix of about ten gates. The 24 islands
-give 1.8% of the 31,268 standard cells of the finished base in release 1.4
-(30,692 logic cells and the spares), inside the 1.5 to 2% that is usual for a block that
+give 1.8% of the 31,454 standard cells of the finished base of run 52
+(30,878 logic cells and the spares), inside the 1.5 to 2% that is usual for a block that
 may take a late change. The stage's own report gives their share of the
 cells at placement (2.5% of 23,403), before the repair and the tree. They add
 6,530 um2, which moves the starting utilization from 52.1% to 52.3%.
@@ -583,9 +583,9 @@ Clocks
 ``clk_core`` runs at 7.5 ns and ``clk_axi`` at 15.0 ns, divided by two from
 the same source with rising edges aligned at our pins. Scan shift stays at
 25 MHz. Insertion delays are the mean arrival at the flops of the grade's
-finished layout (run G2, which release 1.5's run G3 repeats byte for byte),
-read by the target check at the slow and fast corners and by sign-off at the
-typical corner.
+finished layout (run G9, the grade with the STAT_POP mend, in the STAT_POP
+mend record), read by the target check at the slow and fast
+corners and by sign-off at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -595,18 +595,18 @@ typical corner.
      - typical (ns)
      - fast (ns)
    * - ``clk_core``, earliest / mean / latest flop
-     - 2.193 / 2.296 / 2.366
-     - 1.476 (mean)
-     - 0.959 / 1.006 / 1.056
+     - 2.095 / 2.259 / 2.371
+     - 1.444 (mean)
+     - 0.924 / 0.978 / 1.031
    * - ``clk_axi``, earliest / mean / latest flop
-     - 2.237 / 2.245 / 2.254
+     - 2.240 / 2.249 / 2.256
      - 1.402 (mean)
-     - 0.934 / 0.943 / 0.949
+     - 0.938 / 0.946 / 0.952
 
 The grade's tree is built from ``sg13g2_buf_4`` up, and its insertion delay
-is 0.36 ns longer at slow than the base's. At the crossing registers the two
-clocks arrive within 0.06 ns of each other at both corners. The SRAMs are
-clocked 0.771 to 0.883 ns ahead of their own flops at slow, inside the same
+is 0.17 ns longer at slow than the base's. At the crossing registers the two
+clocks arrive within 0.042 ns of each other at both corners. The SRAMs are
+clocked 0.748 to 0.864 ns ahead of their own flops at slow, inside the same
 band of 0.71 to 0.89 ns as the base. No other skew is used on purpose.
 
 Port timing
@@ -635,39 +635,39 @@ base, and the block's own share is 0.83 ns shorter at 7.5 ns.
      - 16 ns
      - 24 ns
 
-The port registers lie within 0.103 ns of the mean arrival (sign-off's port
-skew, run G2).
+The port registers lie within 0.164 ns of the mean arrival (sign-off's port
+skew, run G9).
 
 Power
 ~~~~~
 
-On the workload at 7.5 ns, typical corner, sign-off gives 24.20 mW. The
+On the workload at 7.5 ns, typical corner, sign-off gives 23.55 mW. The
 chip's power budget should take the SRAMs from the project's own count,
 since sign-off's timer prices the macros' tied enables as independent
 (``sram-power-estimate`` in ``signoff/pending``). With the eleven SRAMs at
-22.61 mW instead of sign-off's 8.14 mW, the grade draws about 38.67 mW.
+21.89 mW instead of sign-off's 7.78 mW, the grade draws about 37.66 mW.
 
 .. list-table::
    :header-rows: 1
 
-   * - class (run G2)
+   * - class (run G9, ``make power-breakdown``)
      - mW
    * - clock network (buffers, gates, SRAM taps, flop clock pins)
-     - 11.40
+     - 10.93
    * - registers
-     - 2.47
+     - 2.37
    * - logic, repair and hold buffers
-     - 2.18
+     - 2.46
    * - SRAMs, sign-off's figure
-     - 8.14
+     - 7.78
    * - SRAMs, counted from the workload
-     - 22.61
+     - 21.89
    * - total, sign-off's figure
-     - 24.20
+     - 23.55
    * - total with the counted SRAMs
-     - 38.67
+     - 37.66
 
-The block's own static IR drop is 0.148% (1.8 mV), measured as in the base.
+The block's own static IR drop is 0.124% (1.5 mV), measured as in the base.
 
 Spares
 ~~~~~~
@@ -687,8 +687,8 @@ revision's function at 120 MHz and the same ports, clocks, modes, port
 budgets and macros (Twite-CCE specification, section 2:1 derivative). Its
 views are written by ``make handoff`` into ``build/twite_cce_2x1/handoff``
 under the same file names, and must not be mixed with another
-configuration's. Figures are of layout run D8, which the release run repeats
-(Release 1.6 record).
+configuration's. Figures are of layout run D11, the derivative with the
+STAT_POP mend (STAT_POP mend record).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -713,19 +713,19 @@ Supply
 ~~~~~~
 
 The supply pins are the TopMetal1 straps, 10 um wide, north to south at a
-100 um pitch, 30 for each rail. The static drop of 0.118% (1.41 mV, sign-off)
+100 um pitch, 30 for each rail. The static drop of 0.123% (1.47 mV, sign-off)
 assumes the chip's TopMetal2 straps run east to west every 200 um for each
 rail, VDD at y = 50 um and VSS at y = 150 um from the block's lower edge, and
 feed our straps where they cross them (210 points a rail,
 ``signoff/power_sources_2x1.toml``). A coarser feed must be agreed. With each
 SRAM's power set to the figure counted from the workload (``make
-ir-counted``), the worst drop stays 1.41 mV on VDD and 1.27 mV on VSS, and
+ir-counted``), the worst drop stays 1.47 mV on VDD and 1.13 mV on VSS, and
 the macros' own supply pins drop 0.16 mV at most.
 
 Clocks
 ~~~~~~
 
-Insertion delays are the mean arrival at the flops of run D8, read by the
+Insertion delays are the mean arrival at the flops of run D11, read by the
 target check at the slow and fast corners and by sign-off at the typical
 corner.
 
@@ -737,17 +737,17 @@ corner.
      - typical (ns)
      - fast (ns)
    * - ``clk_core``, earliest / mean / latest flop
-     - 2.031 / 2.121 / 2.211
-     - 1.363 (mean)
-     - 0.886 / 0.928 / 0.967
+     - 1.864 / 1.973 / 2.088
+     - 1.257 (mean)
+     - 0.810 / 0.849 / 0.889
    * - ``clk_axi``, earliest / mean / latest flop
-     - 2.126 / 2.141 / 2.167
-     - 1.332 (mean)
-     - 0.877 / 0.886 / 0.891
+     - 2.039 / 2.082 / 2.109
+     - 1.300 (mean)
+     - 0.841 / 0.862 / 0.879
 
 The tree is the base's, from ``sg13g2_buf_2`` up. At the crossing registers
-the two clocks arrive within 0.074 ns of each other at both corners. The
-SRAMs are clocked 0.787 to 0.847 ns ahead of their own flops at slow, inside
+the two clocks arrive within 0.093 ns of each other at both corners. The
+SRAMs are clocked 0.762 to 0.867 ns ahead of their own flops at slow, inside
 the base's band of 0.71 to 0.89 ns. No other skew is used on purpose.
 
 Port timing
@@ -756,42 +756,42 @@ Port timing
 The budgets outside our pins are the base's: 3.3 ns on the north links,
 3.75 ns on the south links and 7.5 ns on AXI4-Lite and ``irq``, from the mean
 clock arrival, with 16 ns on the scan ports in scan shift. The port
-registers lie within 0.090 ns of the mean arrival (sign-off's port skew).
+registers lie within 0.110 ns of the mean arrival (sign-off's port skew).
 
 Power
 ~~~~~
 
-On the workload at 8.333 ns, typical corner, sign-off gives 21.42 mW. The
+On the workload at 8.333 ns, typical corner, sign-off gives 20.88 mW. The
 chip's power budget should take the SRAMs from the project's own count
 (``sram-power-estimate`` in ``signoff/pending``): with the eleven SRAMs at
-20.34 mW instead of sign-off's 7.34 mW, the derivative draws about
-34.43 mW.
+19.70 mW instead of sign-off's 7.00 mW, the derivative draws about
+33.57 mW.
 
 .. list-table::
    :header-rows: 1
 
-   * - class (run D8, ``make power-breakdown``)
+   * - class (run D11, ``make power-breakdown``)
      - mW
    * - clock network (buffers, gates, SRAM taps, flop clock pins)
-     - 10.08
+     - 9.99
    * - registers
-     - 2.25
+     - 2.17
    * - logic, repair and hold buffers
-     - 1.74
+     - 1.70
    * - SRAMs, sign-off's figure
-     - 7.34
+     - 7.00
    * - SRAMs, counted from the workload
-     - 20.34
+     - 19.70
    * - total, sign-off's figure
-     - 21.42
+     - 20.88
    * - total with the counted SRAMs
-     - 34.43
+     - 33.57
 
 Spares
 ~~~~~~
 
 The derivative has 504 spare cells in 21 islands of the base's 24 cells,
-1.6% of its 31,428 placed cells: 13 islands on a grid over the main band,
+1.6% of its 31,801 placed cells: 13 islands on a grid over the main band,
 four in the loop's guide and four around the register read mux. None is in
 use. A metal fix of the derivative is made from them as for the metal
 revision (section Spare cells).
@@ -865,8 +865,8 @@ session, because OpenSTA applied the slow insertion delay at every corner
 when all three were read into one session. ``make handoff`` then checks
 that every delay arc falls from the slow model to the typical to the fast
 (``tests/views/check_views.py``, which fails when the slow model stands in for
-the fast); release 1.5's twelve models pass it (Release 1.5 record, section
-Timing views by corner).
+the fast); the fifteen models of the five configurations pass it in the run
+of the STAT_POP mend record.
 
 The kit gives the SRAM macros slow, typical and fast Liberty views, so no
 figure of either revision rests on a typical-only macro view, and the block is
