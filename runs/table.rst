@@ -971,6 +971,168 @@ and macros.
      - 0
      - 2.270
      - release-1.6
+   * - 51, base with the STAT_POP mend [#]_
+     - GDS, SIGNOFF FAIL (record only)
+     - +0.817
+     - 0.000
+     - +0.110
+     - 4
+     - 0
+     - 2.271
+     - stat-pop-mend
+   * - E18, ECO revision on 51
+     - ECO fix stage, stopped (DPL-0033)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stat-pop-mend
+   * - E19, E18 with every base net held
+     - GDS, SIGNOFF FAIL (record only)
+     - +0.281
+     - 0.000
+     - +0.110
+     - -
+     - 0
+     - -
+     - stat-pop-mend
+   * - E20, E19 with the nets the patch joins free
+     - GDS, SIGNOFF FAIL (record only)
+     - +0.691
+     - 0.000
+     - +0.110
+     - -
+     - 0
+     - 2.273
+     - stat-pop-mend
+   * - M11, metal revision on E19
+     - GDS, sign-off stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stat-pop-mend
+   * - M12, metal revision on E20
+     - GDS, SIGNOFF FAIL (record only)
+     - +0.691
+     - 0.000
+     - +0.110
+     - -
+     - 0
+     - 2.273
+     - stat-pop-mend
+   * - G5, 133 MHz grade with the STAT_POP mend
+     - macro trim, stopped (u_ram_ctx5 0.480 ns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stat-pop-mend
+   * - G6, G5 with a tap reach of 2,000 um
+     - macro trim, stopped (u_ram_ctx5 0.709 ns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stat-pop-mend
+   * - G7, G6 with a reach of 2,700 um and four trials
+     - GDS, SIGNOFF FAIL (record only), overflow over the bound
+     - +0.383
+     - 0.000
+     - +0.111
+     - 62
+     - 0
+     - 2.287
+     - stat-pop-mend
+   * - t1, G7 with 150 x 150 um free east of the south mouth
+     - GDS, flow only
+     - +0.427
+     - 0.000
+     - +0.104
+     - 31
+     - 0
+     - 2.282
+     - stat-pop-mend
+   * - t2, t1 with the mouth's keep-out 80 um deep
+     - GDS, flow only
+     - +0.316
+     - 0.000
+     - +0.099
+     - 16
+     - 0
+     - 2.280
+     - stat-pop-mend
+   * - G8, t2 with a fast hold aim of 0.13 ns
+     - GDS, flow only
+     - +0.310
+     - 0.000
+     - +0.118
+     - 16
+     - 0
+     - 2.284
+     - stat-pop-mend
+   * - D10, 2:1 derivative with the STAT_POP mend
+     - GDS, SIGNOFF FAIL (record only)
+     - +1.152
+     - 0.000
+     - +0.122
+     - 0
+     - 0
+     - 2.273
+     - stat-pop-mend
+   * - 52, clean clone of 3a26889 (run 51 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +0.817
+     - 0.000
+     - +0.110
+     - 4
+     - 0
+     - 2.271
+     - stat-pop-mend
+   * - E21, ECO revision on 52 (E20 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +0.691
+     - 0.000
+     - +0.110
+     - -
+     - 0
+     - 2.273
+     - stat-pop-mend
+   * - M13, metal revision on E21 (M12 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +0.691
+     - 0.000
+     - +0.110
+     - -
+     - 0
+     - 2.273
+     - stat-pop-mend
+   * - G9, 133 MHz grade (G8 byte for byte)
+     - GDS, SIGNOFF PASS, overflow over the bound
+     - +0.310
+     - 0.000
+     - +0.118
+     - 16
+     - 0
+     - 2.284
+     - stat-pop-mend
+   * - D11, 2:1 derivative (D10 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +1.152
+     - 0.000
+     - +0.122
+     - 0
+     - 0
+     - 2.273
+     - stat-pop-mend
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
    and 20 sign-off's worst over both modes and all corners, with propagated clocks. Hold is the worst over the
@@ -995,3 +1157,7 @@ and macros.
    stage's own figures on the global routes after the tree and its repair (hold at the fast corner); runs D2, D6
    and D8 the finish stage's own figures on extraction; runs D5 and D7 sign-off's worst over both modes and all
    corners. Overflow is the last global route's, and area the flow's design area with the macros.
+.. [#] Runs 51 to D11 give sign-off's worst over both modes and all corners where sign-off ran, and the
+   finish stage's own figures on extraction at slow (setup) and fast (hold) for t1, t2 and G8. Overflow is
+   the last global route's final count, which the target checks read, and area the flow's design area with
+   the macros.
