@@ -372,9 +372,10 @@ context is CLOSED. A write to DESC_HI responds once the descriptor is written.
 A read of STAT_POP returns the entry at the head of the queue. The entry is
 removed only after the R handshake of that read, by a second request that the
 slave sends to the core on its own, no sooner than the third ``clk_axi`` edge
-after the handshake. An entry is therefore never lost to ``rst_axi_n``. When
-the reset falls before the removal, the same entry is read again, and
-firmware tells the copies apart by xid and generation. A read of a write-only register (OPEN, CLOSE, DESC_HI) returns 0 and a write
+after the handshake. A fall of ``rst_axi_n`` before the handshake has put
+the slave in reset by then, so an entry is never lost to ``rst_axi_n``.
+When the slave enters reset before the removal goes out, the same entry is
+read again, and firmware tells the copies apart by xid and generation. A read of a write-only register (OPEN, CLOSE, DESC_HI) returns 0 and a write
 to a read-only one is ignored, both with OKAY, except that an access to a
 core register gets SLVERR while the core is in reset or clearing. An address
 with bits [1:0] not 0 is an address that is not listed.
