@@ -242,12 +242,12 @@ define eco_stamp
 mv $(ECO_BUILD)/$1/inputs.new $(ECO_BUILD)/$1/inputs.sha256
 endef
 
-# $(call eco_stage,STAGE,PREVIOUS): the base's fix and finish scripts on the ECO's database
+# $(call eco_stage,STAGE,PREVIOUS): the base's fix and finish scripts on the ECO's database, with the revision's own settings read last
 define eco_stage
-@$(call eco_unchanged,$1,$(ECO_LAYOUT)/$2.def flow/$1.tcl $(SDC) $(FLOW_SHARED),$(FLOW_THREADS),$(ECO_LAYOUT)/$1.odb) || { \
+@$(call eco_unchanged,$1,$(ECO_LAYOUT)/$2.def flow/$1.tcl $(SDC) $(FLOW_SHARED) $(ECO_SETTINGS),$(FLOW_THREADS),$(ECO_LAYOUT)/$1.odb) || { \
     rm -f $(ECO_BUILD)/$1/inputs.sha256 && mkdir -p $(ECO_REPORTS)/$1 && \
     FLOW_IN=$(ECO_LAYOUT)/$2.odb FLOW_OUT=$(ECO_LAYOUT)/$1 FLOW_SDC=constraints/func.sdc FLOW_REPORTS=$(ECO_REPORTS)/$1 \
-    FLOW_REVISION=eco FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/$1.tcl > $(ECO_BUILD)/$1/$1.log 2>&1 && \
+    FLOW_GRADE=$(ECO_SETTINGS) FLOW_REVISION=eco FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/$1.tcl > $(ECO_BUILD)/$1/$1.log 2>&1 && \
     test -s $(ECO_LAYOUT)/$1.odb && test -s $(ECO_LAYOUT)/$1.def && $(call eco_stamp,$1) && echo "eco $1: done"; } || \
 { tail -20 $(ECO_BUILD)/$1/$1.log; exit 1; }
 endef

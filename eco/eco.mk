@@ -5,6 +5,8 @@ ECO_BUILD ?= build/twite_cce_eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_CONFIG = signoff/twite_cce_eco.toml
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
+# Layout settings of the revision's fix and finish stages, read after the flow's own
+ECO_SETTINGS = eco/settings.tcl
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv rtl/reference/*.sv tb/*)) $(ECO_PATCHES) eco/eco.mk design.json
 
 .PHONY: eco-rtl eco-bench eco-trace
