@@ -1175,7 +1175,9 @@ The ECO is a script on the routed database, with the clock tree and macros
 frozen and at most 300 instances added or moved. We estimate about 100. The
 result must be proved equivalent to the base RTL with the ECO patch applied.
 The base database stays unchanged, and each revision has its own sign-off with
-the same targets.
+the same targets. The ECO revision keeps 0.75 ns of functional setup at the
+slow corner, as the base does, so its fix stage repairs the revision's paths
+to 0.8 ns on the extracted wires, with new buffers only.
 
 The ECO patch is kept in the ``eco`` folder and applied to a copy of the RTL
 and testbench, so the committed RTL stays the base. It changes only this:

@@ -14,6 +14,11 @@ stay the base revision:
   reference), the core register block and the top level,
 - ``tb.patch`` changes the bench.
 
+The revision's layout settings (``settings.tcl``) are read by the fix and
+finish stages of its layout after the flow's own: the fix stage repairs the
+revision's paths to 0.8 ns of setup on the extracted wires with new buffers
+only, so the revision keeps the 0.75 ns that the releases ask of it.
+
 Design change
 -------------
 
@@ -152,7 +157,7 @@ Not run here
 
 Synthesis of the whole revision, the layout ECO, equivalence with the patched
 RTL, the frozen check, timing and the decks belong to the integrated sign-off
-of the ECO revision, whose layout settings and ``[frozen]`` table are not yet
-in its configuration. The model fails the traces of ``test=chain`` and
+of the ECO revision (``make eco-signoff``), whose results the Twite-CCE README,
+section Targets and results, gives. The model fails the traces of ``test=chain`` and
 ``test=reset_sweep`` on the base and on the revision alike, so it is run on
 the workload trace only.

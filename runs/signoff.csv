@@ -50,7 +50,7 @@ twite_cce_2x1,wire_length_um,3.56868e+06
 twite_cce_eco,bench_cycles,74428
 twite_cce_eco,bench_event_rate_pct,100
 twite_cce_eco,bench_header_to_dma_cycles,5
-twite_cce_eco,cell_area_um2,689035
+twite_cce_eco,cell_area_um2,689042
 twite_cce_eco,core_area_um2,4.16087e+06
 twite_cce_eco,die_area_um2,4.27836e+06
 twite_cce_eco,excepted_endpoints,16
@@ -58,15 +58,15 @@ twite_cce_eco,exceptions,8
 twite_cce_eco,hold_slack_ns,0.110274
 twite_cce_eco,max_delays_ns,8
 twite_cce_eco,period_ns,8.333
-twite_cce_eco,power_mw,21.1789
-twite_cce_eco,setup_slack_ns,0.691202
+twite_cce_eco,power_mw,21.179
+twite_cce_eco,setup_slack_ns,0.816424
 twite_cce_eco,synth_cells,21374
 twite_cce_eco,timed_endpoints,31126
-twite_cce_eco,wire_length_um,3.57941e+06
+twite_cce_eco,wire_length_um,3.57942e+06
 twite_cce_meco,bench_cycles,74428
 twite_cce_meco,bench_event_rate_pct,100
 twite_cce_meco,bench_header_to_dma_cycles,5
-twite_cce_meco,cell_area_um2,689035
+twite_cce_meco,cell_area_um2,689042
 twite_cce_meco,core_area_um2,4.16087e+06
 twite_cce_meco,die_area_um2,4.27836e+06
 twite_cce_meco,excepted_endpoints,16
@@ -74,8 +74,8 @@ twite_cce_meco,exceptions,8
 twite_cce_meco,hold_slack_ns,0.110274
 twite_cce_meco,max_delays_ns,8
 twite_cce_meco,period_ns,8.333
-twite_cce_meco,power_mw,21.1815
-twite_cce_meco,setup_slack_ns,0.691157
+twite_cce_meco,power_mw,21.1816
+twite_cce_meco,setup_slack_ns,0.81638
 twite_cce_meco,synth_cells,21427
 twite_cce_meco,timed_endpoints,31126
-twite_cce_meco,wire_length_um,3.58292e+06
+twite_cce_meco,wire_length_um,3.58293e+06

@@ -1133,6 +1133,69 @@ and macros.
      - 0
      - 2.273
      - stat-pop-mend
+   * - E22, E21 with the ECO fix stage's setup margin at 0.8 ns
+     - GDS, flow only
+     - +0.830
+     - 0.000
+     - +0.113
+     - -
+     - 0
+     - 2.273
+     - eco-3
+   * - M14, metal revision on E22
+     - GDS, flow only
+     - +0.830
+     - 0.000
+     - +0.113
+     - -
+     - 0
+     - 2.273
+     - eco-3
+   * - 53, clean clone of 9d0c5b3 (run 52 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +0.817
+     - 0.000
+     - +0.110
+     - 4
+     - 0
+     - 2.271
+     - eco-3
+   * - E23, ECO revision on 53 (E22 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +0.816
+     - 0.000
+     - +0.110
+     - -
+     - 0
+     - 2.273
+     - eco-3
+   * - M15, metal revision on E23 (M14 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +0.816
+     - 0.000
+     - +0.110
+     - -
+     - 0
+     - 2.273
+     - eco-3
+   * - G10, 133 MHz grade (G9 byte for byte)
+     - GDS, SIGNOFF PASS, overflow over the bound
+     - +0.310
+     - 0.000
+     - +0.118
+     - 16
+     - 0
+     - 2.284
+     - eco-3
+   * - D12, 2:1 derivative (D11 byte for byte)
+     - GDS, SIGNOFF PASS
+     - +1.152
+     - 0.000
+     - +0.122
+     - 0
+     - 0
+     - 2.273
+     - eco-3
 .. [#] Run 1 is priced on the placement estimate. On the global routes it read +0.611 ns.
 .. [#] Runs 17 and 18 are the stages' own extraction at the slow corner in the functional mode, and runs 19
    and 20 sign-off's worst over both modes and all corners, with propagated clocks. Hold is the worst over the
@@ -1157,7 +1220,7 @@ and macros.
    stage's own figures on the global routes after the tree and its repair (hold at the fast corner); runs D2, D6
    and D8 the finish stage's own figures on extraction; runs D5 and D7 sign-off's worst over both modes and all
    corners. Overflow is the last global route's, and area the flow's design area with the macros.
-.. [#] Runs 51 to D11 give sign-off's worst over both modes and all corners where sign-off ran, and the
-   finish stage's own figures on extraction at slow (setup) and fast (hold) for t1, t2 and G8. Overflow is
+.. [#] Runs 51 to D12 give sign-off's worst over both modes and all corners where sign-off ran, and the
+   finish stage's own figures on extraction at slow (setup) and fast (hold) for t1, t2, G8, E22 and M14. Overflow is
    the last global route's final count, which the target checks read, and area the flow's design area with
    the macros.
